@@ -4,7 +4,7 @@
 // ============================================================================
 
 module echo_list #(
-    parameter int ECHO_ENTRIES = 24
+    parameter int ECHO_ENTRIES = 16
 ) (
     input  logic        clk,
     input  logic        rst_n,
