@@ -11,7 +11,7 @@ set scan_twins {
 }
 set scan_chains    4
 set scan_band      60.0
-set first_stage_re {\.u_[a-z_]*sync\.stage(\[[0-9]+\])?_reg$}
+set first_stage_re {\.u_[a-z_]*sync\.stage(\\?\[[0-9]+\\?\])?_reg$}
 
 proc pad_net {pad pin} {
     set net [[[pad_named $pad] findITerm $pin] getNet]
