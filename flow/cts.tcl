@@ -306,6 +306,144 @@ foreach clock {clk rx_clk spi_sck} {
 }
 
 # ----------------------------------------------------------------------------
+# Balance of the gated branches
+# ----------------------------------------------------------------------------
+
+proc pins_arrival {pins} {
+    return [mean [lmap iterm $pins {late_arrival [iterm_name $iterm]}]]
+}
+
+# Delay cells at a group of clock pins close the gap to its target, a
+# round at a time with one legalization per round. A cell's delay is first
+# taken from this table and then from what its last insertion gave. Each
+# group is a name, its pins and its target arrival.
+set delay_of [dict create sg13g2_buf_2 0.12 sg13g2_dlygate4sd1_1 0.35 sg13g2_dlygate4sd3_1 0.8]
+
+proc delay_to_targets {groups} {
+    global delay_cells delay_of lead_tolerance
+    for {set round 0} {$round < 8} {incr round} {
+        set inserted {}
+        foreach group $groups {
+            lassign $group name pins target sense
+            if {$sense eq ""} {
+                set sense $pins
+            }
+            set before [pins_arrival $sense]
+            set gap [expr {$target - $before}]
+            if {$gap < $lead_tolerance} continue
+            set cell [lindex $delay_cells 0]
+            foreach candidate $delay_cells {
+                if {[dict get $delay_of $candidate] <= $gap + $lead_tolerance / 2} {
+                    set cell $candidate
+                }
+            }
+            set net [[lindex $pins 0] getNet]
+            lassign [iterm_location [lindex $pins 0]] x y
+            insert_buffer -buffer_cell $cell -net [$net getName] \
+                -load_pins [lmap iterm $pins {iterm_name $iterm}] \
+                -location [dbu_location $x $y] -buffer_name ${name}_delay$round \
+                -net_name ${name}_delay${round}_clock
+            lappend inserted [list $sense $cell $before]
+        }
+        if {[llength $inserted] == 0} break
+        detailed_placement
+        estimate_parasitics -placement
+        foreach entry $inserted {
+            lassign $entry pins cell before
+            dict set delay_of $cell [expr {[pins_arrival $pins] - $before}]
+        }
+    }
+}
+
+# The tree builder balances each gated branch on its own, so the register
+# groups behind the clock gates arrive anywhere from 1.6 to 3.8 ns. Every
+# leaf net whose registers arrive early gets delay cells up to a common
+# target, the arrival that most registers of the clock reach.
+set balance_share 0.9
+set mean_before [dict create]
+foreach clock {clk rx_clk spi_sck} {
+    dict set mean_before $clock [mean_latency $clock]
+}
+foreach clock {clk rx_clk spi_sck} {
+    set pins [dict get $registers $clock]
+    set late [lsort -real [lmap pin $pins {late_arrival $pin}]]
+    set balance_target [lindex $late [expr {int($balance_share * ([llength $late] - 1))}]]
+    set by_net [dict create]
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        dict lappend by_net [[$iterm getNet] getName] $iterm
+    }
+    set leaf_groups {}
+    set index 0
+    dict for {net leaf_pins} $by_net {
+        set leaf_net [[lindex $leaf_pins 0] getNet]
+        set driver [driver_of $leaf_net]
+        set loads [llength [lmap iterm [$leaf_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]]
+        set input ""
+        if {$driver ne "" && $loads == [llength $leaf_pins]} {
+            foreach pin_name {A CLK} {
+                if {[[$driver getInst] findITerm $pin_name] ne "NULL"} {
+                    set input [[$driver getInst] findITerm $pin_name]
+                    break
+                }
+            }
+        }
+        if {$input ne ""} {
+            lappend leaf_groups [list ${clock}_balance$index [list $input] $balance_target $leaf_pins]
+        } else {
+            lappend leaf_groups [list ${clock}_balance$index $leaf_pins $balance_target]
+        }
+        incr index
+    }
+    puts [format "%-8s balance target %.3f ns over %d leaf nets" $clock $balance_target [llength $leaf_groups]]
+    delay_to_targets $leaf_groups
+}
+
+# The forwarded clock and the test inputs of the clock multiplexers hang on
+# the root ahead of the tree. The forwarded clock gets the delay that the
+# balance added to the mean arrival of clk, so that the transmit outputs
+# keep their margin. Each test input is brought to the point at which its
+# registers reach the clk mean in shift mode, found from the arrival at the
+# multiplexer's functional input.
+set forwarded_pin [[ord::get_db_block] findITerm u_pad_tx_clk/c2p]
+set clock_delay [expr {[mean_latency clk] - [dict get $mean_before clk]}]
+set branch_groups [list [list forwarded_clock_balance [list $forwarded_pin] \
+    [expr {[pins_arrival [list $forwarded_pin]] + $clock_delay}]]]
+foreach iterm $test_inputs {
+    set mux [$iterm getInst]
+    set other [$mux findITerm [expr {[[$iterm getMTerm] getName] eq "A1" ? "A0" : "A1"}]]
+    set own_clock [expr {[string match *spi* [$mux getName]] ? "spi_sck" : "rx_clk"}]
+    set behind [expr {[mean_latency $own_clock] - [pins_arrival [list $other]]}]
+    lappend branch_groups [list [string map {. _} [$mux getName]]_test_balance [list $iterm] \
+        [expr {[mean_latency clk] - $behind}]]
+    puts [format "%-44s test input %.3f ns, target %.3f ns" [$mux getName] \
+        [pins_arrival [list $iterm]] [expr {[mean_latency clk] - $behind}]]
+}
+delay_to_targets $branch_groups
+puts [format "forwarded clock pin %.3f ns after %.3f ns of balance" \
+    [pins_arrival [list $forwarded_pin]] $clock_delay]
+
+# The SPI inputs arrive 18 ns after the falling edge of spi_sck, which
+# leaves 2 ns and the branch's latency for setup. In shift mode the same
+# pads need a data path longer than the clk mean for hold, since the SPI
+# registers then run on clk. The functional input of the SPI clock
+# multiplexer is therefore delayed until spi_sck reaches its registers at
+# the clk mean too. Only spi_miso launches from this branch, and it has
+# 22 ns to the host.
+foreach iterm $test_inputs {
+    set mux [$iterm getInst]
+    if {![string match *spi* [$mux getName]]} continue
+    set function [$mux findITerm [expr {[[$iterm getMTerm] getName] eq "A1" ? "A0" : "A1"}]]
+    set sense [lmap pin [dict get $registers spi_sck] {sta::sta_to_db_pin [get_pins $pin]}]
+    delay_to_targets [list [list spi_function_balance [list $function] [mean_latency clk] $sense]]
+    puts [format "spi_sck registers at %.3f ns against the clk mean %.3f ns" \
+        [mean_latency spi_sck] [mean_latency clk]]
+}
+
+# ----------------------------------------------------------------------------
 # Early SRAM clocks
 # ----------------------------------------------------------------------------
 
@@ -363,10 +501,6 @@ proc nearest_tap {location latest} {
     return $best
 }
 
-proc pins_arrival {pins} {
-    return [mean [lmap iterm $pins {late_arrival [iterm_name $iterm]}]]
-}
-
 # Each macro's clock pins go behind a buffer placed at the tap. The pins
 # are joined to their taps first and the buffers inserted once the
 # parasitics are estimated again, since the estimator does not follow
@@ -399,45 +533,6 @@ foreach entry $srams tap $sram_taps {
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
-
-# Delay cells at a group of clock pins close the gap to its target, a
-# round at a time with one legalization per round. A cell's delay is first
-# taken from this table and then from what its last insertion gave. Each
-# group is a name, its pins and its target arrival.
-set delay_of [dict create sg13g2_buf_2 0.12 sg13g2_dlygate4sd1_1 0.35 sg13g2_dlygate4sd3_1 0.8]
-
-proc delay_to_targets {groups} {
-    global delay_cells delay_of lead_tolerance
-    for {set round 0} {$round < 8} {incr round} {
-        set inserted {}
-        foreach group $groups {
-            lassign $group name pins target
-            set before [pins_arrival $pins]
-            set gap [expr {$target - $before}]
-            if {$gap < $lead_tolerance} continue
-            set cell [lindex $delay_cells 0]
-            foreach candidate $delay_cells {
-                if {[dict get $delay_of $candidate] <= $gap + $lead_tolerance / 2} {
-                    set cell $candidate
-                }
-            }
-            set net [[lindex $pins 0] getNet]
-            lassign [iterm_location [lindex $pins 0]] x y
-            insert_buffer -buffer_cell $cell -net [$net getName] \
-                -load_pins [lmap iterm $pins {iterm_name $iterm}] \
-                -location [dbu_location $x $y] -buffer_name ${name}_delay$round \
-                -net_name ${name}_delay$round
-            lappend inserted [list $pins $cell $before]
-        }
-        if {[llength $inserted] == 0} break
-        detailed_placement
-        estimate_parasitics -placement
-        foreach entry $inserted {
-            lassign $entry pins cell before
-            dict set delay_of $cell [expr {[pins_arrival $pins] - $before}]
-        }
-    }
-}
 
 set sram_groups {}
 foreach entry $srams {
@@ -624,6 +719,9 @@ global_connect
 check_placement -verbose
 estimate_parasitics -placement
 
+set func_slack [list [sta::worst_slack -max] [sta::total_negative_slack -max] \
+                     [sta::worst_slack -min] [sta::total_negative_slack -min]]
+
 # ----------------------------------------------------------------------------
 # Report and checkpoint
 # ----------------------------------------------------------------------------
@@ -671,10 +769,11 @@ foreach {group clock ports direction} $port_groups {
 }
 
 line ""
-line "%-34s %10.3f ns" "setup worst slack" [sta::worst_slack -max]
-line "%-34s %10.3f ns" "setup total negative slack" [sta::total_negative_slack -max]
-line "%-34s %10.3f ns" "hold worst slack" [sta::worst_slack -min]
-line "%-34s %10.3f ns" "hold total negative slack" [sta::total_negative_slack -min]
+lassign $func_slack setup setup_total hold hold_total
+line "%-34s %10.3f ns" "func setup worst slack" $setup
+line "%-34s %10.3f ns" "func setup total negative slack" $setup_total
+line "%-34s %10.3f ns" "func hold worst slack" $hold
+line "%-34s %10.3f ns" "func hold total negative slack" $hold_total
 line "%-34s %10d" "scan hops across branches" [llength $missing_lockups]
 close $report
 
@@ -682,4 +781,4 @@ report_clock_skew
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 
-write_db $build/5_cts.odb
+write_db $build/5_1_cts.odb
