@@ -17,8 +17,8 @@ SYNTH_ID     := $(call stamp,,flow/synth.tcl $(RTL_FILES))
 FLOORPLAN_ID := $(call stamp,$(SYNTH_ID),flow/load.tcl flow/floorplan.tcl)
 PDN_ID       := $(call stamp,$(FLOORPLAN_ID),flow/pdn.tcl)
 PLACE_ID     := $(call stamp,$(PDN_ID),flow/place.tcl flow/scan.tcl flow/snapshot.py $(SDC_FILE))
-CTS_ID       := $(call stamp,$(PLACE_ID),flow/cts.tcl)
-ROUTE_ID     := $(call stamp,$(CTS_ID),flow/route.tcl)
+CTS_ID       := $(call stamp,$(PLACE_ID),flow/cts.tcl flow/cts_shift.tcl constraints/shift.sdc)
+ROUTE_ID     := $(call stamp,$(CTS_ID),flow/route.tcl flow/droute.tcl)
 FINAL_ID     := $(call stamp,$(ROUTE_ID),flow/finish.tcl flow/finish.py)
 ECO_ID       := $(call stamp,$(FINAL_ID),flow/eco.tcl $(wildcard eco/timing.txt))
 
@@ -63,14 +63,15 @@ $(BUILD)/place.$(PLACE_ID).done: $(BUILD)/pdn.$(PDN_ID).done
 	    $(KLAYOUT) -rd def_file=$(BUILD)/4_place.def -rd png_file=$(BUILD)/4_place.png \
 	    -rd width=900 -r flow/snapshot.py)
 
-# The back end runs on four threads, so that two runs fit side by side
+# The back end runs on four threads, so that two runs fit side by side;
+# detailed routing sets eight in its script
 BACK_END ?= openroad -no_init -threads 4 -exit
 
 $(BUILD)/cts.$(CTS_ID).done: $(BUILD)/place.$(PLACE_ID).done
-	$(call run_stage,cts,$(BACK_END) flow/cts.tcl)
+	$(call run_stage,cts,$(BACK_END) flow/cts.tcl && $(BACK_END) flow/cts_shift.tcl)
 
 $(BUILD)/route.$(ROUTE_ID).done: $(BUILD)/cts.$(CTS_ID).done
-	$(call run_stage,route,$(BACK_END) flow/route.tcl)
+	$(call run_stage,route,$(BACK_END) flow/route.tcl && $(BACK_END) flow/droute.tcl)
 
 $(BUILD)/final.$(FINAL_ID).done: $(BUILD)/route.$(ROUTE_ID).done
 	$(call run_stage,final,$(BACK_END) flow/finish.tcl && \

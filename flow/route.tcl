@@ -1,7 +1,11 @@
 # ============================================================================
 # route.tcl
-# Spares, decap, global and detailed routing, antennas and fill
+# Spares, global routing, repair, antenna diodes and decap
 # ============================================================================
+
+# The routing stage runs in two sessions: this one ends with the global
+# routes in 6_1_groute.odb, and droute.tcl routes the wires from there, so
+# that a detailed route can be started again without the steps before it.
 
 source [file dirname [info script]]/load.tcl
 set_thread_count 4
@@ -19,9 +23,7 @@ set tie_fanout     8
 set diode_cell     sg13g2_antennanp
 set decap_cells    {sg13g2_decap_8 sg13g2_decap_4}
 set decap_share    0.6
-set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set hold_margin    0.1
-set antenna_rounds 3
 
 # ----------------------------------------------------------------------------
 # Database
@@ -295,7 +297,18 @@ detailed_placement
 global_route -end_incremental
 
 check_placement -verbose
-write_db $build/6_1_groute.odb
+
+# ----------------------------------------------------------------------------
+# Antennas on the global routes
+# ----------------------------------------------------------------------------
+
+# Diodes go in before detailed routing, from the global routes, so that the
+# wires are routed once. After detailed routing droute.tcl checks again and
+# allows one more round: each round reruns the router's first passes.
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+detailed_placement
+global_connect
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Decap
@@ -345,66 +358,18 @@ if {$decap_fraction < 50.0} {
 }
 
 # ----------------------------------------------------------------------------
-# Detailed routing
-# ----------------------------------------------------------------------------
-
-# The layers are the ones set for global routing
-set route_arguments [list \
-    -output_drc $build/6_route_drc.rpt \
-    -verbose    1]
-
-detailed_route {*}$route_arguments
-write_db $build/6_2_droute.odb
-
-# Antennas are repaired on the routed wires only. On the global routes one
-# round of the check took over 25 minutes on the full chip.
-for {set round 0} {$round < $antenna_rounds} {incr round} {
-    if {[check_antennas] == 0} break
-    repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-    detailed_route {*}$route_arguments
-}
-set antenna_nets [check_antennas -report_file $build/6_route_antennas.rpt]
-
-# ----------------------------------------------------------------------------
-# Fill cells
-# ----------------------------------------------------------------------------
-
-# Plain fill only: decap placed after routing breaks Metal1 spacing
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
 # Report and checkpoint
 # ----------------------------------------------------------------------------
 
-proc count_lines {file pattern} {
-    if {![file exists $file]} {
-        return -1
-    }
-    set count 0
-    set channel [open $file]
-    while {[gets $channel text] >= 0} {
-        if {[regexp $pattern $text]} {
-            incr count
-        }
-    }
-    close $channel
-    return $count
-}
-
 estimate_parasitics -global_routing
-set report [open $build/6_route.rpt w]
+set report [open $build/6_1_groute.rpt w]
 foreach {label value} [list \
-    "spare groups"                [llength $group_sites] \
-    "spare share of cell area %"  [format %.2f $spare_share] \
+    "spare groups"                 [llength $group_sites] \
+    "spare share of cell area %"   [format %.2f $spare_share] \
     "farthest cell from spares um" [format %.1f $farthest] \
-    "decap share of free area %"  [format %.1f $decap_fraction] \
-    "congested global cells"      [count_lines $build/6_route_congestion.rpt {^violation type}] \
-    "router violations"           [count_lines $build/6_route_drc.rpt {^violation type}] \
-    "antenna nets"                $antenna_nets \
-    "setup worst slack ns"        [format %.3f [sta::worst_slack -max]] \
-    "hold worst slack ns"         [format %.3f [sta::worst_slack -min]] \
+    "decap share of free area %"   [format %.1f $decap_fraction] \
+    "setup worst slack ns"         [format %.3f [sta::worst_slack -max]] \
+    "hold worst slack ns"          [format %.3f [sta::worst_slack -min]] \
 ] {
     set text [format "%-32s %12s" $label $value]
     puts $text
@@ -412,4 +377,4 @@ foreach {label value} [list \
 }
 close $report
 
-write_db $build/6_route.odb
+write_db $build/6_1_groute.odb
