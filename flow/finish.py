@@ -41,11 +41,14 @@ GDS_FILES = [
 ALLOWED_EMPTY = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_")
 
 # Fill per layer: drawn layer, tile width and height, pitch in x and y, and
-# distance to any drawn shape of that layer (um)
+# distance to any drawn shape of that layer (um). GatPoly fill crosses Activ
+# fill, as the kit's own fill does, since only drawn shapes form devices. Its
+# pitch is tighter than the kit's because the rows take no fill, and the kit's
+# pattern reached 5.7% of the die against the global minimum of 15%.
 FILL_DATATYPE = 22
 FILL = {
     "Activ":     ((1, 0),   3.4, 3.4,  5.0,  5.0, 1.1),
-    "GatPoly":   ((5, 0),   5.0, 1.4, 10.0,  2.5, 1.1),
+    "GatPoly":   ((5, 0),   5.0, 1.4,  6.0,  2.5, 1.1),
     "Metal1":    ((8, 0),   5.0, 2.0,  6.2,  3.2, 1.5),
     "Metal2":    ((10, 0),  2.0, 5.0,  3.2,  6.2, 1.5),
     "Metal3":    ((30, 0),  5.0, 2.0,  6.2,  3.2, 2.0),
@@ -194,15 +197,12 @@ drawn_device.merge()
 
 report = []
 chip_area = die.width() * die.height()
-placed_activ = pya.Region()
 for name, (layer, width, height, step_x, step_y, distance) in FILL.items():
     number, datatype = layer
     drawn = layer_region(number, [datatype, 2])
     blocked = drawn.sized(um(distance)) + keepout + hard_blocks.sized(um(distance))
     if name in DEVICE_LAYERS:
         blocked += all_cells.sized(um(DEVICE_CLEARANCE)) + drawn_device.sized(um(DEVICE_CLEARANCE))
-    if name == "GatPoly":
-        blocked += placed_activ.sized(um(DEVICE_CLEARANCE))
     region = inside - blocked
 
     fill_cell = final.create_cell(f"{TOP}_fill_{name}")
@@ -219,8 +219,6 @@ for name, (layer, width, height, step_x, step_y, distance) in FILL.items():
     )
 
     filled = layer_region(number, [FILL_DATATYPE])
-    if name == "Activ":
-        placed_activ = filled
     total = (drawn + filled).merged().area() * final.dbu ** 2
     report.append((name, 100.0 * total / chip_area, filled.area() * final.dbu ** 2))
 
