@@ -6,10 +6,15 @@
 include = "signoff/pallene.limits.toml"
 design  = "design.json"
 
+# The flow's build folder; a trial layout elsewhere is judged with
+# -D build=FOLDER
+[vars]
+build = "build/pallene"
+
 [files]
-synth = "build/pallene/1_synth.v"
-odb   = "build/pallene/6_final.odb"
-gds   = "build/pallene/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Corners, with the pad ring's Liberty
@@ -71,6 +76,59 @@ modes     = ["shift"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 load_ff   = 10000.0
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# Test mode bypasses the reset synchronizers, so every register takes
+# rst_n directly. The tester releases it with clk stopped.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "reset bypass in test mode, released by the tester while clk is stopped"
+
+# Functional mode
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core.u_core_reset_sync.*", "u_core.u_rx_reset_sync.*"]
+modes  = ["func"]
+reason = "the core and receive domains leave reset through their own synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi_port.*", "core_spi_miso_reg"]
+modes  = ["func"]
+reason = "spi_sck is idle at reset release, since the first frame must start after rst_n has risen (interface specification, section 2)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_rx_port.u_write_sync.d*", "u_core.u_rx_port.read_gray*", "u_core.u_rx_port.read_count*"]
+reason = "FIFO pointers in Gray code, one bit changes a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.drop_reg", "u_core.u_rx_port.overflow_toggle_reg", "u_core.u_rx_port.protocol_toggle_reg",
+          "u_core.u_spi_port.ack_toggle_reg", "u_core.u_spi_port.req_toggle_reg"]
+reason = "drop level and event, request and acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_rx_port.store_*"]
+reason = "FIFO words are read only once the synchronized write pointer covers them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_port.held_*"]
+reason = "request fields are held from a frame clock period before the request toggle until its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_port.rdata_hold*"]
+reason = "read data is held until the acknowledge toggle has crossed back to the frame logic"
 
 # ----------------------------------------------------------------------------
 # Board load on the output pads
