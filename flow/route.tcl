@@ -152,6 +152,29 @@ dict for {key points} $squares {
     lappend group_sites $best
 }
 
+# Squares that macros cut leave their group off centre, so a cell that is
+# still out of reach gets a group of its own, the farthest first. The goal
+# leaves 10 um for legalization.
+set centres [lmap inst $logic {centre_of $inst}]
+while {1} {
+    set farthest_point {}
+    set farthest_distance 0.0
+    foreach point $centres {
+        lassign $point x y
+        set nearest 1e12
+        foreach site $group_sites {
+            lassign $site sx sy
+            set nearest [expr {min($nearest, hypot($x - $sx, $y - $sy))}]
+        }
+        if {$nearest > $farthest_distance} {
+            set farthest_distance $nearest
+            set farthest_point $point
+        }
+    }
+    if {$farthest_distance <= $spare_reach - 10.0} break
+    lappend group_sites $farthest_point
+}
+
 proc add_spare_group {index x y} {
     global spare_cells tie_fanout
     set inputs {}

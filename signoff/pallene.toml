@@ -9,7 +9,8 @@ design  = "design.json"
 # The flow's build folder; a trial layout elsewhere is judged with
 # -D build=FOLDER
 [vars]
-build = "build/pallene"
+build  = "build/pallene"
+window = "tap"
 
 [files]
 synth = "$build/1_synth.v"
@@ -149,6 +150,15 @@ reason = "10 pF board load on the output pads, inside the pad's own tables"
 # twiddle macro is idle there, so its access power is added by hand.
 [power]
 workload = "test=workload"
-from_ns  = "tap_start_ns"
-to_ns    = "tap_end_ns"
+from_ns  = "${window}_start_ns"
+to_ns    = "${window}_end_ns"
 macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 3.6
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The extra rules take over an hour on a 3 mm die and are left out at a
+# release of over 10,000 cells, so working runs leave them out too
+[decks]
+extra_rules = false
