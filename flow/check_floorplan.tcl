@@ -27,6 +27,8 @@ set macro_faces {
     u_tap0 up u_tap1 up
     u_est0 up u_est1 up u_prev0 up u_prev1 up
 }
+set macro_halo  10.0
+set band_floors {lower 320.0 upper 600.0}
 
 read_physical_views
 read_db $::env(ODB_FILE)
@@ -261,6 +263,30 @@ if {[llength $wrong]} {
     fail "macros: $wrong"
 } else {
     pass "nine macros in R0 or MX with pins toward the logic"
+}
+
+# Logic bands between the macro rows, halos excluded
+proc row_edge {wrappers side} {
+    set edges {}
+    foreach wrapper $wrappers {
+        set box [[macro_of $wrapper] getBBox]
+        lappend edges [microns [expr {$side eq "top" ? [$box yMax] : [$box yMin]}]]
+    }
+    return [tcl::mathfunc::[expr {$side eq "top" ? "max" : "min"}] {*}$edges]
+}
+set bands [dict create \
+    lower [expr {[row_edge {u_tap0 u_tap1} bottom] - [row_edge {u_est0 u_est1 u_prev0 u_prev1} top] - 2 * $macro_halo}] \
+    upper [expr {[row_edge {u_tbank0 u_tbank1 u_twiddle} bottom] - [row_edge {u_tap0 u_tap1} top] - 2 * $macro_halo}]]
+set short {}
+dict for {band floor} $band_floors {
+    if {[dict get $bands $band] < $floor} {
+        lappend short [format "%s band %.2f um under %.0f um" $band [dict get $bands $band] $floor]
+    }
+}
+if {[llength $short]} {
+    fail "bands: $short"
+} else {
+    pass [format "bands between halos: lower %.2f um, upper %.2f um" [dict get $bands lower] [dict get $bands upper]]
 }
 
 # ----------------------------------------------------------------------------

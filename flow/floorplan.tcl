@@ -11,8 +11,8 @@ source [file dirname [info script]]/load.tcl
 
 set site_width   0.48
 set row_height   3.78
-set core_sites   4526
-set core_rows    533
+set core_sites   4637
+set core_rows    535
 set core_x       403.2
 set core_y       404.46
 set seal_offset  70.0
