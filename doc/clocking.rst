@@ -149,33 +149,60 @@ each latch's clock pin becomes a sink of the launching branch. After the
 tree the script walks every scan input again and stops with an error if a
 register still feeds a register on another branch directly.
 
-5. Repair after the tree
+5. Balance of the gated branches
+================================
+
+The tree builder balances each gated branch on its own. The registers
+behind one clock gate arrive within 0.2 ns of each other, but the means of
+the gated groups ranged from 1.6 to 3.8 ns at the slow corner, a span of
+1.84 ns for clk. In shift mode scan_en and rst_n reach every register, so
+every register is a port register there and the span is judged against the
+0.5 ns window.
+
+After the SRAM lead, every leaf net whose registers arrive early gets delay
+cells up to a common target, the arrival that 90% of the clock's registers
+reach. Where the leaf net drives only those registers, the delay goes ahead
+of its driver (the buffer's A pin or the gate's CLK pin), so that the
+registers keep the tree's slew. Then the three branches on the clk root are
+set:
+
+* The forwarded clock gets the delay that the balance added to the mean
+  arrival of clk, so that the transmit outputs keep their margin.
+* Each test input of a clock multiplexer is delayed to the point at which
+  its registers reach the clk mean in shift mode. The delay from the
+  multiplexer to the registers is taken from the functional input.
+* The functional input of the SPI clock multiplexer is delayed until
+  spi_sck reaches its registers 1.2 ns after the clk mean. The SPI inputs
+  arrive 18 ns after the falling edge, which leaves them 2 ns and the
+  branch's latency for setup, while in shift mode the same pads need a data
+  path longer than the clk mean for hold. The delay cells that give that
+  path at the fast corner take about 3.9 ns at the slow one, since the
+  pads rise in 0.07 ns at the fast corner and fall in 1.37 ns at the slow
+  one. With the branch at the clk mean the SPI inputs missed setup by
+  1.01 ns. Only spi_miso launches from this branch, with 22 ns to the
+  host.
+
+6. Repair after the tree
 ========================
 
 After the tree the script sets ``::clock_tree_built`` and reads the SDC
 again, which makes every clock propagated. Setup is then repaired with the
 slow and fast corners loaded, followed by hold with a margin of 0.1 ns, and
-the cells are legalized again. The clock skew and latency of each clock,
-the worst setup and hold slack and the scan check are written to
-``build/pallene/5_cts.rpt``.
+the cells are legalized again.
 
-6. Open items
-=============
+OpenSTA times one mode a session, so ``flow/cts_shift.tcl`` then repairs
+hold in a session of its own with the shift constraints alone, with a
+margin of 0.05 ns. Shift-mode inputs have a minimum delay of 0 counted from
+the clk pin, so scan_en, the chain heads on the rx_data pads and the
+receive and SPI inputs must make up the whole insertion delay of the tree.
+The chain heads need about 4.5 ns of delay cells at the slow corner to hold
+at the fast one. The functional bound on scan data would count those cells
+on top of the 4.5 ns input delay, so the four links from the rx_data pads
+to the chain heads are cut in functional mode, by the same proof as the
+hold cut on every scan data pin.
 
-The tree builder balances each gated branch on its own. The registers
-behind one clock gate arrive within 0.2 ns of each other, but the means of
-the gated groups range from 1.6 to 3.8 ns at the slow corner, so the clk
-registers span 1.84 ns. In shift mode scan_en and rst_n reach every
-register, so every register is a port register there and this span is
-judged against the 0.5 ns window. A balancing step that puts delay cells
-ahead of the driver of every early leaf net, up to the arrival that 90% of
-the registers reach, brought the span to 0.54 ns in a trial on the same
-placement. It is not part of the flow yet.
-
-Hold in shift mode is not repaired by the flow, which repairs with the
-functional constraints only. On the current tree shift mode misses hold by
-0.97 ns at the fast corner on 1,836 endpoints. Most of them are inputs
-(scan_en, the scan inputs on the receive pads, spi_cs_n) whose minimum
-input delay of 0 is counted from the clk pin, so they must make up the
-whole insertion delay of the tree. A hold repair in shift mode fixes them
-but slows the functional input paths that share those pads.
+The clock latency and span of each clock, the SRAM lead, the port groups,
+the functional slack with both corners loaded and the shift-mode hold slack
+before and after its repair are written to ``build/pallene/5_cts.rpt``. With
+both corners in one session, the transmit outputs' figures in that report
+are not valid (section 3.2).

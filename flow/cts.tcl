@@ -429,16 +429,19 @@ puts [format "forwarded clock pin %.3f ns after %.3f ns of balance" \
 # The SPI inputs arrive 18 ns after the falling edge of spi_sck, which
 # leaves 2 ns and the branch's latency for setup. In shift mode the same
 # pads need a data path longer than the clk mean for hold, since the SPI
-# registers then run on clk. The functional input of the SPI clock
-# multiplexer is therefore delayed until spi_sck reaches its registers at
-# the clk mean too. Only spi_miso launches from this branch, and it has
-# 22 ns to the host.
+# registers then run on clk, and the delay cells that give it at the fast
+# corner take about 3.9 ns at the slow one. The functional input of the SPI
+# clock multiplexer is therefore delayed until spi_sck reaches its
+# registers 1.2 ns after the clk mean. Only spi_miso launches from this
+# branch, and it has 22 ns to the host.
+set spi_lag 1.2
 foreach iterm $test_inputs {
     set mux [$iterm getInst]
     if {![string match *spi* [$mux getName]]} continue
     set function [$mux findITerm [expr {[[$iterm getMTerm] getName] eq "A1" ? "A0" : "A1"}]]
     set sense [lmap pin [dict get $registers spi_sck] {sta::sta_to_db_pin [get_pins $pin]}]
-    delay_to_targets [list [list spi_function_balance [list $function] [mean_latency clk] $sense]]
+    delay_to_targets [list [list spi_function_balance [list $function] \
+        [expr {[mean_latency clk] + $spi_lag}] $sense]]
     puts [format "spi_sck registers at %.3f ns against the clk mean %.3f ns" \
         [mean_latency spi_sck] [mean_latency clk]]
 }
