@@ -128,6 +128,7 @@ check-cases:
 
 cases:
 	python3 model/make_cases.py
+	python3 model/make_bench_cases.py
 
 bench:
 	signoff run signoff/pallene.toml --only lock,design,bench --out build/signoff/bench

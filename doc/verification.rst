@@ -33,8 +33,9 @@ Module                Function
 
 ``clk`` runs at the period given by ``+period_ns`` (10 ns). ``rx_clk`` runs
 300 ppm fast against 10 ns from a phase of 3.3 ns, so the two clocks drift
-against each other through every run. ``spi_sck`` runs at 40 ns during frames
-only. ``test_mode`` and ``scan_en`` are held at 0.
+against each other through every run. The ``abort`` run raises it to 25%
+fast for one symbol, with the bus idle around the change. ``spi_sck`` runs
+at 40 ns during frames only. ``test_mode`` and ``scan_en`` are held at 0.
 
 The run starts with ``rst_n`` high and ``spi_cs_n`` low. ``spi_cs_n`` rises at
 60 ns, and ``rst_n`` is low from 50 ns to 145.3 ns. Every reset net of the
@@ -74,18 +75,20 @@ section 2.2, gives for every carrier before the first merge.
 ------------
 
 The host sends write frames of 24 bits and read frames of 32 bits as the
-interface specification, section 2.3, gives. MISO is sampled just before
-each rising edge, so the sample before edge k holds the bit launched on
-edge k - 1. Every frame checks that MISO is low outside the 16 data bits of
-a read. The frames of concurrent processes are serialized.
+interface specification, section 2.3, gives. Longer frames carry ones on
+MOSI after the 32nd bit. MISO is sampled just before each rising edge, so
+the sample before edge k holds the bit launched on edge k - 1. Every frame
+checks that MISO is low outside the 16 data bits of a read. The frames of
+concurrent processes are serialized.
 
 2. Runs
 =======
 
 The runs are listed in the table below with the review findings and cases
 of the design review record that each covers. The model scenarios are
-those of the reference model's vector set. Runs that play several
-scenarios reset the chip between them.
+those of the reference model's vector set, except ``full_scale``, which the
+testbench's own generator writes with the model (section 2.3). Runs that
+play several scenarios reset the chip between them.
 
 .. list-table::
    :header-rows: 1
@@ -117,15 +120,19 @@ scenarios reset the chip between them.
        RW1C and ``irq``. CORE_FLUSH with chip select rising after the last
        bit at three phases, STATUS in the next frame, table recomputed once,
        registers kept, NOISE_FLOOR restored to FLOOR_MIN. RX_FLUSH keeps the
-       registers.
+       registers. A write frame and a read frame of 40 bits act as frames
+       of 24 and 32 bits, with MISO low after the data.
      - none
      - R6, R7
    * - ``bist``
      - BIST_START at carrier 1,000 of a streaming symbol. STATUS in the next
        frame, no carrier leaves while BIST holds the datapath, a further
        symbol dropped. BIST_BUSY clears, BIST_DONE and ``irq``,
-       BIST_FAIL = 0, STATUS = TW_READY and BIST_PASS. Then two frames of
-       two reference symbols and their merges compared.
+       BIST_FAIL = 0, STATUS = TW_READY and BIST_PASS. BIST_START right
+       after a CORE_FLUSH, while the twiddle table is computed: FLUSHING
+       set and TW_READY clear in the next frame, then BIST_DONE, BIST_FAIL
+       = 0 and STATUS = TW_READY and BIST_PASS. Then two frames of two
+       reference symbols and their merges compared.
      - ``flat``
      - R8
    * - ``resets``
@@ -151,7 +158,8 @@ scenarios reset the chip between them.
        next data symbol, bins 1,280 to 2,047 are undecided and send the
        estimates and weights of the symbol before the cut, unchanged. A
        model scenario named ``abort``, when the vector set holds one, is
-       played with every short symbol cut by RX_FLUSH and compared.
+       played with every short symbol cut by RX_FLUSH and compared. Then a
+       receive FIFO overflow, section 2.2.
      - ``flat``
      - R9, R13, case 2.2
    * - ``flat``
@@ -173,8 +181,10 @@ scenarios reset the chip between them.
      - R4
    * - ``echo``
      - Single paths at 0.5 and 10.5 samples and four paths up to 700.5
-       samples, echo entries and ECHO_COUNT compared.
-     - ``echo_half``, ``echo_ten``, ``echo_four``
+       samples, echo entries and ECHO_COUNT compared. A flat channel at
+       full receive scale and a reference symbol of zero carriers after
+       it, section 2.3.
+     - ``echo_half``, ``echo_ten``, ``echo_four``, ``full_scale``
      - R14
    * - ``weights``
      - Weights at a known 20 dB carrier SNR.
@@ -194,7 +204,7 @@ scenarios reset the chip between them.
        zero carriers with floor shifts 0, 2 and 6: NOISE_FLOOR equal to the
        floor recursion computed by the testbench, ECHO_COUNT 0. Two
        reference symbols with a threshold shift of 0: the whole echo list
-       held to the rules of section 2.1.
+       held to the rules of section 2.1 and compared with the model.
      - ``flat``, ``workload``
      - R5, R8, R12, R14, R24
 
@@ -206,8 +216,10 @@ checked.
 2.1 Checks derived from the specification
 -----------------------------------------
 
-The ``replay`` run uses inputs for which the model has no vectors and
-checks outcomes that follow from the specification alone.
+The ``replay`` run uses inputs for which the model's vector set has no
+scenario. It checks outcomes that follow from the specification, and the
+crowded echo list also against the model's lists, which the testbench's
+generator writes (section 2.3).
 
 * With zero carriers on a reference symbol the raw estimate, the impulse
   response and every tap power are exactly 0, since every rounding adds 1
@@ -217,16 +229,58 @@ checks outcomes that follow from the specification alone.
   bins and compares the lowest floor of bins 1,024 to 2,047 with
   NOISE_FLOOR. The shifts 0, 2 and 6 and the FLOOR_MIN values 0xFFFF,
   0x1235 and 0x0077 let the floor fall through most of its bits.
-* A threshold shift of 0 admits most noise bins as echoes, and the flat
-  scenario's reference symbol then gives a list of 23 entries. Every
-  entry below ECHO_COUNT must be valid, with a kept power of at most eight
-  significant bits, the beyond-guard flag set exactly for delays 507 to
-  1,541, and a rank below the entry before it. No two entries may lie 8
-  or fewer delays apart, and the entries from ECHO_COUNT to 31 read 0. The
-  run also requires at least 16 entries, so that the rules are judged on
-  a crowded list.
+* A threshold shift of 0 admits most noise bins as echoes, so the flat
+  scenario's reference symbol fills the list. Every entry below ECHO_COUNT
+  must be valid, with a kept power of at most eight significant bits, the
+  beyond-guard flag set exactly for delays 507 to 1,541, and a rank below
+  the entry before it. No two entries may lie 8 or fewer delays apart, and
+  the entries from ECHO_COUNT to 31 read 0.
+* The same two passes are compared with the model's echo list and
+  NOISE_FLOOR for every capacity from 16 to 32, since the testbench cannot
+  read ``ECHO_ENTRIES``. On this input the list ends one entry below its
+  capacity: the path at delay 0 is the strongest candidate and is decided
+  last, and it removes the entries at delays 6 and 2,042 near it (the
+  specification, sections 3.6.2 and 3.6.3). The model gives 15 entries for a
+  capacity of 16, 23 for 24 and 31 for 32, a different count for every
+  capacity, so ECHO_COUNT selects the capacity and the whole list must
+  then equal the model's. Both passes must select the same capacity. The
+  second pass takes TAP_CONFIG 0x4012, a long-term shift of 1 below its
+  start-up shift of 2, and FLOOR_MIN 0x0200, above the floor of 0x111 that
+  the first pass leaves. With ``ECHO_ENTRIES`` set to 24 and to 32 in
+  copies of the RTL, built outside the sign-off check, the run selected
+  those capacities and passed. A design whose list behaved as another
+  capacity from 16 to 32 than its parameter states would also pass.
 
-2.2 Timing taken from the specification
+2.2 Receive FIFO overflow
+-------------------------
+
+The ``abort`` run plays the flat scenario up to its last data symbol and
+sends that symbol with ``rx_clk`` 25% fast. Carriers then arrive every
+16 ns and leave every 20 ns, so across the 768 active bins of the upper
+band about 150 carriers pile up, more than the FIFO, the output queue and
+the carrier pipeline hold. The run requires that 15 to 767 carriers leave,
+each equal to the model's carrier of that symbol, that RX_OVERFLOW is the
+only event and raises ``irq``, and that clearing it drops ``irq``. The same
+symbol then follows at the normal rate: it is taken whole, raises no
+event, and its bins after the cut send the estimates and weights of the
+symbol before the overflow, as after a symbol cut by RX_FLUSH. On the
+present design 94 carriers leave before the overflow.
+
+2.3 Full-scale scenario
+-----------------------
+
+The ``full_scale`` scenario is written by the testbench's own generator,
+``model/make_bench_cases.py``, with the reference model. A flat
+channel at the full receive scale saturates the tap power of delay 0, so
+the load pass leaves G = 2^32 - 1 there. A reference symbol of zero
+carriers follows, and with the start-up shift of 1 of the second pass it
+leaves G at exactly 2^31, whose kept power is the whole value. The echo
+list must then rank delay 0 first at 0x8000_0000. Each reference symbol is
+followed by the data symbol that merges it, and every carrier, NOISE_FLOOR
+and the echo entries common to every capacity are compared with the model.
+The same generator writes the expected lists of section 2.1.
+
+2.4 Timing taken from the specification
 ---------------------------------------
 
 The runs rely on the figures listed in the table below.
@@ -339,9 +393,9 @@ undecided bins after a cut          one bit flipped on the bus after the cut,
                                     one carrier suppressed
 ==================================  ==============================================
 
-The checks of the ``replay`` run were seen to fail on the mutants of the
-sign-off mutants check listed in section 6, or on values corrupted in a
-copy of the testbench, as listed in the table below.
+The checks of the ``replay`` run were seen to fail on mutants of the
+sign-off mutants check, or on values corrupted in a copy of the
+testbench, as listed in the table below.
 
 ==================================  ==============================================
 Check                               Bad input
@@ -358,8 +412,6 @@ EVENTS and STATUS after ``rst_n``   reset left out, so that BIST_DONE and
 at the end of BIST                  BIST_PASS are read
 NOISE_FLOOR of zero taps            floor shifter select bit stuck at 0
                                     (mutant): 0x123D read against 0x1237
-echo list of at least 16 entries    echo list slot bookkeeping inverted
-                                    (mutant): 15 entries
 echo rank order                     power of entry 4 raised above entry 3
 echo spacing                        delay of entry 5 set 3 from entry 2
 beyond-guard flag                   flag of entry 2 inverted
@@ -367,13 +419,50 @@ kept power                          bit 0 of the power of entry 1 set
 entries at and above ECHO_COUNT     delay 0x8001 read for entry 30
 ==================================  ==============================================
 
+The checks added with the expected lists of section 2.1, the overflow of
+section 2.2 and the longer SPI frames were seen to fail on the bad inputs
+listed in the table below. Expected-list files were changed in a copy of
+the test case folder, given to the run with ``+cases``. The other faults
+were made in a copy of the testbench, or are mutants of the sign-off
+mutants check.
+
+==================================  ==============================================
+Check                               Bad input
+==================================  ==============================================
+echo list equal to the model's      one expected power changed from 0x6E80 to
+                                    0x6E00, and the expected-list file missing
+ECHO_COUNT the model's count for    the lines of capacity 16 removed
+some capacity
+same capacity in both passes        the counts of the second pass changed so that
+                                    15 entries select a capacity of 17
+model lines for every entry         one expected line removed
+carriers before an overflow         receive overflow term stuck at 0 (mutant),
+                                    with 1,262 carriers leaving, and a compare
+                                    with the next model carrier
+RX_OVERFLOW event and ``irq``       EVENTS expected 0, ``irq`` expected low
+bins after an overflow undecided    compared with the next carrier of the symbol
+                                    before the overflow
+read frame of 40 bits               0x1358 expected
+MISO low after the 32nd bit         high expected
+BIST_START during the twiddle       TW_READY expected set
+computation
+kept power of 2^31 (``full_scale``) long-term filter's tap power bit 0 stuck at 0
+                                    (mutant): entry 0 reads delay 1
+==================================  ==============================================
+
 5. Not covered
 ==============
 
 The cases below are not checked by the testbench.
 
-* RX_OVERFLOW cannot be caused from the pins, since the carrier path takes
-  one carrier a cycle and the bus delivers one every two cycles.
+* RX_OVERFLOW is caused only with ``rx_clk`` outside its stated
+  frequency, as in section 2.2. The carrier at which the FIFO is seen full
+  depends on the carrier pipeline and the output queue, which the
+  specification leaves to the design, so the testbench bounds it but does
+  not check it exactly. A FIFO that is seen full a few words early is not
+  caught (section 6).
+* No run places a symbol start on a full FIFO, since the FIFO drains
+  within a few hundred nanoseconds of an overflow.
 * An event in the same cycle as the write that clears it cannot be placed
   from the pins.
 * Test mode and scan shift are left to the scan shift simulation.
@@ -385,79 +474,106 @@ The cases below are not checked by the testbench.
 6. Mutants
 ==========
 
-The sign-off mutants check was run on the testbench with and without the
-``replay`` run, on the same draw. The figures are listed in the table
-below.
+The sign-off mutants check was run on the present testbench. The figures are
+listed in the table below.
 
-=======================  ==================  ==================  =====
-Draw                     Without ``replay``  With ``replay``     Bar
-=======================  ==================  ==================  =====
-all modules              21 of 30            24 of 30            26
-control logic            13 of 20            14 of 20            14
-=======================  ==================  ==================  =====
+=======================  ==================  =====
+Draw                     Caught              Bar
+=======================  ==================  =====
+all modules              26 of 30            26
+control logic            15 of 20            14
+=======================  ==================  =====
 
-The ``replay`` run catches the receive reset synchronizer clocked from
-``clk``, the floor shifter select bit, the echo list slot bookkeeping and
-the phase-reference unit that writes every symbol. The survivors and the
-reason why each is not caught are listed in the table below.
+Two further mutants of the draw were proved equivalent by the check and
+replaced. The ``abort`` run catches the receive port's overflow term stuck
+at 0, which lets 1,262 carriers of the fast symbol leave. The ``echo`` run
+catches bit 0 of the tap power stuck at 0 in the long-term filter, through
+the ``full_scale`` scenario: entry 0 then reads delay 1 and a power of
+0x6680_0000. The survivors and the reason why each is not caught are
+listed in the table below.
 
 ===========================================  ==============================================
 Survivor                                     Reason
 ===========================================  ==============================================
-``fft_multiply``, a row select of the k1     no input of the vector set or of the
-product stuck at 1                           ``replay`` run reaches the operand pattern
-                                             that it needs. In a run outside the
-                                             testbench, reference and data symbols of
-                                             six constant full-scale carrier values gave
-                                             the same registers and carriers with and
-                                             without the mutant. A transform of a new
-                                             input cannot be checked exactly without
-                                             model vectors
-``sram_1p`` of S0, read capture in every     the macro changes its data output only on a
-cycle                                        read, since read enable is the inverse of
-                                             write enable, so capturing in every cycle
-                                             gives the same register contents
-``spi_frame``, held address without reset    every frame loads the held address from its
-                                             own first byte before it raises a request,
-                                             and the first frame after reset starts after
-                                             ``rst_n`` has risen
-``fft_engine``, write index and cycle        in a run outside the testbench, the first
-count not cleared by flush                   frame after CORE_FLUSH was compared after
-                                             flushes at 84 instants: early in the IFFT,
-                                             at the first stage boundary, at the end of
-                                             the IFFT, in the tap pass, early in the FFT
-                                             and at the end of the FFT. It never
-                                             differed, so both are evidently restarted by
-                                             ``start``
-``tap_filter``, bit 0 of the tap power in    bit 0 of the power is 1 only when it
-the long-term filter stuck at 0              saturates at 2^32 - 1. G' then changes by at
-                                             most one unit, which the kept power of eight
-                                             bits hides, and which changes an echo
-                                             candidate only if a neighbouring bin lies
-                                             within one unit of it
-``sync_2ff`` of the read pointer, bit 0      it moves the fill level seen by the receive
-stuck at 0                                   side by one word, and the FIFO never holds
-                                             more than a few words, for the reason given
-                                             under RX_OVERFLOW in section 5
-``rx_port``, overflow term stuck at 0        it needs a full FIFO, as above
-``rx_port``, resynchronization to the next   it needs words of a symbol tail that cross
-first word stuck at 0                        after ``drop`` ends. Core control holds
-                                             ``drop`` for 16 cycles, and the read side
-                                             discards every word written before then
-``mbist`` done and ``phase_ref`` pipeline    the core reset is held for two ``clk`` edges
-valid without reset                          after ``rst_n`` rises, and both take their
-                                             next value from state that the reset
-                                             clears. ``rst_n`` at four instants around
-                                             the end of a BIST run and at carrier 1,300 of
-                                             a captured reference symbol showed no
-                                             difference
-``dd_update``, parity of stage 1 loaded in   it changes a carrier only while that carrier
-every cycle                                  waits in stage 1 and the next symbol's first
-                                             word is already offered. With the bus at one
-                                             carrier per two cycles, the waits after
-                                             short symbols last one cycle. In a run
-                                             outside the testbench, ten data symbols of
-                                             two carriers back to back sent the same
-                                             carriers as the same symbols spaced apart,
-                                             with and without the mutant
+``fft_multiply``, the negation of a Booth    equivalent. The digit 111 selects a zero
+digit stuck at 1                             magnitude. The mutant inverts it to all ones
+                                             and sets the row's correction bit, so the row
+                                             adds (2^17 - 1) + 1 in place of 2^17 at its
+                                             weight. The sum of the rows is unchanged for
+                                             every operand, and the carry-propagate add of
+                                             sum and carry gives the same product
+``sram_1p`` of S0, read capture in every     equivalent. The wrapper ties read enable to
+cycle                                        the inverse of write enable, so the macro
+                                             changes its data output only on a read, and
+                                             capturing in every cycle gives the same
+                                             register contents
+``fft_engine``, write index not cleared by   equivalent. A flush clears ``busy``, and the
+flush                                        write index is cleared in the next cycle by
+                                             the idle branch. The write enables are
+                                             cleared by the flush itself, and the gated
+                                             clock of the write address registers stops
+                                             with ``busy``
+``fft_engine``, cycle count not cleared by   equivalent. The count is used only while
+flush                                        ``busy`` is high, and ``start`` clears it
+                                             before ``busy`` rises again
+``dd_update``, parity of stage 1 loaded in   equivalent. Stage 1 keeps a carrier only
+every cycle                                  while it waits for a write-back, and the wait
+                                             holds ``car_ready`` low, so the symbol parity
+                                             cannot change under it. The take that loads
+                                             stage 1 never comes with a first word, since
+                                             bin 0 is not active
+``mbist`` done and ``phase_ref`` stage       unobservable in functional mode. Both are
+valid without reset                          loaded on every ``clk`` edge from state that
+                                             the reset clears, and the core reset is held
+                                             for two ``clk`` edges after ``rst_n`` rises,
+                                             so both are 0 before the reset ends
+``rx_port``, resynchronization to the next   unobservable with a drop of 16 cycles. Every
+first word stuck at 0                        word written before the receive side sees
+                                             ``drop`` has crossed before the emptying ends,
+                                             and after ``rst_n`` or ``drop`` the receive
+                                             side writes nothing before an accepted symbol
+                                             start, so the head word is a first word
+                                             whenever the skip would act
+``sync_2ff`` of the read pointer, bit 0      observable, not caught. The receive side sees
+stuck at 0                                   the FIFO full a few words early. With the
+                                             testbench outside the sign-off check,
+                                             ``rx_clk`` 4.5% to 30% fast gave 2 to 21
+                                             carriers fewer before the overflow than the
+                                             design, and the same carriers otherwise. The
+                                             overflow point depends on the carrier
+                                             pipeline and output queue, which the
+                                             specification does not give, so the
+                                             testbench bounds it without checking it
+                                             exactly
 ===========================================  ==============================================
+
+7. Coverage
+===========
+
+The sign-off coverage check was run on the present testbench. All runs
+together reach 98.5% of the RTL's lines (1,544 of 1,567) and 97.7% of its
+branches (592 of 606), against a bar of 90%. The branches not reached are
+listed in the table below with the reason.
+
+=============================================  ==============================================
+Branch                                         Reason
+=============================================  ==============================================
+default arms of the case statements in         no input leads to an unused state code
+``bank_arbiter``, ``core_ctrl`` and ``mbist``
+``mbist`` sequencer idle without ``start``     the sequencer's clock gate opens only with
+                                               ``start`` or ``busy``
+``fft_butterfly``, halved difference           reaches +32,768 only for a = 32,767 and
+saturated                                      b = -32,768. IFFT inputs are at most 16,384
+                                               in each part, and every stage halves, so no
+                                               value exceeds 16,384 times the square root of
+                                               2 in magnitude
+``fft_butterfly``, rounded product saturated   needs a product of 2^15 or more in the FFT,
+                                               which no scenario reaches, the full-scale
+                                               one included
+``reset_sync`` and ``spi_port``, test mode     ``test_mode`` is held at 0, and test mode is
+bypass                                         left to the scan shift simulation
+``spi_frame``, read response not back in time  the response is needed eight SPI bits,
+                                               320 ns, after the request, far more than the
+                                               two crossings take
+``tap_tracker``, pass counter held at 65,535   needs 65,535 tap tracker passes
+=============================================  ==============================================

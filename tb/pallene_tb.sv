@@ -147,7 +147,8 @@ module pallene_tb;
         end
     endtask
 
-    // rx_clk runs rx_ppm fast against 10 ns, from an odd phase
+    // rx_clk runs rx_ppm fast against 10 ns, from an odd phase. A run may
+    // change rx_ppm while the bus is idle; the next period follows it.
     task automatic rx_clock();
         int      period_ps;
         realtime high;
@@ -159,6 +160,10 @@ module pallene_tb;
         u_rx.rx_period = high + low;
         #3.3;
         forever begin
+            period_ps = int'(10000.0 / (1.0 + real'(rx_ppm) * 1.0e-6));
+            high = real'(period_ps / 2) / 1000.0;
+            low  = real'(period_ps - period_ps / 2) / 1000.0;
+            u_rx.rx_period = high + low;
             rx_clk = 1'b1;
             #(high);
             rx_clk = 1'b0;
@@ -755,6 +760,19 @@ module pallene_tb;
         u_spi.free_port();
         expect_reg(REG_TAP_CONFIG, 16'h2468, "write frame of 32 bits");
 
+        // Frames of 40 bits, past the frame counter's last edge
+        u_spi.take_port();
+        u_spi.frame({1'b0, REG_TAP_CONFIG, 16'h1357, 8'hFF}, 40, 40.0, miso_word);
+        u_spi.free_port();
+        expect_reg(REG_TAP_CONFIG, 16'h1357, "write frame of 40 bits");
+        u_spi.take_port();
+        u_spi.frame({1'b1, REG_TAP_CONFIG, 24'hFFFFFF}, 40, 40.0, miso_word);
+        u_spi.free_port();
+        checks++;
+        if (miso_word !== 32'h0000_1357) begin
+            fail($sformatf("REG: read frame of 40 bits returns %h, expected 00001357", miso_word));
+        end
+
         // R7: chip select rises 20 ns after the 24th edge, at several clk phases
         phase = '{0.0, 2.5, 5.0, 7.5};
         foreach (phase[k]) begin
@@ -856,6 +874,21 @@ module pallene_tb;
         expect_reg(REG_BIST_FAIL, 16'h0000, "BIST_FAIL");
         wait_status(ST_TW_READY, 1'b1, TWIDDLE_CYCLES, "TW_READY after BIST");
         expect_reg(REG_STATUS, 16'h0001 << ST_TW_READY | 16'h0001 << ST_BIST_PASS, "STATUS after BIST");
+        u_spi.write_reg(REG_EVENTS, 16'h003F);
+
+        // BIST_START while the twiddle table is computed after a core flush:
+        // the computation completes first, then BIST runs and passes
+        u_spi.write_reg(REG_CONTROL, CMD_CORE_FLUSH);
+        u_spi.write_reg(REG_CONTROL, CMD_BIST_START);
+        expect_status(16'h0001 << ST_TW_READY | 16'h0001 << ST_FLUSHING, 16'h0001 << ST_FLUSHING,
+                      "BIST_START during the twiddle computation");
+        expect_pin(irq, 1'b0, "irq before a BIST that waits for the twiddle table");
+        wait_irq(TWIDDLE_CYCLES + BIST_CYCLES, "BIST_DONE of a BIST that waited for the twiddle table");
+        expect_reg(REG_EVENTS, 16'h0001 << EV_BIST_DONE, "EVENTS after a BIST that waited for the twiddle table");
+        expect_reg(REG_BIST_FAIL, 16'h0000, "BIST_FAIL after a BIST that waited for the twiddle table");
+        wait_status(ST_TW_READY, 1'b1, TWIDDLE_CYCLES, "TW_READY after a BIST that waited for the twiddle table");
+        expect_reg(REG_STATUS, 16'h0001 << ST_TW_READY | 16'h0001 << ST_BIST_PASS,
+                   "STATUS after a BIST that waited for the twiddle table");
         u_spi.write_reg(REG_EVENTS, 16'h003F);
         u_spi.write_reg(REG_IRQ_ENABLE, 16'h0000);
 
@@ -1225,6 +1258,110 @@ module pallene_tb;
         end else begin
             $display("BENCH: no %s scenario in the vector set, cut symbols checked against the specification only", base);
         end
+
+        // A receive FIFO overflow cuts a symbol like a flush
+        rx_overflow();
+    endtask
+
+    // With rx_clk 25% fast, carriers arrive every 16 ns while the transmit
+    // bus sends one every 20 ns. Over the 768 active bins of the upper band
+    // about 150 carriers pile up, far more than the FIFO, the output queue
+    // and the carrier pipeline hold, so the FIFO fills within that band.
+    localparam int OVERFLOW_PPM = 250000;
+
+    // The flat scenario is played up to its last data symbol, which then
+    // streams with rx_clk fast. The symbol before it sends the estimates
+    // that it leaves in E0 and E1.
+    task automatic rx_overflow();
+        string base;
+        bit    ok;
+        int    normal_ppm;
+        int    fast_symbol;
+        int    earlier;
+        int    before_first;
+        int    cut_first;
+        int    model_first;
+        int    kept;
+        base = scenario("flat");
+        core_cycles(20);
+        chip_reset(50.0);
+        load_scenario(base, ok);
+        if (!ok) begin
+            return;
+        end
+        fast_symbol = u_rx.symbols - 1;
+        checks++;
+        if (fast_symbol < 2 || u_rx.is_prs(fast_symbol) || u_rx.count_of(fast_symbol) != BINS) begin
+            fail("OVERFLOW: the flat scenario does not end with a whole data symbol");
+            return;
+        end
+        configure(base);
+        u_spi.write_reg(REG_IRQ_ENABLE, 16'h0001 << EV_RX_OVERFLOW);
+
+        // Symbols before the last, compared with the model
+        $display("BENCH: receive FIFO overflow at %0t", $realtime);
+        model_first = 0;
+        for (int s = 0; s < fast_symbol; s++) begin
+            for (int bin = 0; bin < u_rx.count_of(s); bin++) begin
+                model_first += int'(active_bin(bin));
+            end
+        end
+        u_tx.start(0);
+        u_tx.stop_at(model_first);
+        catch_up();
+        u_rx.play(0, fast_symbol - 1);
+        drain("flat scenario before an overflow");
+        before_first = u_tx.received - 1536;
+        u_spi.write_reg(REG_EVENTS, 16'h003F);
+        expect_pin(irq, 1'b0, "irq before the overflow");
+
+        // Last symbol with rx_clk fast: the carriers that leave are the
+        // model's first carriers of that symbol, and the rest is dropped
+        u_tx.stop();
+        earlier    = u_tx.received;
+        normal_ppm = rx_ppm;
+        rx_ppm     = OVERFLOW_PPM;
+        u_rx.idle(2);
+        u_rx.lateness = u_rx.gap_of(fast_symbol);
+        u_rx.play(fast_symbol, fast_symbol);
+        rx_ppm = normal_ppm;
+        u_rx.idle(2);
+        core_cycles(DRAIN_CYCLES);
+        kept = u_tx.received - earlier;
+        checks++;
+        if (kept < 15 || kept >= 768) begin
+            fail($sformatf("TX: %0d carriers of a symbol streamed 25%% fast, expected 15 to 767", kept));
+        end
+        for (int k = 0; k < kept && k < 1536; k++) begin
+            checks++;
+            if (u_tx.received_word[earlier + k] !== u_tx.expect_line[model_first + k][32:0]) begin
+                fail($sformatf("TX: carrier %0d before the overflow sends %h, model %h", k,
+                               u_tx.received_word[earlier + k], u_tx.expect_line[model_first + k][32:0]));
+            end
+        end
+        expect_pin(irq, 1'b1, "irq with RX_OVERFLOW enabled");
+        expect_reg(REG_EVENTS, 16'h0001 << EV_RX_OVERFLOW, "EVENTS after an overflow");
+        u_spi.write_reg(REG_EVENTS, 16'h003F);
+        core_cycles(8);
+        expect_pin(irq, 1'b0, "irq after RX_OVERFLOW is cleared");
+
+        // The same symbol again at the normal rate is taken whole. Its bins
+        // after the cut are undecided and send the estimates and weights
+        // of the symbol before the overflow.
+        cut_first = u_tx.received;
+        u_rx.lateness = u_rx.gap_of(fast_symbol);
+        u_rx.play(fast_symbol, fast_symbol);
+        wait_received(cut_first + 1536, "data symbol after an overflow");
+        for (int k = kept; k < 1536 && kept > 0; k++) begin
+            checks++;
+            if (u_tx.received_word[cut_first + k] !== u_tx.received_word[before_first + k]) begin
+                fail($sformatf("TX: carrier %0d after the overflow sends %h, before it %h", k,
+                               u_tx.received_word[cut_first + k], u_tx.received_word[before_first + k]));
+            end
+        end
+        expect_reg(REG_EVENTS, 16'h0000, "EVENTS after the symbol that follows an overflow");
+        $display("BENCH: %0d carriers left before the overflow", kept);
+        required_checks += 800;
     endtask
 
     // ------------------------------------------------------------------------
@@ -1375,19 +1512,18 @@ module pallene_tb;
     endtask
 
     // Reads the whole echo list and checks the rules of the echo list
-    // section: rank order, kept power, spacing, guard flag, empty entries
-    task automatic check_echo_rules(input int least, input string what);
-        logic [15:0] count;
-        logic [15:0] delay [32];
-        logic [31:0] power [32];
+    // section: rank order, kept power, spacing, guard flag, empty entries.
+    // Returns the count and the entries as read.
+    task automatic check_echo_rules(input string what, output logic [15:0] count, output logic [15:0] delay [32],
+                                    output logic [31:0] power [32]);
         logic [15:0] high;
         logic [15:0] low;
         int          distance;
         int          lead;
         u_spi.read_reg(REG_ECHO_COUNT, count);
         checks++;
-        if (count < least || count > 32) begin
-            fail($sformatf("ECHO: %s: ECHO_COUNT %0d, expected %0d to 32", what, count, least));
+        if (count > 32) begin
+            fail($sformatf("ECHO: %s: ECHO_COUNT %0d above 32", what, count));
             return;
         end
         for (int entry = 0; entry < 32; entry++) begin
@@ -1426,21 +1562,113 @@ module pallene_tb;
                 end
             end
         end
-        $display("BENCH: %s: %0d echo entries checked", what, count);
+        $display("BENCH: %s: %0d echo entries checked against the rules", what, count);
+    endtask
+
+    // Expected lists of the crowded test, one per pass and per capacity from
+    // 16 to 32, as {capacity, pass, register or echo pseudo-address, value}
+    logic [39:0] crowded_line [0:4095];
+
+    // Compares the list as read with the model's list for the capacity whose
+    // count it shows. The pin-visible count tells the capacity, since the
+    // model gives a different count for every capacity on this input.
+    task automatic check_echo_model(input int pass, input logic [15:0] count, input logic [15:0] delay [32],
+                                    input logic [31:0] power [32], inout int capacity, input string what);
+        int          found;
+        int          compared;
+        int          entry;
+        int          field;
+        logic [15:0] value;
+        logic [15:0] floor_high;
+        logic [15:0] floor_low;
+        found = 0;
+        for (int i = 0; i < 4096 && crowded_line[i] !== 40'hFFFFFFFFFF; i++) begin
+            if (int'(crowded_line[i][31:24]) == pass && crowded_line[i][23:16] == 8'(REG_ECHO_COUNT) &&
+                crowded_line[i][15:0] == count) begin
+                found = int'(crowded_line[i][39:32]);
+            end
+        end
+        checks++;
+        if (found == 0) begin
+            fail($sformatf("ECHO: %s: ECHO_COUNT %0d is the model's count for no capacity from 16 to 32", what, count));
+            return;
+        end
+        if (capacity != 0 && found != capacity) begin
+            fail($sformatf("ECHO: %s: count %0d gives capacity %0d, an earlier pass gave %0d", what, count, found, capacity));
+        end
+        capacity = found;
+        u_spi.read_reg(REG_NOISE_FLOOR_HI, floor_high);
+        u_spi.read_reg(REG_NOISE_FLOOR_LO, floor_low);
+        compared = 0;
+        for (int i = 0; i < 4096 && crowded_line[i] !== 40'hFFFFFFFFFF; i++) begin
+            if (int'(crowded_line[i][39:32]) != capacity || int'(crowded_line[i][31:24]) != pass) begin
+                continue;
+            end
+            if (crowded_line[i][23:16] >= ECHO_PSEUDO_BASE) begin
+                entry = (int'(crowded_line[i][23:16]) - ECHO_PSEUDO_BASE) / 3;
+                field = (int'(crowded_line[i][23:16]) - ECHO_PSEUDO_BASE) % 3;
+                value = (field == 0) ? delay[entry] : (field == 1) ? power[entry][31:16] : power[entry][15:0];
+            end else if (crowded_line[i][23:16] == 8'(REG_NOISE_FLOOR_HI)) begin
+                value = floor_high;
+            end else if (crowded_line[i][23:16] == 8'(REG_NOISE_FLOOR_LO)) begin
+                value = floor_low;
+            end else begin
+                value = count;
+            end
+            checks++;
+            compared++;
+            if (value !== crowded_line[i][15:0]) begin
+                fail($sformatf("ECHO: %s: capacity %0d, model address %h reads %h, expected %h", what, capacity,
+                               crowded_line[i][23:16], value, crowded_line[i][15:0]));
+            end
+        end
+        checks++;
+        if (compared != 3 + 3 * int'(count)) begin
+            fail($sformatf("ECHO: %s: %0d model lines for %0d entries", what, compared, count));
+        end
+        $display("BENCH: %s: list of %0d entries equal to the model's for a capacity of %0d", what, count, capacity);
     endtask
 
     // With a threshold shift of 0 most noise bins are admitted, so the list
-    // fills and every rule of ranking and suppression is exercised
+    // fills and every rule of ranking and suppression is exercised. On this
+    // input the strongest path, at delay 0, is decided last and removes two
+    // entries near it, so a full list ends one entry below its capacity.
+    // The second pass takes a long-term shift of 1, below its start-up
+    // shift, and a FLOOR_MIN above the floor that the first pass leaves.
     task automatic crowded_echo_list();
+        string       path;
+        logic [15:0] count;
+        logic [15:0] delay [32];
+        logic [31:0] power [32];
+        int          capacity;
+        logic [15:0] tap_config [2];
+        logic [15:0] floor_min [2];
+        tap_config = '{16'h4052, 16'h4012};
+        floor_min  = '{16'h0077, 16'h0200};
+        path = {case_dir, "/crowded_echo.reg.hex"};
+        checks++;
+        if (!exists(path)) begin
+            fail($sformatf("ECHO: %s missing", path));
+            return;
+        end
+        for (int i = 0; i < 4096; i++) begin
+            crowded_line[i] = '1;
+        end
+        $readmemh(path, crowded_line);
+        capacity = 0;
         u_tx.stop();
-        u_spi.write_reg(REG_TAP_CONFIG, 16'h4052);
         for (int frame = 0; frame < 2; frame++) begin
+            u_spi.write_reg(REG_TAP_CONFIG, tap_config[frame]);
+            u_spi.write_reg(REG_FLOOR_MIN, floor_min[frame]);
             u_rx.lateness = u_rx.gap_of(0);
             u_rx.play(0, 0);
             wait_irq(32000, "REF_DONE with a threshold shift of 0");
             u_spi.write_reg(REG_EVENTS, 16'h003F);
-            check_echo_rules(16, $sformatf("echo list of pass %0d with a threshold shift of 0", frame + 1));
+            check_echo_rules($sformatf("echo list of pass %0d with a threshold shift of 0", frame + 1), count, delay, power);
+            check_echo_model(frame + 1, count, delay, power, capacity,
+                             $sformatf("echo list of pass %0d with a threshold shift of 0", frame + 1));
         end
+        required_checks += 2 * 48;
     endtask
 
     task automatic test_replay();
@@ -1494,7 +1722,7 @@ module pallene_tb;
     function automatic int watchdog_for(input string name);
         case (name)
             "floor":   return 10000;
-            "echo":    return 11000;
+            "echo":    return 12000;
             "offset":  return 4000;
             "resets":  return 6000;
             "replay":  return 6000;
@@ -1561,7 +1789,7 @@ module pallene_tb;
             "floor":     test_scenarios('{"snr_step"});
             "offset":    test_scenarios('{"offset", "doppler"});
             "slip":      test_scenarios('{"wrong_decision"});
-            "echo":      test_scenarios('{"echo_half", "echo_ten", "echo_four"});
+            "echo":      test_scenarios('{"echo_half", "echo_ten", "echo_four", "full_scale"});
             "weights":   test_scenarios('{"weights"});
             "replay":    test_replay();
             default:     fail({"unknown test ", test_name});

@@ -51,18 +51,25 @@ module spi_master (
     // One frame
     // ------------------------------------------------------------------------
 
-    // Sends the top bits of mosi_word, most significant first. MISO is sampled
-    // just before each rising edge, so sample k holds the bit launched on
-    // rising edge k-1. tail is the time from the last rising edge to chip
-    // select rising; SCK falls at the earlier of 20 ns and tail.
+    // Sends the top bits of mosi_word, most significant first, and ones
+    // after its 32 bits. MISO is sampled just before each rising edge, so
+    // sample k holds the bit launched on rising edge k-1. miso_word holds
+    // the first 32 samples, and every sample after them must be low. tail is
+    // the time from the last rising edge to chip select rising; SCK falls at
+    // the earlier of 20 ns and tail.
     task automatic frame(input logic [31:0] mosi_word, input int bits, input realtime tail,
                          output logic [31:0] miso_word);
         miso_word = '0;
         spi_cs_n  = 1'b0;
         for (int k = 0; k < bits; k++) begin
-            spi_mosi = mosi_word[31 - k];
+            spi_mosi = (k < 32) ? mosi_word[31 - k] : 1'b1;
             #(HALF_PERIOD);
-            miso_word = {miso_word[30:0], spi_miso};
+            if (k < 32) begin
+                miso_word = {miso_word[30:0], spi_miso};
+            end else if (spi_miso !== 1'b0) begin
+                $display("ERROR: SPI: MISO is %b on bit %0d of a %0d-bit frame", spi_miso, k, bits);
+                errors++;
+            end
             if (k == 7) begin
                 sampled_at = $realtime;
             end

@@ -35,10 +35,12 @@ vectors() {
     rm -rf "$out/cases"
     python3 model/make_cases.py --out "$out/cases" > "$out/cases.txt" 2>&1
     local status=0
+    python3 model/make_bench_cases.py --out "$out/cases" > "$out/bench_cases.txt" 2>&1 || status=1
     for file in "$out"/cases/*.hex; do
         cmp "$file" "tests/cases/$(basename "$file")" || status=1
     done
     [ "$(ls "$out"/cases/*.hex | wc -l)" -gt 0 ] || status=1
+    [ "$(ls "$out"/cases/*.hex | wc -l)" -eq "$(ls tests/cases/*.hex | wc -l)" ] || status=1
     grep -E '^(PASS|FAIL)  ' "$out/cases.txt"
     for check in $(awk '$1 == "FAIL" {print $2}' "$out/cases.txt"); do
         if grep -q "^model-$check " signoff/pending; then
@@ -57,7 +59,7 @@ vectors() {
 # ----------------------------------------------------------------------------
 
 function_checks() {
-    signoff run signoff/pallene.toml --only lock,design,bench,mutants --out "$out/function"
+    signoff run signoff/pallene.toml --only lock,design,bench,coverage,mutants --out "$out/function"
 }
 
 # ----------------------------------------------------------------------------
