@@ -38,31 +38,40 @@ North row (2P 1024x32)             385.37
 Sum                                2,018.29
 =================================  ==========
 
-The sum needs 534 rows of 3.78 um. The core has 545 rows (2,060.10 um), and
-the rest goes to the bands, which come out at 320.16 um (lower) and
-641.46 um (upper).
+The sum needs 534 rows of 3.78 um. The north row is placed on the row grid
+below the core's top edge, which takes up to one more row from the upper
+band, so the core has 535 rows (2,022.30 um). The bands then come out at
+320.16 um (lower) and 603.66 um (upper).
 
-The width follows from the placed cell area. Placement gives 585,224
-um\ :sup:`2` of cells (scan flops, ties and repair buffers included). The
-clock tree, hold repair and spare cells are expected to add 17.5% (the kit's
-usual 15 to 20%), which gives 687,638 um\ :sup:`2` at the end. With the
-macros this needs 4,585,223 um\ :sup:`2` at 52%, so the core is 4,637 sites
-of 0.48 um wide (2,225.76 um), 4,585,288 um\ :sup:`2` in all. The aspect ratio
-is 1.080. The south row then has 22.3 um to spare beside the keep-out square,
-enough for its halos. At placement the utilization is 49.8%.
+The width is bounded by the south row. Its four 416.64 um macros stand 30 um
+apart (1,756.56 um) east of the keep-out square, which is a fifth of the
+core width rounded up to 3.36 um, with a 10 um halo at each end. That needs
+a core width of at least 2,223.44 um, and the core is 4,637 sites of
+0.48 um (2,225.76 um). The aspect ratio is 1.101.
+
+The core was recomputed at RTL freeze from the placed cell area with
+ECHO_ENTRIES = 16. Placement gave 579,409 um\ :sup:`2` of cells (scan
+flops, ties and repair buffers included). With the macros, 52% would need a
+core of 4,377,090 um\ :sup:`2`, which is smaller than the macro plan allows
+(a trial core of 4,526 sites by 533 rows put a south macro into the keep-out
+square and left an upper band of 596.10 um). The smallest core that holds
+the plan, 4,501,154 um\ :sup:`2`, gives 50.6% at placement. The 52% target
+is therefore missed by 1.4 points, and the miss is listed in
+``signoff/pending``.
 
 The floorplan figures are listed in the table below.
 
 =============================  =========================
 Figure                         Value
 =============================  =========================
-Die                            3,032.16 x 2,869.02 um
-Core                           2,225.76 x 2,060.10 um
+Die                            3,032.16 x 2,831.22 um
+Die area                       8,584,712 um\ :sup:`2`
+Core                           2,225.76 x 2,022.30 um
 Core origin                    (403.20, 404.46) um
-Rows                           545 of 3.78 um
-Core area                      4,585,288 um\ :sup:`2`
+Rows                           535 of 3.78 um
+Core area                      4,501,154 um\ :sup:`2`
 Keep-out square                446.88 x 446.88 um
-Upper band                     641.46 um
+Upper band                     603.66 um
 Lower band                     320.16 um
 =============================  =========================
 
@@ -198,7 +207,7 @@ The drop is estimated below from the kit's sheet resistances (TopMetal1
   R\ :sub:`s` times pitch over width, 0.137 ohm a square for TopMetal2 and
   0.529 ohm for TopMetal1. A strip fed at both ends that draws a uniform
   current drops J R L\ :sup:`2` / 8 at its middle. TopMetal2 alone across
-  the 2,226 um width gives 1.9 mV, and TopMetal1 alone over the 2,060 um
+  the 2,226 um width gives 1.9 mV, and TopMetal1 alone over the 2,022 um
   height gives 6.1 mV. Both carry current together, so the stripes drop no
   more than 1.9 mV.
 * Ring. Five VDD pads feed a ring of about 8,800 um, so the longest run
@@ -268,9 +277,12 @@ irq                                  clk to port         10
 ===================================  ==================  =========
 
 In functional mode the scan data inputs (SCD) of every register carry a
-false path. With ``scan_en`` held at 0 they select nothing, and the chains
-link registers of clocks that are asynchronous in this mode. Shift mode
-times every chain link on clk, hold included.
+10 ns bound that ignores clock latency, with the hold check cut. With
+``scan_en`` held at 0 they select nothing, and the chains link registers of
+clocks that are asynchronous in this mode. The four links from the rx_data
+pads to the chain heads are cut for setup too, since the bound would also
+count their 4.5 ns input delay. Shift mode times every chain link on clk,
+hold included.
 
 The port budgets are those of the specification, counted at the pins.
 Outputs carry 10 pF and inputs a 1 ns transition at their pads. The flow
@@ -316,15 +328,25 @@ synth       flow/synth.tcl (Yosys)      build/pallene/1_synth.v
 floorplan   flow/floorplan.tcl          build/pallene/2_floorplan.odb
 pdn         flow/pdn.tcl                build/pallene/3_pdn.odb
 place       flow/place.tcl, scan.tcl    build/pallene/4_place.odb
+cts         flow/cts.tcl                build/pallene/5_1_cts.odb
+            flow/cts_shift.tcl          build/pallene/5_cts.odb
+route       flow/route.tcl              build/pallene/6_1_groute.odb
+            flow/droute.tcl             build/pallene/6_2_droute.odb,
+                                        build/pallene/6_route.odb
+final       flow/finish.tcl, finish.py  build/pallene/6_final.odb,
+                                        6_final.gds
+eco         flow/eco.tcl                build/pallene/7_eco.odb
 early       signoff --early             build/signoff/pallene.early
 check       flow/check_floorplan.tcl    none
+signoff     signoff run, own checks     build/signoff/pallene
 ==========  ==========================  ==============================
 
 ``make check`` holds the placed database to the floorplan and scan targets:
 utilization between 48% and 56%, core aspect ratio between 1.0 and 1.2, the
 keep-out square free of instances, rows, wires and grid with blockages on
 every routing layer, every pad on its edge with tx_clk in the middle of the
-transmit pads, every macro in R0 or MX with its pins toward the logic, no
+transmit pads, every macro in R0 or MX with its pins toward the logic, logic bands of at
+least 320 um (lower) and 600 um (upper) between the macro halos, no
 signal above Metal5, every register a scan flop on scan_en, four chains that
 reach from their scan inputs to their scan outputs, cover every scan flop
 once and differ in length by at most two, and every synchronizer first stage

@@ -78,6 +78,12 @@ input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 load_ff   = 10000.0
 
+# Lockup latches join the scan chains where they change clock branch
+[[allow]]
+what   = "latch"
+names  = ["lockup_*"]
+reason = "scan lockup latches, open while the launching clock is low"
+
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------

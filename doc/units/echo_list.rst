@@ -4,9 +4,11 @@
 The echo list keeps the strongest echoes of the channel found in one tap
 tracker pass, for the host to read over SPI. An echo is a local maximum of
 the long-term filtered power G over the 2,048 circular delays, admitted as
-an echo by the tap tracker (3.5.6). The list holds up to ``ECHO_ENTRIES`` entries
-(parameter, 24 planned, 16 to 32 accepted), each with its delay, its power
-and a beyond-guard flag, sorted from the strongest.
+an echo by the tap tracker (3.5.6). The list holds up to ``ECHO_ENTRIES`` entries,
+each with its delay, its power and a beyond-guard flag, sorted from the
+strongest. The parameter accepts 16 to 32. The chip is built with 16, which
+brings the placed design nearest its planned size (32,560 placed cells
+against about 32,000, where 24 entries gave 34,398).
 
 The list keeps the power of an entry to its eight leading bits. The kept
 power P is G with every bit below the eight most significant bits, counted
