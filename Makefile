@@ -100,8 +100,10 @@ CHECKS ?= $(BUILD)/checks
 check-scan: place
 	python3 signoff/checks/scan_shift.py --odb $(BUILD)/4_place.odb --build $(CHECKS)/scan_shift
 
+XCHECK_ARGS = --yosys prs_table --yosys core_ctrl --yosys tap_power --inline tap_adder
+
 check-xcheck:
-	python3 signoff/checks/xcheck.py --build $(CHECKS)/xcheck --yosys prs_table --yosys core_ctrl
+	python3 signoff/checks/xcheck.py --build $(CHECKS)/xcheck $(XCHECK_ARGS)
 
 check-floorplan: place
 	openroad -python -exit signoff/checks/floorplan.py --odb $(BUILD)/4_place.odb
@@ -121,6 +123,11 @@ check-cases:
 	    --def tests/cases/checks_current_density/grid.def \
 	    --ir tests/cases/checks_current_density > $(CHECKS)/case_em.log 2>&1; then exit 1; fi
 	grep -q "FAIL VDD Metal1" $(CHECKS)/case_em.log
+	rm -rf $(CHECKS)/case_xcheck_rtl && mkdir -p $(CHECKS)/case_xcheck_rtl && cp rtl/*.sv $(CHECKS)/case_xcheck_rtl/
+	sed -i '0,/tx_valid   <= 1.b0;/{/tx_valid   <= 1.b0;/d}' $(CHECKS)/case_xcheck_rtl/tx_port.sv
+	if python3 signoff/checks/xcheck.py --build $(CHECKS)/case_xcheck --rtl-dir $(CHECKS)/case_xcheck_rtl \
+	    $(XCHECK_ARGS) > $(CHECKS)/case_xcheck.log 2>&1; then exit 1; fi
+	grep -q "FAIL tx_valid" $(CHECKS)/case_xcheck.log
 
 # ----------------------------------------------------------------------------
 # Vectors, bench and continuous integration

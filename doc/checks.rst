@@ -109,14 +109,19 @@ Place                  Construct
 prs_table.sv, 16, 32   unpacked array parameter (``localparam ... [48]``)
 core_ctrl.sv, 262      two enum constants in a conditional assigned to an
                        enum variable without a cast
+tap_power.sv, 140      whole unpacked array assigned from a generate
+                       block's array
 =====================  ====================================================
 
 With ``--yosys MODULE`` the script reads that module through Yosys
 (``read_slang``, ``proc``) and gives Icarus the Verilog that Yosys writes,
-with every other module as a black box. The source is not changed. Such a
-module is more pessimistic about X than its RTL, because an unknown select
-gives an unknown result instead of taking the else branch. The check is run
-with both modules above named.
+with every other module as a black box, except those named with
+``--inline MODULE``, which are flattened into it. The source is not
+changed. Such a module is more pessimistic about X than its RTL, because an
+unknown select gives an unknown result instead of taking the else branch.
+The check is run with the three modules above named, and with tap_adder
+inlined into tap_power, since Icarus does not take the parameters that
+Yosys writes on a black box inside a generate block.
 
 The check does not look at ``tx_data``, at internal state or at outputs in
 test mode, and it runs the chip for 15 us only, well before the twiddle table
@@ -223,7 +228,8 @@ The damaged copy for ``xcheck.py`` is made and checked with these commands:
    mkdir -p build/checks/xcheck_bad && cp rtl/*.sv build/checks/xcheck_bad/
    sed -i '0,/tx_valid   <= 1.b0;/{/tx_valid   <= 1.b0;/d}' build/checks/xcheck_bad/tx_port.sv
    python3 signoff/checks/xcheck.py --build build/checks/xcheck_run_bad \
-       --rtl-dir build/checks/xcheck_bad --yosys prs_table --yosys core_ctrl
+       --rtl-dir build/checks/xcheck_bad --yosys prs_table --yosys core_ctrl \
+       --yosys tap_power --inline tap_adder
 
 The damaged floorplan copy is made and checked with these commands:
 

@@ -82,12 +82,17 @@ own_cases() {
     make check-cases
 }
 
+reset_xcheck() {
+    make check-xcheck
+}
+
 step vectors vectors
 step function function_checks
 step flow flow
 step early early
 step floorplan floorplan
 step own_cases own_cases
+step xcheck reset_xcheck
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

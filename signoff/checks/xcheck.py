@@ -49,13 +49,15 @@ def rtl_files(root, rtl_dir):
 # Icarus stops at some SystemVerilog that the RTL may legally use. A module
 # named with --yosys is read by Yosys and handed to Icarus as plain Verilog,
 # which leaves the source untouched but is more pessimistic on X than the RTL.
-def through_yosys(path, others, folder):
+# Modules named with --inline are read with it and flattened into it.
+def through_yosys(path, others, folder, inline):
     target = folder / f"{path.stem}_yosys.v"
-    boxes = " ".join(f"--blackboxed-module {other.stem}" for other in others if other.stem != path.stem)
+    boxes = " ".join(f"--blackboxed-module {other.stem}" for other in others
+                     if other.stem != path.stem and other.stem not in inline)
     files = " ".join(str(other) for other in others)
     command = ["yosys", "-q", "-p",
                f"read_liberty -lib {kit_models.liberty()}; read_slang --top {path.stem} {boxes} {files}; "
-               f"hierarchy -top {path.stem}; proc; opt_clean; write_verilog -noattr {target}"]
+               f"hierarchy -top {path.stem}; proc; flatten; opt_clean; write_verilog -noattr {target}"]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0 or not target.is_file():
         raise kit_models.ModelError(f"Yosys could not read {path}: {result.stdout[-400:]}{result.stderr[-400:]}")
@@ -68,6 +70,8 @@ def main():
     parser.add_argument("--rtl-dir", help="read every .sv file here instead of the design's list")
     parser.add_argument("--yosys", action="append", default=[], metavar="MODULE",
                         help="pass this module through Yosys before Icarus")
+    parser.add_argument("--inline", action="append", default=[], metavar="MODULE",
+                        help="flatten this module into the modules passed through Yosys")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
@@ -88,11 +92,11 @@ def main():
         files = rtl_files(root, args.rtl_dir)
         for path in files:
             if path.stem in args.yosys:
-                sources.append(through_yosys(path, files, folder))
+                sources.append(through_yosys(path, files, folder, args.inline))
                 print(f"{NAME}: note: {path} read through Yosys")
             else:
                 sources.append(path)
-        missing = set(args.yosys) - {path.stem for path in files}
+        missing = set(args.yosys + args.inline) - {path.stem for path in files}
         if missing:
             raise kit_models.ModelError(f"--yosys names no RTL file: {', '.join(sorted(missing))}")
         models = kit_models.cell_models(folder) + kit_models.sram_models() + kit_models.io_models()
