@@ -109,9 +109,14 @@ check-floorplan: place
 	openroad -python -exit signoff/checks/floorplan.py --odb $(BUILD)/4_place.odb
 
 check-final:
-	python3 signoff/checks/scan_shift.py --netlist $(BUILD)/6_final.v --build $(CHECKS)/scan_final
-	openroad -python -exit signoff/checks/floorplan.py --odb $(BUILD)/6_final.odb --gds $(BUILD)/6_final.gds
-	openroad -python -exit signoff/checks/current_density.py --odb $(BUILD)/6_final.odb --ir build/signoff/pallene/ir
+	status=0; \
+	python3 signoff/checks/scan_shift.py --netlist $(BUILD)/6_final.v --build $(CHECKS)/scan_final || status=1; \
+	openroad -python -exit signoff/checks/floorplan.py --odb $(BUILD)/6_final.odb --gds $(BUILD)/6_final.gds || status=1; \
+	for window in pallene pallene-fft; do \
+	    openroad -python -exit signoff/checks/current_density.py --odb $(BUILD)/6_final.odb \
+	        --ir build/signoff/$$window/ir || status=1; \
+	done; \
+	exit $$status
 
 # Each check must fail on its own bad input
 check-cases:
@@ -143,10 +148,15 @@ bench:
 ci:
 	bash tests/ci.sh
 
-# Full sign-off of the finished layout, then the own checks on it
+# Full sign-off of the finished layout, the transform window's power and
+# drop, and the own checks on the layout. Every part runs, and the target
+# fails if any of them does.
 signoff: final
-	signoff run signoff/pallene.toml
-	$(MAKE) check-final
+	status=0; \
+	signoff run signoff/pallene.toml || status=1; \
+	signoff run signoff/pallene.toml -D window=fft --only power,ir --out build/signoff/pallene-fft || status=1; \
+	$(MAKE) check-final || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -85,14 +85,16 @@ Python 3 with numpy.
 
 The test command is `make ci`, which `.ci/run` calls. It regenerates the
 vectors and compares them with the committed ones, runs the sign-off
-command's lock, design, bench and mutant checks, the flow through placement,
-the early sign-off on the placed database, the floorplan check and the own
-checks' bad inputs.
+command's lock, design, bench, coverage and mutant checks, the flow through
+placement, the early sign-off on the placed database, the floorplan check,
+the four-state reset check and the own checks' bad inputs.
 
 | Command | Result |
 |---|---|
 | `make place` | synthesis, floorplan, grid and placement in `build/pallene/` |
 | `make check`, `make early` | floorplan check and early sign-off of the placed database |
+| `make final` | clock trees, routing, GDS with seal ring and fill |
+| `make signoff` | everything from a clean checkout to GDS, `signoff run`, and the own checks on the final layout |
 | `make bench` | sign-off lock, design and bench checks |
 | `make cases` | regenerate `tests/cases/` from the model |
-| `make ci` | everything above |
+| `make ci` | the continuous-integration checks above |
