@@ -119,8 +119,8 @@ coordinates.
 
 The south-west corner of the core is reserved for the fab's process monitor.
 The square is a fifth of the core width on a side, rounded up to 446.88 um,
-a multiple of both track pitches. Rows that reach into it start again at its
-east edge. It carries a placement blockage and a routing blockage on every
+a multiple of both track pitches. Rows that reach into it start again one site
+east of its edge, since every cell's NWell reaches 0.24 um past its outline. It carries a placement blockage and a routing blockage on every
 routing and cut layer, and the Metal1 rails stop at the row ends, so no
 cell, wire or grid shape enters it.
 

@@ -228,8 +228,9 @@ block_channel u_tbank0 u_tbank1
 # ----------------------------------------------------------------------------
 
 # No rows, cells or wires on any layer in the square at the core's
-# south-west corner. Rows that reach into it restart at its east edge,
-# unless what is left is narrower than the shortest row kept.
+# south-west corner. Rows that reach into it restart one site east of its
+# edge, since every cell's NWell reaches 0.24 um past its outline, unless
+# what is left is narrower than the shortest row kept.
 set keep_x0 [dbu $core_x]
 set keep_y0 [dbu $core_y]
 set keep_x1 [dbu [expr {$core_x + $keepout}]]
@@ -245,9 +246,10 @@ foreach row [$block getRows] {
     set y      [$box yMin]
     set x_end  [$box xMax]
     odb::dbRow_destroy $row
-    set sites [expr {($x_end - $keep_x1) / $site_dbu}]
+    set sites [expr {($x_end - $keep_x1) / $site_dbu - 1}]
     if {$sites * $site_width >= $min_row} {
-        odb::dbRow_create $block $name $site $keep_x1 $y $orient HORIZONTAL $sites $site_dbu
+        odb::dbRow_create $block $name $site [expr {$keep_x1 + $site_dbu}] $y $orient HORIZONTAL \
+            $sites $site_dbu
     }
 }
 
