@@ -19,8 +19,8 @@ PDN_ID       := $(call stamp,$(FLOORPLAN_ID),flow/pdn.tcl)
 PLACE_ID     := $(call stamp,$(PDN_ID),flow/place.tcl flow/scan.tcl flow/snapshot.py $(SDC_FILE))
 CTS_ID       := $(call stamp,$(PLACE_ID),flow/cts.tcl flow/cts_shift.tcl constraints/shift.sdc)
 ROUTE_ID     := $(call stamp,$(CTS_ID),flow/route.tcl flow/droute.tcl)
-FINAL_ID     := $(call stamp,$(ROUTE_ID),flow/finish.tcl flow/finish.py)
-ECO_ID       := $(call stamp,$(FINAL_ID),flow/eco.tcl $(wildcard eco/timing.txt))
+ECO_ID       := $(call stamp,$(ROUTE_ID),flow/eco.tcl $(wildcard eco/timing.txt))
+FINAL_ID     := $(call stamp,$(ECO_ID),flow/finish.tcl flow/finish.py)
 
 # Runs a stage with its log and its wall-clock time
 define run_stage
@@ -73,13 +73,20 @@ $(BUILD)/cts.$(CTS_ID).done: $(BUILD)/place.$(PLACE_ID).done
 $(BUILD)/route.$(ROUTE_ID).done: $(BUILD)/cts.$(CTS_ID).done
 	$(call run_stage,route,$(BACK_END) flow/route.tcl && $(BACK_END) flow/droute.tcl)
 
-$(BUILD)/final.$(FINAL_ID).done: $(BUILD)/route.$(ROUTE_ID).done
-	$(call run_stage,final,$(BACK_END) flow/finish.tcl && \
+# The ECO stage repairs what the extracted parasitics show on the routed
+# database, and the final views are streamed from its result
+$(BUILD)/eco.$(ECO_ID).done: $(BUILD)/route.$(ROUTE_ID).done
+	$(call run_stage,eco,rm -rf $(BUILD)/eco_view && mkdir -p $(BUILD)/eco_view && \
+	    cp $(BUILD)/6_route.odb $(BUILD)/eco_view/6_final.odb && cp $(BUILD)/1_synth.v $(BUILD)/eco_view/ && \
+	    signoff run signoff/pallene.toml -D build=$(BUILD)/eco_view --only parasitics \
+	        --out $(BUILD)/eco_view/signoff && \
+	    ECO_SPEF=$(BUILD)/eco_view/signoff/parasitics $(BACK_END) flow/eco.tcl)
+
+$(BUILD)/final.$(FINAL_ID).done: $(BUILD)/eco.$(ECO_ID).done
+	$(call run_stage,final,FINAL_SOURCE=$(BUILD)/7_eco.odb $(BACK_END) flow/finish.tcl && \
 	    PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
 	    klayout -zz -n sg13g2 -r flow/finish.py)
 
-$(BUILD)/eco.$(ECO_ID).done: $(BUILD)/final.$(FINAL_ID).done
-	$(call run_stage,eco,$(BACK_END) flow/eco.tcl)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -153,8 +160,11 @@ ci:
 # fails if any of them does.
 signoff: final
 	status=0; \
+	signoff run signoff/pallene.toml -D window=fft --only power,ir --out build/signoff/pallene-fft \
+	    > $(BUILD)/logs/signoff-fft.log 2>&1 & transform=$$!; \
 	signoff run signoff/pallene.toml || status=1; \
-	signoff run signoff/pallene.toml -D window=fft --only power,ir --out build/signoff/pallene-fft || status=1; \
+	wait $$transform || status=1; \
+	cat $(BUILD)/logs/signoff-fft.log; \
 	$(MAKE) check-final || status=1; \
 	exit $$status
 
