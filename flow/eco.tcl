@@ -197,6 +197,33 @@ if {$eco_repair} {
 # Legalization of new and changed cells only
 # ----------------------------------------------------------------------------
 
+# Decap leaves gaps of one decap_8 or less, too narrow for a leaf buffer
+# or an upsized flop with every other cell locked. Decap within a few rows
+# of each new or resized cell is removed to make room.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} {
+        lappend changed [$inst getBBox]
+    }
+}
+set reach_x [dbu 20.0]
+set reach_y [dbu 8.0]
+set decap_removed 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    foreach near $changed {
+        if {[$box xMax] > [$near xMin] - $reach_x && [$box xMin] < [$near xMax] + $reach_x &&
+            [$box yMax] > [$near yMin] - $reach_y && [$box yMin] < [$near yMax] + $reach_y} {
+            odb::dbInst_destroy $inst
+            incr decap_removed
+            break
+        }
+    }
+}
+puts "decap cells removed beside changed cells: $decap_removed"
+
 set unchanged {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
