@@ -183,7 +183,7 @@ for instance in final_top.each_inst():
     box = instance.bbox()
     cell = final.cell(instance.cell_index)
     all_cells.insert(box)
-    if any(pya.GlobPattern(pattern).match(cell.name) for pattern in BLOCK_CELLS):
+    if any(pya.GlobPattern(pattern).match(cell.name) is not None for pattern in BLOCK_CELLS):
         hard_blocks.insert(box)
 all_cells.merge()
 hard_blocks.merge()
