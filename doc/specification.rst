@@ -172,3 +172,18 @@ wait is at most two cycles.
 
 A_DLY and B_DLY are tied to 1. The BIST clock pins are on the functional
 clock. No macro is enabled in the cycle before or after its BIST_EN changes.
+
+5. RTL freeze
+=============
+
+The RTL is frozen at commit eeeff93. The echo list is built with
+``ECHO_ENTRIES`` = 16, the low end of the accepted 16 to 32, because that
+brings the placed design nearest the planned 32,000 cells (32,555 placed
+cells in run pallene-4, against 34,398 at 24 entries). The core outline was
+recomputed from that placement and is fixed at 4,637 sites by 535 rows
+(2,225.76 by 2,022.30 um), the smallest core that holds the macro plan. The
+die is 3,032.16 by 2,831.22 um (8,584,712 um\ :sup:`2`) with the pad ring and
+seal ring. The derivation is in the physical design document, section 1.1.
+
+From the freeze on, an RTL change needs a reason from a report, a review
+or a failing test, and the reason is given with the change.

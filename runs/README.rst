@@ -25,6 +25,13 @@ pallene-3g    ce4c35e      global rte   -0.24     -2.62      -0.83      0       
 pallene-3b    scan_en buf  place        +0.082    0.000      -0.828     -         -      34,398    608,978
 pallene-3b    scan_en buf  cts          +0.24     -          +0.10      -         -      -         -
 pallene-3b    scan_en buf  route, stop  -         -          -          0         0      -         -
+p16           16 entries   place        +0.075    0.000      -0.814     -         -      32,560    579,409
+p16           16 entries   route        -         -          -          0         0      -         -
+p16b          533 rows     place        -0.169    -0.169     -0.834     -         -      32,558    579,349
+p16b          533 rows     global rte   -         -          -          7         -      -         -
+pallene-4     bc7e9d8      place        +0.092    0.000      -0.823     -         -      32,555    579,476
+pallene-4     bc7e9d8      cts          +0.002    0.000      +0.090     -         -      -         -
+pallene-4     bc7e9d8      route        -         -          -          0         0      -         -
 ============  ===========  ===========  ========  =========  =========  ========  =====  ========  =========================
 
 The runs up to pallene-2g were made on the integration working tree while
@@ -44,6 +51,8 @@ Record                                 Subject
 ``global-route-probe.rst``             run pallene-2g, the deep one-cycle paths sent to the RTL
 ``timing-fixes.rst``                   runs pallene-3 and pallene-3g after the RTL fixes
 ``back-end.rst``                       run pallene-3b and its trials: clock tree, routing, finish
+``rtl-freeze.rst``                     echo list size and outline, trials p16, p16b and p16c
+``pallene-4.rst``                      trial p16 and run pallene-4, the first full pass
 =====================================  =========================================================
 
 The placed layouts of runs pallene-2 and pallene-3 are in ``pallene-2/`` and
