@@ -113,15 +113,25 @@ clocks         clock-pin slew 568 ps at the typical corner     ECO stage: leaf b
 routing        43 signal ports on TopMetal2                    tool row: the ports sit on the bond pads
 lvs            9 of 27 items: wires touching the inner Metal1  fill kept off pads and macros (the
                of every pad and I/O filler                     pattern match that chose them was false)
-drc            had not ended when this was written
+drc            1,659,884 markers: fill spacing to drawn metal   fill kept off pads and macros; the
+               on Metal1 to Metal5 (M1Fil.c to M5Fil.c, at     window density items open, listed
+               pads and macros); Activ under 25% in the 800
+               um window that holds the keep-out square
+               (AFil.g2); Metal4 and Metal5 under 25% in
+               windows over the macros (M4Fil.h, M5Fil.h)
 =============  ==============================================  ==========================================
 
 The pointer synchronizers' first stages fed lockup latches because the
 trial's placement predates the fix of the scan stitching's pattern (commit
-c52be93). In the tap-pass window the per-instance power of the final
-netlist sums to 106.7 mW: 31.9 mW in the nine macros, 45.9 mW in the pads
-and 28.8 mW in the standard cells. The static drop passed on both supply
-nets.
+c52be93). Sign-off put power at 110.3 mW in the tap-pass window (35.5 mW in the
+macros, 45.9 mW in the pads) and the static drop at 0.50% (5.97 mV)
+against 1.6%. The per-instance power of the final netlist sums to 106.7 mW: 31.9 mW in the nine macros, 45.9 mW in the pads
+and 28.8 mW in the standard cells. The transform window (``-D window=fft``,
+606,081 to 689,816 ns of the workload run) gave 127.5 mW (63.4 mW in the
+pads, whose transmit outputs toggle most then) and a drop of 0.53%
+(6.40 mV). The own current-density check on both windows' drop files
+passed every layer and cut of both supplies, the worst at 29.0% of the 70%
+limit.
 
 2. Run pallene-4
 ================

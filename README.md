@@ -12,52 +12,59 @@ decision-directed path refines every carrier's estimate from each data
 symbol. The chip has a 61-pad ring, about 32,000 standard cells and nine
 SRAM macros.
 
-![Placed layout, run pallene-3](runs/pallene-3/placed.png)
+![Routed layout, run pallene-4](runs/pallene-4/routed.png)
 
-The picture shows the placed design of run pallene-3 (commit ce4c35e, see
-runs/): the
-transform banks and twiddle table along the north edge, the tap-state banks
-in the middle, the estimate and previous-carrier banks along the south edge,
-and the process-monitor keep-out square in the south-west corner.
+The picture shows the routed and filled layout of run pallene-4 (layout
+from commit bc7e9d8, see runs/): the transform banks and twiddle table
+along the north edge, the tap-state banks in the middle, the estimate and
+previous-carrier banks along the south edge, the process-monitor keep-out
+square in the south-west corner, and the 61 pads with their bond pads
+around the core.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the reference
-model, the constraints and the flow through placement are complete and at
-full size. The back end has run once (run pallene-3b): the clock tree with
-the SRAMs' early clock and aligned port registers, and routing to zero
-detailed-route violations, but the run was stopped in its third antenna
-round before the routed database was written. The GDS and the full
-sign-off run are the next work, so every layout, IR and deck figure below
-is still open.
+The design is **not signed off**. RTL freeze is declared (section 5 of the
+specification): ECHO_ENTRIES is 16, and the outline is fixed at the smallest
+core that holds the macro plan. Run pallene-4 is the first pass from an
+empty build folder through clock trees, routing, ECO, fill and seal ring to
+a GDS and a full sign-off run. Trial p16, a pass on an earlier placement,
+reached a full sign-off verdict (SIGNOFF FAIL) that named every class of
+miss, and the fixes for most of them went into pallene-4. Sign-off of
+pallene-4 itself takes about two hours and had not ended when this was
+written.
 
 The targets are compared with the measured results in the table below.
 Each figure names the run that made it and the commit it was made from.
+Figures of pallene-4 come from its sign-off run unless the row says
+otherwise.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at the slow corner with OCV | 10 ns | +0.082 ns placed, -0.24 ns at global route (ideal clocks) | pallene-3, pallene-3g, ce4c35e |
-| Hold at the fast corner | met | +0.10 ns internal after the clock tree (both corners in one session); shift mode -0.97 ns, open | pallene-3b, ed30962 |
-| Reference symbol processing | at most 30,000 cycles | 26,282 cycles (bench_prs_cycles) | bench workload, 6ef2576 |
-| Carrier in to estimate out | at most 24 cycles | 16 cycles (bench_latency_cycles) | bench workload, 6ef2576 |
-| Placed standard cells | about 32,000 | 33,487 at ECHO_ENTRIES = 24 (29,822 at synthesis) | pallene-3, ce4c35e |
-| Utilization | 52% | 50.1% at placement | pallene-3, ce4c35e |
-| Core aspect ratio | 1.0 to 1.2 | 1.080 (2,225.76 x 2,060.10 um) | pallene-3, ce4c35e |
+| Core clock, setup at the slow corner with OCV | 10 ns | +0.002 ns after the clock tree (placement parasitics); -1.220 ns on sign-off's parasitics of the routed database before the ECO stage, whose result is not judged yet; trial p16 -0.139 ns at sign-off | pallene-4, bc7e9d8; p16, 8b4e8fd |
+| Hold at the fast corner | met | func +0.090 ns, shift +0.050 ns after the clock tree; trial p16 at sign-off: func met, shift -0.266 ns (listed) | pallene-4, bc7e9d8; p16, 8b4e8fd |
+| Reference symbol processing | at most 30,000 cycles | 26,282 cycles (bench_prs_cycles) | bench, 79989d6 |
+| Carrier in to estimate out | at most 24 cycles | 16 cycles (bench_latency_cycles) | bench, 79989d6 |
+| Placed standard cells | about 32,000 | 32,555 at ECHO_ENTRIES = 16 | pallene-4, bc7e9d8 |
+| Utilization | 52% | 50.6% at placement, the most that the macro plan allows at this size (runs/rtl-freeze.rst) | pallene-4, bc7e9d8 |
+| Core aspect ratio | 1.0 to 1.2 | 1.101 (2,225.76 x 2,022.30 um) | pallene-4, bc7e9d8 |
+| Die area | goal at freeze | 8,584,712 um2 (3,032.16 x 2,831.22 um) | pallene-4, bc7e9d8 |
 | Pads | 61 | 61 | rtl/pallene_chip.sv |
-| Scan chains | 4, intact after reordering | 4 chains of 1,254 to 1,255 flops; shift simulation intact on the placed netlist (final netlist open) | pallene-3, ce4c35e |
-| Memory BIST on nine macros | passes on the final netlist | passes on RTL (bench run bist); final netlist open | bench bist, 6ef2576 |
-| Sign-off function checks | lock, design, bench, mutants pass | lock, design, bench pass (12 runs); mutants 24 of 30 (bar 26, pending) and 14 of 20 in control logic (bar met) | bench and mutants, a8baafb |
-| Static IR drop | at most 1.6% at the peak workload | open | - |
-| Current density | under 70% of the LEF limit | open | - |
-| Decap | at least half of free row area | open | - |
-| Spare cells | about 2%, within 150 um | open | - |
-| Antenna, DRC, LVS | zero | open | - |
+| Scan chains | 4, intact after reordering | 4 chains of 1,198 to 1,199 flops | pallene-4, bc7e9d8 |
+| Memory BIST on nine macros | passes on the final netlist | gatesim passed all 24 runs, bist included, on the synthesized and final netlists | p16, 8b4e8fd |
+| Sign-off function checks | lock, design, bench, coverage, mutants pass | pass: 12 runs, coverage 98.5% lines and 97.7% branches, mutants 26 of 30 and 15 of 20 | bench, coverage and mutants, 79989d6 |
+| Clock-domain crossings | every crossing listed | 4 unlisted (rx_data to the chain heads, listed miss) | p16, 8b4e8fd |
+| Static IR drop | at most 1.6% at the peak workload | 0.50% (5.97 mV) in the tap-pass window at 110.3 mW; 0.53% (6.40 mV) in the transform window at 127.5 mW | p16, 8b4e8fd |
+| Current density | under 70% of the LEF limit | worst 29.0% of the 70% limit (tap-pass window), 26.7% (transform window), own check | p16, 8b4e8fd |
+| Decap | at least half of free row area | 60.0% before the ECO stage | pallene-4, bc7e9d8 |
+| Spare cells | about 2%, within 150 um | 2.26% of cell area, farthest cell 142.6 um | pallene-4, bc7e9d8 |
+| Antenna | zero | 0 after routing | pallene-4, bc7e9d8 |
+| DRC, LVS | zero | open: pallene-4's run had not ended. Trial p16: 1,659,884 DRC markers, nearly all fill too close to pad and macro metal, and LVS wires touching the pads, both from fill over the pads and macros (fixed in b9f59b2); window density under 25% at the keep-out square (Activ) and over the macros (Metal4, Metal5), listed | p16, 8b4e8fd |
 
-What is open is listed in `signoff/pending`, with the reason and the figure
-of each miss. The reference model's own property checks pass 24 of 25; the
-noise floor's step for a 20 dB SNR step reads 17.0 dB against the check's
-20 +- 2 dB window, because band-edge leakage holds the floor at high SNR
-(see doc/model.rst).
+Every miss is listed in `signoff/pending` with its figure and cause, and
+the next steps are in runs/pallene-4.rst. The reference model's own
+property checks pass 24 of 25; the noise floor's step for a 20 dB SNR step
+reads 17.0 dB against the check's 20 +- 2 dB window, because band-edge
+leakage holds the floor at high SNR (see doc/model.rst).
 
 ## Repository
 
