@@ -175,3 +175,20 @@ With every other cell locked, the gaps left between decap cells are one
 decap_8 wide or less. Decap within 20 um and two rows of each new or
 resized cell now goes first (1,740 cells), and the second attempt placed
 every cell and rerouted 223 nets.
+Detailed routing of the touched nets reached 0 violations, the antenna
+check found 2 nets, and one more round left 0 violations and 0 antenna
+nets. On the platform's nominal extraction after the edits, setup was
++0.273 ns and hold +0.087 ns with both corners loaded (transmit outputs
+aside). The stage took 63 minutes, most of it in the two detailed routes,
+which rerun the router's first passes over the whole die.
+
+2.3 Sign-off
+------------
+
+``make signoff`` streamed the GDS and started the full sign-off run and
+the transform window's run at about 02:45. A full run took about two hours
+on trial p16 (LVS 110 minutes, DRC 126 minutes, the RTL check 93 minutes,
+all in parallel), so the verdict of pallene-4 had not been reached when
+this record was written. Its results will be in
+``build/signoff/pallene/report.json`` of the run's build folder.
+

@@ -14,8 +14,9 @@ SRAM macros.
 
 ![Routed layout, run pallene-4](runs/pallene-4/routed.png)
 
-The picture shows the routed and filled layout of run pallene-4 (layout
-from commit bc7e9d8, see runs/): the transform banks and twiddle table
+The picture shows the routed layout of run pallene-4 with its fill cells
+(placement, tree and routing from commit bc7e9d8, ECO from 6661a35, see
+runs/): the transform banks and twiddle table
 along the north edge, the tap-state banks in the middle, the estimate and
 previous-carrier banks along the south edge, the process-monitor keep-out
 square in the south-west corner, and the 61 pads with their bond pads
