@@ -192,3 +192,23 @@ all in parallel), so the verdict of pallene-4 had not been reached when
 this record was written. Its results will be in
 ``build/signoff/pallene/report.json`` of the run's build folder.
 
+3. Next steps
+=============
+
+The misses that the flow does not yet mend, each listed in
+``signoff/pending``, call for the following work.
+
+* A latch at each chain head, open while clk is high, in place of the
+  functional cut of the four links from the rx_data pads. Its hold check
+  falls on the far edge, so no delay cells are needed, and the links keep
+  the 10 ns bound that the crossings and constrained checks ask for.
+* Room for shift-mode hold on spi_mosi and spi_cs_n after routing: a
+  larger lag of the SPI branch and a shift-mode session in the ECO stage.
+* Window density: more Activ fill in the channels around the keep-out
+  square, and Metal4 and Metal5 coverage over the macros.
+* ``signoff run --record`` once a full run of pallene-4 has ended, so that
+  ``runs/signoff.csv`` holds its figures.
+* The routing and ECO stages' reports give slack with both corners loaded,
+  which the forwarded clock spoils for the transmit outputs. They should
+  time one corner a session, as the tree stage's checks here did.
+

@@ -36,8 +36,8 @@ written.
 
 The targets are compared with the measured results in the table below.
 Each figure names the run that made it and the commit it was made from.
-Figures of pallene-4 come from its sign-off run unless the row says
-otherwise.
+Figures of pallene-4 come from its own stage reports, since its sign-off
+run had not ended; sign-off figures come from trial p16.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -58,7 +58,7 @@ otherwise.
 | Current density | under 70% of the LEF limit | worst 29.0% of the 70% limit (tap-pass window), 26.7% (transform window), own check | p16, 8b4e8fd |
 | Decap | at least half of free row area | 60.0% before the ECO stage | pallene-4, bc7e9d8 |
 | Spare cells | about 2%, within 150 um | 2.26% of cell area, farthest cell 142.6 um | pallene-4, bc7e9d8 |
-| Antenna | zero | 0 after routing | pallene-4, bc7e9d8 |
+| Antenna | zero | 0 after routing and after the ECO stage (check_antennas) | pallene-4, bc7e9d8 |
 | DRC, LVS | zero | open: pallene-4's run had not ended. Trial p16: 1,659,884 DRC markers, nearly all fill too close to pad and macro metal, and LVS wires touching the pads, both from fill over the pads and macros (fixed in b9f59b2); window density under 25% at the keep-out square (Activ) and over the macros (Metal4, Metal5), listed | p16, 8b4e8fd |
 
 Every miss is listed in `signoff/pending` with its figure and cause, and
