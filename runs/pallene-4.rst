@@ -185,12 +185,62 @@ which rerun the router's first passes over the whole die.
 2.3 Sign-off
 ------------
 
-``make signoff`` streamed the GDS and started the full sign-off run and
-the transform window's run at about 02:45. A full run took about two hours
-on trial p16 (LVS 110 minutes, DRC 126 minutes, the RTL check 93 minutes,
-all in parallel), so the verdict of pallene-4 had not been reached when
-this record was written. Its results will be in
-``build/signoff/pallene/report.json`` of the run's build folder.
+``make signoff`` streamed the GDS (11 minutes) and started the full
+sign-off run and the transform window's run. A full run took about two
+hours on trial p16 (LVS 110 minutes, DRC 126 minutes, the RTL check 93
+minutes, all in parallel), so the verdict of pallene-4 had not been
+reached when this record was written. The checks that had ended are listed
+in the table below.
+
+==============  ======  =================================================
+Check           Result  Items
+==============  ======  =================================================
+lock, design,   pass
+size,
+structure,
+placement,
+antenna,
+bench, equiv,
+parasitics,
+corners, grid,
+sdc,
+exceptions,
+coverage
+crossings       open    11 of 12, the four rx_data links (listed)
+constrained     open    18 of 19, the same links (listed)
+slack           open    40 of 42: shift hold -0.094 ns fast, -0.038 ns
+                        typical (listed)
+electrical      fail    7 of 19: 28 slew and 35 capacitance pins over at
+                        the slow corner, SRAM data pins' slew at typical
+                        and fast
+clocks          fail    14 of 16: clock-pin slew 396.58 ps at typical on
+                        38 pins
+==============  ======  =================================================
+
+The worst slack of each mode and corner, read from the run's reports, is
+listed in the table below. Setup now meets the 10 ns clock with margin in
+functional mode, where trial p16 missed by 0.139 ns.
+
+=============  ==========  =========
+Mode, corner   Setup, ns   Hold, ns
+=============  ==========  =========
+func, slow     +0.201      +0.237
+func, typical  +0.566      +0.131
+func, fast     +0.772      +0.069
+shift, slow    +3.169      +0.080
+shift, typical +5.905      -0.038
+shift, fast    +7.454      -0.094
+=============  ==========  =========
+
+The ECO stage halved the electrical misses of the trial (74 slew and 49
+capacitance pins at the slow corner) but did not clear them. It repairs
+with the slow and fast views only, loads the SRAMs' -55 C view where
+sign-off reads the -40 C one, and changes nets on estimated parasitics.
+The leaf buffers did not clear the clock-pin slew either (38 pins at
+396.58 ps, against 32 pins at 568 ps in the trial), and the remaining slow
+edges are not yet traced. Both are listed in ``signoff/pending``. The
+shift-mode hold misses moved from the SPI inputs of the trial to scan
+links, since the ECO stage times the functional mode only.
 
 3. Next steps
 =============
@@ -202,8 +252,10 @@ The misses that the flow does not yet mend, each listed in
   functional cut of the four links from the rx_data pads. Its hold check
   falls on the far edge, so no delay cells are needed, and the links keep
   the 10 ns bound that the crossings and constrained checks ask for.
-* Room for shift-mode hold on spi_mosi and spi_cs_n after routing: a
-  larger lag of the SPI branch and a shift-mode session in the ECO stage.
+* A shift-mode hold session in the ECO stage, on sign-off's parasitics,
+  with a larger lag of the SPI branch to leave its inputs setup room.
+* The ECO stage's repair with the typical view and the SRAMs' -40 C view
+  loaded, and the clock-pin slew traced to its drivers.
 * Window density: more Activ fill in the channels around the keep-out
   square, and Metal4 and Metal5 coverage over the macros.
 * ``signoff run --record`` once a full run of pallene-4 has ended, so that

@@ -36,13 +36,14 @@ written.
 
 The targets are compared with the measured results in the table below.
 Each figure names the run that made it and the commit it was made from.
-Figures of pallene-4 come from its own stage reports, since its sign-off
-run had not ended; sign-off figures come from trial p16.
+Figures of pallene-4 come from its sign-off run where the row names the
+ECO commit, and from its stage reports otherwise. Its LVS, DRC, IR and RTL
+checks had not ended, so those figures come from trial p16.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at the slow corner with OCV | 10 ns | +0.002 ns after the clock tree (placement parasitics); -1.220 ns on sign-off's parasitics of the routed database before the ECO stage, whose result is not judged yet; trial p16 -0.139 ns at sign-off | pallene-4, bc7e9d8; p16, 8b4e8fd |
-| Hold at the fast corner | met | func +0.090 ns, shift +0.050 ns after the clock tree; trial p16 at sign-off: func met, shift -0.266 ns (listed) | pallene-4, bc7e9d8; p16, 8b4e8fd |
+| Core clock, setup at the slow corner with OCV | 10 ns | met: +0.201 ns (func, slow), shift +3.169 ns; -1.220 ns before the ECO stage | pallene-4, bc7e9d8 and ECO 6661a35 |
+| Hold at the fast corner | met | func +0.069 ns; shift -0.094 ns on 22 endpoints (and -0.038 ns at the typical corner), listed | pallene-4, bc7e9d8 and ECO 6661a35 |
 | Reference symbol processing | at most 30,000 cycles | 26,282 cycles (bench_prs_cycles) | bench, 79989d6 |
 | Carrier in to estimate out | at most 24 cycles | 16 cycles (bench_latency_cycles) | bench, 79989d6 |
 | Placed standard cells | about 32,000 | 32,555 at ECHO_ENTRIES = 16 | pallene-4, bc7e9d8 |
@@ -53,9 +54,11 @@ run had not ended; sign-off figures come from trial p16.
 | Scan chains | 4, intact after reordering | 4 chains of 1,198 to 1,199 flops | pallene-4, bc7e9d8 |
 | Memory BIST on nine macros | passes on the final netlist | gatesim passed all 24 runs, bist included, on the synthesized and final netlists | p16, 8b4e8fd |
 | Sign-off function checks | lock, design, bench, coverage, mutants pass | pass: 12 runs, coverage 98.5% lines and 97.7% branches, mutants 26 of 30 and 15 of 20 | bench, coverage and mutants, 79989d6 |
-| Clock-domain crossings | every crossing listed | 4 unlisted (rx_data to the chain heads, listed miss) | p16, 8b4e8fd |
+| Clock-domain crossings | every crossing listed | 11 of 12 items; 4 unlisted (rx_data to the chain heads, listed miss) | pallene-4, bc7e9d8 |
 | Static IR drop | at most 1.6% at the peak workload | 0.50% (5.97 mV) in the tap-pass window at 110.3 mW; 0.53% (6.40 mV) in the transform window at 127.5 mW | p16, 8b4e8fd |
 | Current density | under 70% of the LEF limit | worst 29.0% of the 70% limit (tap-pass window), 26.7% (transform window), own check | p16, 8b4e8fd |
+| Slew, capacitance, fanout | Liberty and SDC limits | 28 slew and 35 capacitance pins over at the slow corner, SRAM data pins' slew over at typical and fast, listed; fanout met | pallene-4, bc7e9d8 and ECO 6661a35 |
+| Clock-pin slew | at most 150 ps at typical | 396.58 ps on 38 of 4,841 pins, listed | pallene-4, bc7e9d8 and ECO 6661a35 |
 | Decap | at least half of free row area | 60.0% before the ECO stage | pallene-4, bc7e9d8 |
 | Spare cells | about 2%, within 150 um | 2.26% of cell area, farthest cell 142.6 um | pallene-4, bc7e9d8 |
 | Antenna | zero | 0 after routing and after the ECO stage (check_antennas) | pallene-4, bc7e9d8 |
