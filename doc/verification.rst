@@ -446,8 +446,8 @@ read frame of 40 bits               0x1358 expected
 MISO low after the 32nd bit         high expected
 BIST_START during the twiddle       TW_READY expected set
 computation
-kept power of 2^31 (``full_scale``) long-term filter's tap power bit 0 stuck at 0
-                                    (mutant): entry 0 reads delay 1
+kept power of 2^31                  long-term filter's tap power bit 0 stuck at 0
+(``full_scale``)                    (mutant): entry 0 reads delay 1
 ==================================  ==============================================
 
 5. Not covered

@@ -96,29 +96,29 @@ are listed in the table below.
 =============  ==============================================  ==========================================
 Check          Trial p16                                       Before pallene-4
 =============  ==============================================  ==========================================
-crossings      rx_data[0..3] taken as asynchronous inputs      open, listed: the cut that causes it stays
-               (4 crossings); two pointer synchronizer first
+crossings      rx_data[0..3] taken as asynchronous inputs (4   open, listed: the cut that causes it stays
+               crossings); two pointer synchronizer first
                stages fed lockup latches
 constrained    rx_clk to clk: no bound on the four links to    open, listed
                the chain heads
 electrical     slow: 74 slew and 49 capacitance pins over      ECO stage: repair_design on sign-off's
                (worst 3.32 ns, 472.8 fF); SRAM data pins at    parasitics, clock nets split to eight
-               1.11 ns against 0.476 ns (typical); one clock    loads
+               1.11 ns against 0.476 ns (typical); one clock   loads
                buffer with 16 loads
-slack          setup func slow -0.139 ns (8 endpoints);        ECO stage for setup; shift hold open,
-               hold shift -0.378 ns slow, -0.266 ns fast       listed
+slack          setup func slow -0.139 ns (8 endpoints); hold   ECO stage for setup; shift hold open,
+               shift -0.378 ns slow, -0.266 ns fast            listed
                (spi_mosi to the SPI frame registers)
-clocks         clock-pin slew 568 ps at the typical corner     ECO stage: leaf buffers behind the
-               against 150 ps (32 pins)                        delay cells
+clocks         clock-pin slew 568 ps at the typical corner     ECO stage: leaf buffers behind the delay
+               against 150 ps (32 pins)                        cells
 routing        43 signal ports on TopMetal2                    tool row: the ports sit on the bond pads
-lvs            9 of 27 items: wires touching the inner Metal1  fill kept off pads and macros (the
-               of every pad and I/O filler                     pattern match that chose them was false)
-drc            1,659,884 markers: fill spacing to drawn metal   fill kept off pads and macros; the
-               on Metal1 to Metal5 (M1Fil.c to M5Fil.c, at     window density items open, listed
-               pads and macros); Activ under 25% in the 800
-               um window that holds the keep-out square
-               (AFil.g2); Metal4 and Metal5 under 25% in
-               windows over the macros (M4Fil.h, M5Fil.h)
+lvs            9 of 27 items: wires touching the inner         fill kept off pads and macros (the pattern
+               Metal1 of every pad and I/O filler              match that chose them was false)
+drc            1,659,884 markers: fill spacing to drawn        fill kept off pads and macros; the window
+               metal on Metal1 to Metal5 (M1Fil.c to           density items open, listed
+               M5Fil.c, at pads and macros); Activ under 25%
+               in the 800 um window that holds the keep-out
+               square (AFil.g2); Metal4 and Metal5 under 25%
+               in windows over the macros (M4Fil.h, M5Fil.h)
 =============  ==============================================  ==========================================
 
 The pointer synchronizers' first stages fed lockup latches because the
@@ -221,16 +221,16 @@ The worst slack of each mode and corner, read from the run's reports, is
 listed in the table below. Setup now meets the 10 ns clock with margin in
 functional mode, where trial p16 missed by 0.139 ns.
 
-=============  ==========  =========
-Mode, corner   Setup, ns   Hold, ns
-=============  ==========  =========
-func, slow     +0.201      +0.237
-func, typical  +0.566      +0.131
-func, fast     +0.772      +0.069
-shift, slow    +3.169      +0.080
-shift, typical +5.905      -0.038
-shift, fast    +7.454      -0.094
-=============  ==========  =========
+===============  ==========  =========
+Mode, corner     Setup, ns   Hold, ns
+===============  ==========  =========
+func, slow       +0.201      +0.237
+func, typical    +0.566      +0.131
+func, fast       +0.772      +0.069
+shift, slow      +3.169      +0.080
+shift, typical   +5.905      -0.038
+shift, fast      +7.454      -0.094
+===============  ==========  =========
 
 The ECO stage halved the electrical misses of the trial (74 slew and 49
 capacitance pins at the slow corner) but did not clear them. It repairs
