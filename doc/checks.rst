@@ -53,8 +53,12 @@ Item           Passes when
 =============  ==============================================================
 chain 0 to 3   the chain reaches from its pad to its ``tx_data`` register
 balance        the four lengths differ by at most two flops
-coverage       every flip-flop of the netlist is on a chain
+coverage       every flip-flop of the netlist is on a chain, spare flops aside
 =============  ==============================================================
+
+A spare flop has every input tied to a constant and holds no state until an
+ECO connects it, so it is left out of the coverage item and counted in a
+note.
 
 1.2 Shift simulation
 --------------------

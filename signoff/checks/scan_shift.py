@@ -364,6 +364,21 @@ def main():
     # Chains
     tracer = Tracer(graph)
     flops = {name for name, (master, _) in module.instances.items() if master in cells and cells[master].flop}
+
+    # A spare flop has every input tied to a constant and holds no state
+    # until an ECO connects it, so it is left off the chains
+    def constant(bits):
+        nets = [graph.find(bit) for bit in bits]
+        return bool(nets) and all(graph.drivers.get(net) and all(
+            cells[module.instances[driver][0]].functions.get(pin, "").strip() in ("0", "1")
+            for driver, pin in graph.drivers[net]) for net in nets)
+
+    spares = {name for name in flops
+              if all(constant(bits) for pin, bits in module.instances[name][1].items()
+                     if cells[module.instances[name][0]].directions.get(pin) == "input")}
+    flops -= spares
+    if spares:
+        print(f"{NAME}: note: {len(spares)} spare flops with every input tied are left out, such as {some(spares, 3)}")
     chained, lengths = set(), []
     for chain in range(CHAINS):
         start, pad_in = port_net(graph, f"{args.scan_in}[{chain}]", "in")

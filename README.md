@@ -47,11 +47,11 @@ checks had not ended, so those figures come from trial p16.
 | Reference symbol processing | at most 30,000 cycles | 26,282 cycles (bench_prs_cycles) | bench, 79989d6 |
 | Carrier in to estimate out | at most 24 cycles | 16 cycles (bench_latency_cycles) | bench, 79989d6 |
 | Placed standard cells | about 32,000 | 32,555 at ECHO_ENTRIES = 16 | pallene-4, bc7e9d8 |
-| Utilization | 52% | 50.6% at placement, the most that the macro plan allows at this size (runs/rtl-freeze.rst) | pallene-4, bc7e9d8 |
+| Utilization | 52% | 50.6% at placement, the most that the macro plan allows at this size (runs/rtl-freeze.rst); 53.02% on the final database, listed | pallene-4, bc7e9d8 and ECO 6661a35 |
 | Core aspect ratio | 1.0 to 1.2 | 1.101 (2,225.76 x 2,022.30 um) | pallene-4, bc7e9d8 |
 | Die area | goal at freeze | 8,584,712 um2 (3,032.16 x 2,831.22 um) | pallene-4, bc7e9d8 |
 | Pads | 61 | 61 | rtl/pallene_chip.sv |
-| Scan chains | 4, intact after reordering | 4 chains of 1,198 to 1,199 flops | pallene-4, bc7e9d8 |
+| Scan chains | 4, intact after reordering | 4 chains of 1,198 to 1,199 flops; shift simulation of the final netlist intact on all four (own check) | pallene-4, bc7e9d8 and ECO 6661a35 |
 | Memory BIST on nine macros | passes on the final netlist | gatesim passed all 24 runs, bist included, on the synthesized and final netlists | p16, 8b4e8fd |
 | Sign-off function checks | lock, design, bench, coverage, mutants pass | pass: 12 runs, coverage 98.5% lines and 97.7% branches, mutants 26 of 30 and 15 of 20 | bench, coverage and mutants, 79989d6 |
 | Clock-domain crossings | every crossing listed | 11 of 12 items; 4 unlisted (rx_data to the chain heads, listed miss) | pallene-4, bc7e9d8 |
@@ -59,8 +59,8 @@ checks had not ended, so those figures come from trial p16.
 | Current density | under 70% of the LEF limit | worst 29.0% of the 70% limit (tap-pass window), 26.7% (transform window), own check | p16, 8b4e8fd |
 | Slew, capacitance, fanout | Liberty and SDC limits | 28 slew and 35 capacitance pins over at the slow corner, SRAM data pins' slew over at typical and fast, listed; fanout met | pallene-4, bc7e9d8 and ECO 6661a35 |
 | Clock-pin slew | at most 150 ps at typical | 396.58 ps on 38 of 4,841 pins, listed | pallene-4, bc7e9d8 and ECO 6661a35 |
-| Decap | at least half of free row area | 60.0% before the ECO stage | pallene-4, bc7e9d8 |
-| Spare cells | about 2%, within 150 um | 2.26% of cell area, farthest cell 142.6 um | pallene-4, bc7e9d8 |
+| Decap | at least half of free row area | 58.9% on the final database (own check) | pallene-4, bc7e9d8 and ECO 6661a35 |
+| Spare cells | about 2%, within 150 um | 1.93% of cell area; 4 of 36,821 cells up to 224.6 um away after the ECO stage, listed (own check) | pallene-4, bc7e9d8 and ECO 6661a35 |
 | Antenna | zero | 0 after routing and after the ECO stage (check_antennas) | pallene-4, bc7e9d8 |
 | DRC, LVS | zero | open: pallene-4's run had not ended. Trial p16: 1,659,884 DRC markers, nearly all fill too close to pad and macro metal, and LVS wires touching the pads, both from fill over the pads and macros (fixed in b9f59b2); window density under 25% at the keep-out square (Activ) and over the macros (Metal4, Metal5), listed | p16, 8b4e8fd |
 
