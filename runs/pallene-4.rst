@@ -242,6 +242,34 @@ edges are not yet traced. Both are listed in ``signoff/pending``. The
 shift-mode hold misses moved from the SPI inputs of the trial to scan
 links, since the ECO stage times the functional mode only.
 
+2.4 Own checks on the final layout
+----------------------------------
+
+The own checks ran on pallene-4's final database, GDS and netlist beside
+the sign-off run. The scan check traced all four chains (1,199, 1,199,
+1,198 and 1,199 flops, with 0, 2, 43 and 1 lockup latches) and shifted 2,462
+random bits through each, intact at every scan output, once it left out
+the 91 spare flops whose every input is tied. The floorplan check gave the
+figures in the table below.
+
+=====================  ==========================================  ======
+Item                   pallene-4 final                             Result
+=====================  ==========================================  ======
+utilization            53.02% against 51 to 53%                    fail
+aspect ratio           1.101                                       pass
+keep-out square        no row, cell, wire, via, fill, pin or grid  pass
+decap                  58.9% of the free row area                  pass
+spare area             1.93% of cell area in 91 groups             pass
+spare reach            4 of 36,821 cells up to 224.6 um away       fail
+seal ring              closed, around every placed instance        pass
+keep-out in the GDS    no shape on any of 56 layers                pass
+=====================  ==========================================  ======
+
+Utilization rose from 50.6% at placement to 53.02% with the tree, repair,
+spare, diode and ECO cells. The ECO stage adds its cells after the spare
+groups are placed and does not extend them, which left 4 cells out of
+reach. Both misses are listed.
+
 3. Next steps
 =============
 
@@ -258,6 +286,8 @@ The misses that the flow does not yet mend, each listed in
   loaded, and the clock-pin slew traced to its drivers.
 * Window density: more Activ fill in the channels around the keep-out
   square, and Metal4 and Metal5 coverage over the macros.
+* Spare coverage checked again in the ECO stage, with a group added where
+  its new cells fall out of reach.
 * ``signoff run --record`` once a full run of pallene-4 has ended, so that
   ``runs/signoff.csv`` holds its figures.
 * The routing and ECO stages' reports give slack with both corners loaded,
