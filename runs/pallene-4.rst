@@ -205,7 +205,8 @@ parasitics,
 corners, grid,
 sdc,
 exceptions,
-coverage
+coverage,
+gatesim
 crossings       open    11 of 12, the four rx_data links (listed)
 constrained     open    18 of 19, the same links (listed)
 slack           open    40 of 42: shift hold -0.094 ns fast, -0.038 ns

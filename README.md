@@ -36,9 +36,10 @@ written.
 
 The targets are compared with the measured results in the table below.
 Each figure names the run that made it and the commit it was made from.
-Figures of pallene-4 come from its sign-off run where the row names the
-ECO commit, and from its stage reports otherwise. Its LVS, DRC, IR and RTL
-checks had not ended, so those figures come from trial p16.
+Figures of pallene-4 come from its sign-off run or its own checks where
+the row names the ECO commit, and from its stage reports otherwise. Its
+LVS, DRC, IR, power and RTL checks had not ended, so those figures come
+from trial p16.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -52,7 +53,7 @@ checks had not ended, so those figures come from trial p16.
 | Die area | goal at freeze | 8,584,712 um2 (3,032.16 x 2,831.22 um) | pallene-4, bc7e9d8 |
 | Pads | 61 | 61 | rtl/pallene_chip.sv |
 | Scan chains | 4, intact after reordering | 4 chains of 1,198 to 1,199 flops; shift simulation of the final netlist intact on all four (own check) | pallene-4, bc7e9d8 and ECO 6661a35 |
-| Memory BIST on nine macros | passes on the final netlist | gatesim passed all 24 runs, bist included, on the synthesized and final netlists | p16, 8b4e8fd |
+| Memory BIST on nine macros | passes on the final netlist | gatesim passed all 24 runs, bist included, on the synthesized and final netlists | pallene-4, bc7e9d8 and ECO 6661a35 |
 | Sign-off function checks | lock, design, bench, coverage, mutants pass | pass: 12 runs, coverage 98.5% lines and 97.7% branches, mutants 26 of 30 and 15 of 20 | bench, coverage and mutants, 79989d6 |
 | Clock-domain crossings | every crossing listed | 11 of 12 items; 4 unlisted (rx_data to the chain heads, listed miss) | pallene-4, bc7e9d8 |
 | Static IR drop | at most 1.6% at the peak workload | 0.50% (5.97 mV) in the tap-pass window at 110.3 mW; 0.53% (6.40 mV) in the transform window at 127.5 mW | p16, 8b4e8fd |
