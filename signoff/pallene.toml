@@ -111,6 +111,14 @@ to     = ["u_core.u_spi_port.*", "core_spi_miso_reg"]
 modes  = ["func"]
 reason = "spi_sck is idle at reset release, since the first frame must start after rst_n has risen (interface specification, section 2)"
 
+# The chain heads' scan data pins read rx_data in functional mode, where
+# scan_en at 0 never selects them (functional SDC, section Scan chains)
+[[crossing]]
+scheme = "other"
+from   = ["rx_data[0]", "rx_data[1]", "rx_data[2]", "rx_data[3]"]
+modes  = ["func"]
+reason = "scan data into the chain heads, never selected while scan_en is held at 0; bounded at 15 ns"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_rx_port.u_write_sync.d*", "u_core.u_rx_port.read_gray*", "u_core.u_rx_port.read_count*"]
