@@ -54,14 +54,14 @@ set_max_delay 10.0 -ignore_clock_latency -to $scan_data
 set_false_path -hold -to $scan_data
 
 # The chain heads take their scan data straight from the rx_data pads,
-# so the bound above would also count the 4.5 ns input delay. Shift mode
-# needs about 4.5 ns of delay cells on these four links at the slow corner
-# to hold at the fast one, since the tester may change a scan input at the
-# clk edge. Under scan_en at 0 no scan data pin is selected (the proof
-# above), so the bound on these links only keeps the crossing timed: one
-# and a half core periods.
+# so the bound above also counts their 4.5 ns input delay. Shift mode
+# needs delay cells on these four links to hold at the fast corner, since
+# the tester may change a scan input at the clk edge. Under scan_en at 0
+# no scan data pin is selected (the proof above), and the same 10 ns bound
+# keeps the crossing timed; the specification's limit on a max-delay bound
+# is 10 ns.
 set chain_heads [get_ports {rx_data[0] rx_data[1] rx_data[2] rx_data[3]}]
-set_max_delay 15.0 -ignore_clock_latency -from $chain_heads -to $scan_data
+set_max_delay 10.0 -ignore_clock_latency -from $chain_heads -to $scan_data
 
 # ----------------------------------------------------------------------------
 # Derates and design rules

@@ -117,7 +117,7 @@ reason = "spi_sck is idle at reset release, since the first frame must start aft
 scheme = "other"
 from   = ["rx_data[0]", "rx_data[1]", "rx_data[2]", "rx_data[3]"]
 modes  = ["func"]
-reason = "scan data into the chain heads, never selected while scan_en is held at 0; bounded at 15 ns"
+reason = "scan data into the chain heads, never selected while scan_en is held at 0; bounded at 10 ns"
 
 [[crossing]]
 scheme = "synchroniser"
