@@ -19,7 +19,7 @@ PDN_ID       := $(call stamp,$(FLOORPLAN_ID),flow/pdn.tcl)
 PLACE_ID     := $(call stamp,$(PDN_ID),flow/place.tcl flow/scan.tcl flow/snapshot.py $(SDC_FILE))
 CTS_ID       := $(call stamp,$(PLACE_ID),flow/cts.tcl flow/cts_shift.tcl constraints/shift.sdc)
 ROUTE_ID     := $(call stamp,$(CTS_ID),flow/route.tcl flow/droute.tcl)
-ECO_ID       := $(call stamp,$(ROUTE_ID),flow/eco.tcl $(wildcard eco/timing.txt))
+ECO_ID       := $(call stamp,$(ROUTE_ID),flow/eco_clock.tcl flow/eco_shift.tcl flow/eco.tcl $(wildcard eco/timing.txt))
 FINAL_ID     := $(call stamp,$(ECO_ID),flow/finish.tcl flow/finish.py)
 
 # Runs a stage with its log and its wall-clock time
@@ -74,12 +74,15 @@ $(BUILD)/route.$(ROUTE_ID).done: $(BUILD)/cts.$(CTS_ID).done
 	$(call run_stage,route,$(BACK_END) flow/route.tcl && $(BACK_END) flow/droute.tcl)
 
 # The ECO stage repairs what the extracted parasitics show on the routed
-# database, and the final views are streamed from its result
+# database, shift-mode hold in a session of its own first, and the final
+# views are streamed from its result
 $(BUILD)/eco.$(ECO_ID).done: $(BUILD)/route.$(ROUTE_ID).done
 	$(call run_stage,eco,rm -rf $(BUILD)/eco_view && mkdir -p $(BUILD)/eco_view && \
 	    cp $(BUILD)/6_route.odb $(BUILD)/eco_view/6_final.odb && cp $(BUILD)/1_synth.v $(BUILD)/eco_view/ && \
 	    signoff run signoff/pallene.toml -D build=$(BUILD)/eco_view --only parasitics \
 	        --out $(BUILD)/eco_view/signoff && \
+	    rm -f $(BUILD)/7_eco_shift.txt && \
+	    ECO_SPEF=$(BUILD)/eco_view/signoff/parasitics $(BACK_END) flow/eco_shift.tcl && \
 	    ECO_SPEF=$(BUILD)/eco_view/signoff/parasitics $(BACK_END) flow/eco.tcl)
 
 $(BUILD)/final.$(FINAL_ID).done: $(BUILD)/eco.$(ECO_ID).done

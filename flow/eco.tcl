@@ -82,70 +82,8 @@ global_route -start_incremental
 # Clock leaves
 # ----------------------------------------------------------------------------
 
-# A delay cell of the tree stage that drives register clock pins itself
-# gives them a slow edge (568 ps at the typical corner on trial p16, against
-# 150 ps), so a leaf buffer goes between it and its loads. A clock net with
-# more than eight loads, against the Liberty fanout limit, is split into
-# groups of eight by position, each behind a buffer of its own.
-proc clock_loads {net} {
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return [list $driver $loads]
-}
-
-proc iterm_path {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-set clock_pin_names {CLK GATE_N A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
-set leaf_buffers 0
-set fanout_buffers 0
-foreach net [$block getNets] {
-    lassign [clock_loads $net] driver loads
-    if {$driver eq "" || [llength $loads] == 0} continue
-    set clock_sinks 0
-    foreach iterm $loads {
-        if {[[$iterm getMTerm] getName] in $clock_pin_names} {
-            incr clock_sinks
-        }
-    }
-    set is_clock [expr {$clock_sinks > 0 || [string match clknet* [$net getName]]}]
-    if {!$is_clock} continue
-    set master [[[$driver getInst] getMaster] getName]
-
-    if {[string match sg13g2_dlygate* $master] && $clock_sinks > 0} {
-        set box [[$driver getInst] getBBox]
-        insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
-            -load_pins [lmap iterm $loads {iterm_path $iterm}] \
-            -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-            -buffer_name eco_leaf_$leaf_buffers -net_name eco_leaf_${leaf_buffers}_clock
-        incr leaf_buffers
-        continue
-    }
-
-    if {[llength $loads] > 8} {
-        set keyed [lsort -real -index 0 [lmap iterm $loads {
-            set box [[$iterm getInst] getBBox]
-            list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $iterm
-        }]]
-        for {set first 0} {$first < [llength $keyed]} {incr first 8} {
-            set group [lmap entry [lrange $keyed $first [expr {$first + 7}]] {lindex $entry 1}]
-            set box [[[lindex $group 0] getInst] getBBox]
-            insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
-                -load_pins [lmap iterm $group {iterm_path $iterm}] \
-                -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-                -buffer_name eco_fanout_$fanout_buffers -net_name eco_fanout_${fanout_buffers}_clock
-            incr fanout_buffers
-        }
-    }
-}
+source [file dirname [info script]]/eco_clock.tcl
+lassign [buffer_clock_leaves] leaf_buffers fanout_buffers
 puts "clock leaf buffers: $leaf_buffers, clock fanout buffers: $fanout_buffers"
 
 # ----------------------------------------------------------------------------
@@ -156,9 +94,16 @@ puts "clock leaf buffers: $leaf_buffers, clock fanout buffers: $fanout_buffers"
 #   delay  PIN CELL     a delay cell ahead of a load pin (hold)
 #   size   INST CELL    another drive strength (setup)
 #   buffer NET CELL     a buffer at the driver of a net (setup, slew)
+# The committed list comes first, then the shift-mode hold edits that
+# flow/eco_shift.tcl wrote for this database, where it ran.
 set edits 0
-if {[file exists $eco_file]} {
-    set channel [open $eco_file]
+proc apply_edits {path} {
+    global edits
+    if {![file exists $path]} {
+        return 0
+    }
+    set applied 0
+    set channel [open $path]
     while {[gets $channel text] >= 0} {
         set text [string trim [lindex [split $text #] 0]]
         if {$text eq ""} continue
@@ -175,14 +120,19 @@ if {[file exists $eco_file]} {
                 insert_buffer -buffer_cell $cell -net $object -buffer_name eco_buffer_$edits
             }
             default {
-                error "unknown ECO action '$action' in $eco_file"
+                error "unknown ECO action '$action' in $path"
             }
         }
         incr edits
+        incr applied
     }
     close $channel
+    puts "edits from $path: $applied"
+    return $applied
 }
-puts "edits from $eco_file: $edits"
+set shift_edits_file $build/7_eco_shift.txt
+set list_edits  [apply_edits $eco_file]
+set shift_edits [apply_edits $shift_edits_file]
 
 # What is left is repaired on the extracted parasitics: slew, capacitance
 # and fanout first, since routing detours add load that placement did not
@@ -303,7 +253,8 @@ read_spef -corner fast $build/7_eco.spef
 timing_summary "after"
 
 set report [open $build/7_eco.rpt w]
-puts $report [format "%-24s %10d" "edits from list" $edits]
+puts $report [format "%-24s %10d" "edits from list" $list_edits]
+puts $report [format "%-24s %10d" "shift hold edits" $shift_edits]
 puts $report [format "%-24s %10d" "clock leaf buffers" $leaf_buffers]
 puts $report [format "%-24s %10d" "clock fanout buffers" $fanout_buffers]
 puts $report [format "%-24s %10d" "nets rerouted" [dict size $touched]]

@@ -28,16 +28,20 @@ proc read_physical_views {} {
 }
 
 # ----------------------------------------------------------------------------
-# Timing views, slow for setup and fast for hold
+# Timing views, slow for setup and fast for hold, and typical where a
+# stage asks for it
 # ----------------------------------------------------------------------------
 
-proc read_timing_views {} {
+proc read_timing_views {{corners {slow fast}}} {
     global platform kit macros
-    define_corners slow fast
-    foreach {corner cells pads sram} {
-        slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
-        fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
-    } {
+    set views {
+        slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+        typ  {typ_1p20V_25C   typ_1p2V_3p3V_25C    typ_1p20V_25C}
+        fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        lassign [dict get $views $corner] cells pads sram
         read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
         read_liberty -corner $corner $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
         foreach macro $macros {

@@ -1,0 +1,146 @@
+# ============================================================================
+# eco_shift.tcl
+# Shift-mode hold edits for the ECO stage, on sign-off's parasitics
+# ============================================================================
+
+# OpenSTA times one mode a session, and the ECO stage times the functional
+# mode. This session reads the routed database in shift mode with
+# sign-off's parasitics at the slow, typical and fast corners, puts delay
+# cells ahead of each register pin that holds by less than the margin, and
+# writes them as 'delay PIN CELL' lines. The ECO stage applies the lines
+# ahead of its own repairs and routes them with the rest. Nothing here is
+# written back to the database.
+#
+# The tree stage repairs shift hold on placement estimates with the same
+# margin, and routing moved the scan links by up to 0.14 ns at the fast
+# corner (pallene-4: 22 endpoints short by up to 0.094 ns at sign-off).
+
+source [file dirname [info script]]/load.tcl
+set_thread_count 4
+
+set margin     [expr {[info exists ::env(ECO_SHIFT_MARGIN)] ? $::env(ECO_SHIFT_MARGIN) : 0.05}]
+set spef_dir   [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
+set database   [expr {[info exists ::env(ECO_SHIFT_DB)] ? $::env(ECO_SHIFT_DB) : "$build/6_route.odb"}]
+set edits_file $build/7_eco_shift.txt
+set shift_sdc  [file dirname $::env(SDC_FILE)]/shift.sdc
+set rounds     6
+
+# Delay cells from the shortest up. A pin still short after the last one
+# gets a second cell ahead of the first.
+set delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+read_db $database
+read_timing_views {slow typ fast}
+read_wire_model
+set ::clock_tree_built 1
+read_sdc $shift_sdc
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# Without sign-off's parasitics (a trial on a placed database), the
+# placement estimate stands in
+if {$spef_dir ne ""} {
+    foreach {corner file} {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} {
+        read_spef -corner $corner $spef_dir/$file.spef
+    }
+} else {
+    estimate_parasitics -placement
+}
+
+# The functional session's clock leaf edits come first there, and move the
+# registers' clock arrivals, so they are made here too before timing
+source [file dirname [info script]]/eco_clock.tcl
+lassign [buffer_clock_leaves] leaf_buffers fanout_buffers
+puts "clock leaf buffers: $leaf_buffers, clock fanout buffers: $fanout_buffers (not written)"
+
+proc shift_summary {label} {
+    set text [format "%-22s hold fast %7.3f, typ %7.3f, slow %7.3f ns; setup slow %7.3f ns" $label \
+        [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner typ] \
+        [sta::worst_slack -min -corner slow] [sta::worst_slack -max -corner slow]]
+    puts $text
+    return $text
+}
+
+# Endpoints below the margin at any corner, worst first. Ports are left
+# to the tester's strobe and listed only.
+proc short_pins {margin} {
+    set short [dict create]
+    foreach path [find_timing_paths -path_delay min -slack_max $margin \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        set name [get_full_name $pin]
+        set slack [get_property $path slack]
+        if {![dict exists $short $name] || $slack < [dict get $short $name]} {
+            dict set short $name $slack
+        }
+    }
+    return [lsort -real -stride 2 -index 1 $short]
+}
+
+set before [shift_summary "shift before edits"]
+
+# Routing moves the links by about a tenth of a nanosecond; a miss of a
+# nanosecond means a database or a view that this session should not
+# edit pin by pin
+set worst [expr {min([sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner typ], \
+                     [sta::worst_slack -min -corner slow])}]
+if {$worst < -1.0} {
+    error "shift hold misses by [format %.3f $worst] ns before the edits: not edited pin by pin"
+}
+
+# cells: load pin -> list of delay instances, nearest the pin last
+set chains [dict create]
+set skipped [dict create]
+set count 0
+for {set round 0} {$round < $rounds} {incr round} {
+    set short [short_pins $margin]
+    set changed 0
+    foreach {name slack} $short {
+        set pin [get_pins $name]
+        if {$pin eq "" || [get_property $pin is_port]} {
+            dict set skipped $name $slack
+            continue
+        }
+        if {[dict exists $chains $name]} {
+            set last [lindex [dict get $chains $name] end]
+            set master [get_property [get_cells $last] ref_name]
+            set next [lsearch -exact $delay_cells $master]
+            incr next
+            if {$next < [llength $delay_cells]} {
+                replace_cell $last [lindex $delay_cells $next]
+                incr changed
+                continue
+            }
+        }
+        # The buffer's name gets a number appended: keep the one returned
+        set instance [get_full_name [insert_buffer -buffer_cell [lindex $delay_cells 0] \
+            -load_pins $name -buffer_name eco_shift_$count]]
+        dict lappend chains $name $instance
+        incr count
+        incr changed
+    }
+    puts "round $round: [expr {[llength $short] / 2}] endpoints below $margin ns, $changed edits"
+    if {$changed == 0} break
+}
+
+set after [shift_summary "shift after edits"]
+
+# A chain's first cell is inserted first, so that each later line puts its
+# cell between the earlier ones and the pin, as here
+set channel [open $edits_file w]
+puts $channel "# Shift-mode hold edits written by flow/eco_shift.tcl (margin $margin ns)"
+puts $channel "# $before"
+puts $channel "# $after"
+dict for {name instances} $chains {
+    foreach instance $instances {
+        puts $channel "delay $name [get_property [get_cells $instance] ref_name]"
+    }
+}
+dict for {name slack} $skipped {
+    puts $channel [format "# port %s holds by %.3f ns, left to the tester" $name $slack]
+}
+close $channel
+
+set left [short_pins 0.0]
+puts "delay cells: $count on [dict size $chains] pins; endpoints still below 0: [expr {[llength $left] / 2}]"
+foreach {name slack} [lrange $left 0 19] {
+    puts [format "  %-60s %7.3f" $name $slack]
+}
