@@ -110,7 +110,7 @@ proc apply_edits {path} {
         lassign $text action object cell
         switch -- $action {
             delay {
-                insert_buffer -buffer_cell $cell -load_pins $object \
+                insert_buffer -buffer_cell $cell -load_pins [find_pin $object] \
                     -buffer_name eco_delay_$edits
             }
             size {

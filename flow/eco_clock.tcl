@@ -4,6 +4,20 @@
 # sessions
 # ============================================================================
 
+# A pin by the name that get_full_name gives. A register named after a bus
+# bit holds brackets that a pattern would read, and a macro's bus pin takes
+# them as its index, so the escaped name is tried first.
+proc find_pin {name} {
+    set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
+    if {[llength $pin] != 1} {
+        set pin [get_pins -quiet $name]
+    }
+    if {[llength $pin] != 1} {
+        error "pin $name not found"
+    }
+    return $pin
+}
+
 # A delay cell of the tree stage that drives register clock pins itself
 # gives them a slow edge (568 ps at the typical corner on trial p16, against
 # 150 ps), so a leaf buffer goes between it and its loads. A clock net with

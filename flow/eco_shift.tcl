@@ -23,7 +23,7 @@ set spef_dir   [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
 set database   [expr {[info exists ::env(ECO_SHIFT_DB)] ? $::env(ECO_SHIFT_DB) : "$build/6_route.odb"}]
 set edits_file $build/7_eco_shift.txt
 set shift_sdc  [file dirname $::env(SDC_FILE)]/shift.sdc
-set rounds     6
+set rounds     10
 
 # Delay cells from the shortest up. A pin still short after the last one
 # gets a second cell ahead of the first.
@@ -68,14 +68,17 @@ proc short_pins {margin} {
         set pin [get_property $path endpoint]
         set name [get_full_name $pin]
         set slack [get_property $path slack]
-        if {![dict exists $short $name] || $slack < [dict get $short $name]} {
-            dict set short $name $slack
+        if {![dict exists $short $name] || $slack < [lindex [dict get $short $name] 1]} {
+            dict set short $name [list $pin $slack]
         }
     }
-    return [lsort -real -stride 2 -index 1 $short]
+    return [lsort -real -stride 2 -index {1 1} $short]
 }
 
 set before [shift_summary "shift before edits"]
+foreach {name entry} [lrange [short_pins 0.0] 0 39] {
+    puts [format "  %-60s %7.3f" $name [lindex $entry 1]]
+}
 
 # Routing moves the links by about a tenth of a nanosecond; a miss of a
 # nanosecond means a database or a view that this session should not
@@ -93,10 +96,11 @@ set count 0
 for {set round 0} {$round < $rounds} {incr round} {
     set short [short_pins $margin]
     set changed 0
-    foreach {name slack} $short {
-        set pin [get_pins $name]
-        if {$pin eq "" || [get_property $pin is_port]} {
-            dict set skipped $name $slack
+    foreach {name entry} $short {
+        lassign $entry pin slack
+        if {[dict exists $skipped $name]} continue
+        if {[string first / $name] < 0} {
+            dict set skipped $name [list $slack "a port, left to the tester"]
             continue
         }
         if {[dict exists $chains $name]} {
@@ -110,9 +114,15 @@ for {set round 0} {$round < $rounds} {incr round} {
                 continue
             }
         }
-        # The buffer's name gets a number appended: keep the one returned
-        set instance [get_full_name [insert_buffer -buffer_cell [lindex $delay_cells 0] \
-            -load_pins $name -buffer_name eco_shift_$count]]
+        # The buffer's name gets a number appended: keep the one returned.
+        # A net that the flow fixed (the transmit pads' delay nets) takes
+        # no buffer, and its pin is listed.
+        if {[catch {insert_buffer -buffer_cell [lindex $delay_cells 0] \
+                        -load_pins $pin -buffer_name eco_shift_$count} inserted]} {
+            dict set skipped $name [list $slack "not editable: $inserted"]
+            continue
+        }
+        set instance [get_full_name $inserted]
         dict lappend chains $name $instance
         incr count
         incr changed
@@ -134,13 +144,14 @@ dict for {name instances} $chains {
         puts $channel "delay $name [get_property [get_cells $instance] ref_name]"
     }
 }
-dict for {name slack} $skipped {
-    puts $channel [format "# port %s holds by %.3f ns, left to the tester" $name $slack]
+dict for {name entry} $skipped {
+    lassign $entry slack reason
+    puts $channel [format "# %s holds by %.3f ns: %s" $name $slack $reason]
 }
 close $channel
 
 set left [short_pins 0.0]
 puts "delay cells: $count on [dict size $chains] pins; endpoints still below 0: [expr {[llength $left] / 2}]"
-foreach {name slack} [lrange $left 0 19] {
-    puts [format "  %-60s %7.3f" $name $slack]
+foreach {name entry} [lrange $left 0 39] {
+    puts [format "  %-60s %7.3f" $name [lindex $entry 1]]
 }

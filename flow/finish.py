@@ -142,16 +142,24 @@ final_top.insert(pya.DCellInstArray(seal, pya.DTrans(die.left, die.bottom)))
 
 # Macros and pads are left out of the shapes read back, since no fill
 # comes near them
-BLOCK_CELLS = ("RM_IHPSG13*", "sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler*", "bondpad*")
+MACRO_CELLS = ("RM_IHPSG13*",)
+PAD_CELLS = ("sg13g2_IOPad*", "sg13g2_Corner", "sg13g2_Filler*", "bondpad*")
+BLOCK_CELLS = MACRO_CELLS + PAD_CELLS
+
+# The SRAMs draw nothing above Metal4, and their LEF obstructs only Metal1
+# to Metal4, so Metal5 takes fill over them as over the rest of the core.
+# Without it, windows of 800 um over the SRAM rows held under 25% Metal5
+# (M5Fil.h, trial p16).
+OVER_MACROS = ("Metal5",)
 
 
-def layer_region(number, datatypes):
+def layer_region(number, datatypes, skipped=BLOCK_CELLS):
     region = pya.Region()
     for datatype in datatypes:
         index = final.find_layer(number, datatype)
         if index is not None:
             shapes = final_top.begin_shapes_rec(index)
-            for pattern in BLOCK_CELLS:
+            for pattern in skipped:
                 shapes.unselect_cells(pattern)
             region.insert(shapes)
     region.merge()
@@ -176,6 +184,7 @@ keepout = pya.Region(pya.DBox(*frame["keepout"]).to_itype(final.dbu))
 # layers keep off every cell, since no device layer may lie over a cell.
 # The seal ring spans the whole die and is left out here.
 hard_blocks = pya.Region()
+pad_blocks = pya.Region()
 all_cells = pya.Region()
 for instance in final_top.each_inst():
     if instance.cell_index == seal:
@@ -185,8 +194,11 @@ for instance in final_top.each_inst():
     all_cells.insert(box)
     if any(pya.GlobPattern(pattern).match(cell.name) is not None for pattern in BLOCK_CELLS):
         hard_blocks.insert(box)
+    if any(pya.GlobPattern(pattern).match(cell.name) is not None for pattern in PAD_CELLS):
+        pad_blocks.insert(box)
 all_cells.merge()
 hard_blocks.merge()
+pad_blocks.merge()
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -199,8 +211,12 @@ report = []
 chip_area = die.width() * die.height()
 for name, (layer, width, height, step_x, step_y, distance) in FILL.items():
     number, datatype = layer
-    drawn = layer_region(number, [datatype, 2])
-    blocked = drawn.sized(um(distance)) + keepout + hard_blocks.sized(um(distance))
+    if name in OVER_MACROS:
+        drawn = layer_region(number, [datatype, 2], PAD_CELLS)
+        blocked = drawn.sized(um(distance)) + keepout + pad_blocks.sized(um(distance))
+    else:
+        drawn = layer_region(number, [datatype, 2])
+        blocked = drawn.sized(um(distance)) + keepout + hard_blocks.sized(um(distance))
     if name in DEVICE_LAYERS:
         blocked += all_cells.sized(um(DEVICE_CLEARANCE)) + drawn_device.sized(um(DEVICE_CLEARANCE))
     region = inside - blocked
