@@ -266,6 +266,12 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
+# Leaf buffers far from their registers get a buffer beside them
+source [file dirname [info script]]/clock_edits.tcl
+set far_buffers [buffer_far_clock_sinks]
+puts "far clock sink buffers: $far_buffers"
+detailed_placement
+
 foreach clock {clk rx_clk spi_sck} {
     dict set registers $clock [register_clock_pins $clock]
 }
@@ -778,6 +784,7 @@ line "%-34s %10.3f ns" "func setup total negative slack" $setup_total
 line "%-34s %10.3f ns" "func hold worst slack" $hold
 line "%-34s %10.3f ns" "func hold total negative slack" $hold_total
 line "%-34s %10d" "scan hops across branches" [llength $missing_lockups]
+line "%-34s %10d" "far clock sink buffers" $far_buffers
 close $report
 
 report_clock_skew

@@ -82,7 +82,7 @@ global_route -start_incremental
 # Clock leaves
 # ----------------------------------------------------------------------------
 
-source [file dirname [info script]]/eco_clock.tcl
+source [file dirname [info script]]/clock_edits.tcl
 lassign [buffer_clock_leaves] leaf_buffers fanout_buffers
 puts "clock leaf buffers: $leaf_buffers, clock fanout buffers: $fanout_buffers"
 
@@ -110,8 +110,7 @@ proc apply_edits {path} {
         lassign $text action object cell
         switch -- $action {
             delay {
-                insert_buffer -buffer_cell $cell -load_pins [find_pin $object] \
-                    -buffer_name eco_delay_$edits
+                insert_delay [find_pin $object] $cell eco_delay_$edits
             }
             size {
                 replace_cell $object $cell

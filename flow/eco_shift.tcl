@@ -47,7 +47,7 @@ if {$spef_dir ne ""} {
 
 # The functional session's clock leaf edits come first there, and move the
 # registers' clock arrivals, so they are made here too before timing
-source [file dirname [info script]]/eco_clock.tcl
+source [file dirname [info script]]/clock_edits.tcl
 lassign [buffer_clock_leaves] leaf_buffers fanout_buffers
 puts "clock leaf buffers: $leaf_buffers, clock fanout buffers: $fanout_buffers (not written)"
 
@@ -115,10 +115,8 @@ for {set round 0} {$round < $rounds} {incr round} {
             }
         }
         # The buffer's name gets a number appended: keep the one returned.
-        # A net that the flow fixed (the transmit pads' delay nets) takes
-        # no buffer, and its pin is listed.
-        if {[catch {insert_buffer -buffer_cell [lindex $delay_cells 0] \
-                        -load_pins $pin -buffer_name eco_shift_$count} inserted]} {
+        # A pin that takes no buffer is listed.
+        if {[catch {insert_delay $pin [lindex $delay_cells 0] eco_shift_$count} inserted]} {
             dict set skipped $name [list $slack "not editable: $inserted"]
             continue
         }
