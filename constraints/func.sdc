@@ -53,15 +53,16 @@ set scan_data [get_pins */SCD]
 set_max_delay 10.0 -ignore_clock_latency -to $scan_data
 set_false_path -hold -to $scan_data
 
-# The chain heads take their scan data straight from the rx_data pads,
-# so the bound above also counts their 4.5 ns input delay. Shift mode
-# needs delay cells on these four links to hold at the fast corner, since
-# the tester may change a scan input at the clk edge. Under scan_en at 0
-# no scan data pin is selected (the proof above), and the same 10 ns bound
-# keeps the crossing timed; the specification's limit on a max-delay bound
-# is 10 ns.
+# Each chain takes its scan data from an rx_data pad through a latch open
+# while clk is high (flow/scan.tcl), which feeds only the head flop's scan
+# data pin. Under scan_en at 0 that pin is never selected (the proof
+# above), so the latch's input is a crossing whose value is never used:
+# it is bounded like the scan data pins, and its hold is cut by the same
+# proof.
 set chain_heads [get_ports {rx_data[0] rx_data[1] rx_data[2] rx_data[3]}]
-set_max_delay 10.0 -ignore_clock_latency -from $chain_heads -to $scan_data
+set head_latches [get_pins scan_head_latch_*/D]
+set_max_delay 10.0 -ignore_clock_latency -from $chain_heads -to $head_latches
+set_false_path -hold -from $chain_heads -to $head_latches
 
 # ----------------------------------------------------------------------------
 # Derates and design rules

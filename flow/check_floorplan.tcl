@@ -341,12 +341,14 @@ foreach inst [$block getInsts] {
         if {[source_net [[$inst findITerm SCE] getNet]] ne $scan_en_net} {
             lappend plain "[$inst getName] SCE off scan_en"
         }
-    } elseif {[regexp {^sg13g2_(dfrbp|dlh|dll)} $name] && ![string match *lockup* [$inst getName]]} {
+    } elseif {[regexp {^sg13g2_(dfrbp|dlh|dll)} $name] && ![string match *lockup* [$inst getName]]
+              && ![string match scan_head_latch_* [$inst getName]]} {
         lappend plain "[$inst getName] is $name"
     }
 }
 
 # The scan inputs fed by a net, through any buffers that repair put there
+# and through the chain head latches
 proc scan_loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -355,6 +357,8 @@ proc scan_loads {net} {
             lappend found $inst
         } elseif {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
             lappend found {*}[scan_loads [[$inst findITerm X] getNet]]
+        } elseif {[[$iterm getMTerm] getName] eq "D" && [string match scan_head_latch_* [$inst getName]]} {
+            lappend found {*}[scan_loads [[$inst findITerm Q] getNet]]
         }
     }
     return $found

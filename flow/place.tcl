@@ -30,6 +30,7 @@ set block [ord::get_db_block]
 
 set replaced [replace_scan_flops]
 puts "scan flops: $replaced"
+puts "chain head latches: [add_scan_head_latches]"
 
 # The constraints name scan pins, so they are read on the scan netlist
 read_sdc $::env(SDC_FILE)
@@ -37,25 +38,54 @@ read_sdc $::env(SDC_FILE)
 # Synthesis leaves one tie cell of each kind. Registers without a reset
 # tie their RESET_B high, so the high tie has thousands of loads. Each tie
 # is split into cells of eight loads, taken in name order so that the bits
-# of one register share a cell.
-proc split_ties {cell port fanout} {
+# of one register share a cell. Macro pins are tied in groups of up to four
+# neighbours within 20 um along the macro's edge: nine transform bank data
+# pins on one tie read 0.84 ns of slew at the typical corner against the
+# SRAM's 0.476 ns (pallene-5), and a tie for each pin took 882 cells.
+proc split_ties {cell port fanout {macro_fanout 4} {macro_span 20.0}} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
     foreach inst [$block getInsts] {
         if {[$inst getMaster] ne $master} continue
         set net [[$inst findITerm $port] getNet]
-        set loads {}
+        set cell_loads {}
+        set macro_loads {}
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [list [[$iterm getInst] getName] $iterm]
+            if {![$iterm isInputSignal]} continue
+            if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+                set x [microns [[$iterm getBBox] xMin]]
+                lappend macro_loads [list [[$iterm getInst] getName] $x $iterm]
+            } else {
+                lappend cell_loads [list [[$iterm getInst] getName] $iterm]
             }
         }
-        set loads [lsort -dictionary -index 0 $loads]
-        for {set first $fanout} {$first < [llength $loads]} {incr first $fanout} {
-            set tie  [odb::dbInst_create $block $master "[$inst getName]_$first"]
-            set part [odb::dbNet_create $block "[$net getName]_$first"]
+        set groups {}
+        set cell_loads [lsort -dictionary -index 0 $cell_loads]
+        for {set first 0} {$first < [llength $cell_loads]} {incr first $fanout} {
+            lappend groups [lrange $cell_loads $first [expr {$first + $fanout - 1}]]
+        }
+        set group {}
+        foreach load [lsort -dictionary -index 0 [lsort -real -index 1 $macro_loads]] {
+            lassign $load macro x iterm
+            if {[llength $group] > 0} {
+                lassign [lindex $group 0] first_macro first_x
+                if {$macro ne $first_macro || $x - $first_x > $macro_span ||
+                    [llength $group] >= $macro_fanout} {
+                    lappend groups [lmap member $group {list [lindex $member 0] [lindex $member 2]}]
+                    set group {}
+                }
+            }
+            lappend group $load
+        }
+        if {[llength $group] > 0} {
+            lappend groups [lmap member $group {list [lindex $member 0] [lindex $member 2]}]
+        }
+        # The first group stays on the tie that synthesis left
+        for {set index 1} {$index < [llength $groups]} {incr index} {
+            set tie  [odb::dbInst_create $block $master "[$inst getName]_$index"]
+            set part [odb::dbNet_create $block "[$net getName]_$index"]
             [$tie findITerm $port] connect $part
-            foreach load [lrange $loads $first [expr {$first + $fanout - 1}]] {
+            foreach load [lindex $groups $index] {
                 [lindex $load 1] connect $part
             }
         }

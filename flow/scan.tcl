@@ -85,6 +85,35 @@ proc replace_scan_flops {} {
 }
 
 # ----------------------------------------------------------------------------
+# Chain head latches
+# ----------------------------------------------------------------------------
+
+# The tester may change a scan input at the clk edge (input delay 0 in
+# shift mode), while the chain head's clock arrives a tree's insertion
+# later. Fed straight from the pad, the head flop needed delay cells of
+# about 4.5 ns at the slow corner to hold at the fast one, which the 10 ns
+# bound on scan data in functional mode, counting the 4.5 ns input delay,
+# could not take as well (pallene-5: setup -0.013 ns, shift hold -0.127 ns
+# on rx_data[1] to the head of chain 1). A latch open while clk is high
+# closes at the falling edge, half a period after the input changes, and
+# gives the head flop a new bit only after the rising edge that captures
+# the old one. The latches are made with the scan flops, so that the
+# constraints can name them, and joined to their chains by the stitching.
+set head_latch_cell sg13g2_dlhq_1
+
+proc add_scan_head_latches {} {
+    global scan_chains head_latch_cell
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $head_latch_cell]
+    for {set i 0} {$i < $scan_chains} {incr i} {
+        set latch [odb::dbInst_create $block $master scan_head_latch_$i]
+        [$latch findITerm D] connect [pad_net u_pad_rx_data_$i p2c]
+        [$latch findITerm Q] connect [odb::dbNet_create $block scan_head_$i]
+    }
+    return $scan_chains
+}
+
+# ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
 
@@ -173,8 +202,17 @@ proc stitch_scan_chains {report_file} {
         set keyed [lsort -real -index 1 $keyed]
         set keyed [lsort -integer -index 0 $keyed]
 
-        # Connect
-        set previous [pad_net u_pad_rx_data_$i p2c]
+        # Connect, from the head latch beside the first flop and on its
+        # clock net
+        set head [lindex $keyed 0 2 2 0]
+        set latch [$block findInst scan_head_latch_$i]
+        if {$latch eq "NULL"} {
+            error "scan_head_latch_$i is missing"
+        }
+        [$latch findITerm GATE] connect [[$head findITerm CLK] getNet]
+        $latch setLocation {*}[$head getLocation]
+        $latch setPlacementStatus PLACED
+        set previous [[$latch findITerm Q] getNet]
         set length 0
         set first ""
         foreach entry $keyed {
@@ -190,8 +228,8 @@ proc stitch_scan_chains {report_file} {
         set tail [lindex $tails $i]
         [$tail findITerm SCD] connect $previous
         incr length
-        puts $report [format "chain %d  %6d flops  from rx_data\[%d\] via %s to %s" \
-            $i $length $i $first [$tail getName]]
+        puts $report [format "chain %d  %6d flops  from rx_data\[%d\] through %s via %s to %s" \
+            $i $length $i [$latch getName] $first [$tail getName]]
     }
     close $report
 }

@@ -84,6 +84,12 @@ what   = "latch"
 names  = ["lockup_*"]
 reason = "scan lockup latches, open while the launching clock is low"
 
+# Each chain's scan input is latched on the falling clk edge
+[[allow]]
+what   = "latch"
+names  = ["scan_head_latch_*"]
+reason = "scan input latches at the chain heads, open while clk is high, so that the tester may change a scan input at the clk edge"
+
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
@@ -111,13 +117,14 @@ to     = ["u_core.u_spi_port.*", "core_spi_miso_reg"]
 modes  = ["func"]
 reason = "spi_sck is idle at reset release, since the first frame must start after rst_n has risen (interface specification, section 2)"
 
-# The chain heads' scan data pins read rx_data in functional mode, where
-# scan_en at 0 never selects them (functional SDC, section Scan chains)
+# The chain head latches read rx_data in functional mode, and feed only
+# scan data pins, which scan_en at 0 never selects (functional SDC,
+# section Scan chains)
 [[crossing]]
 scheme = "other"
 from   = ["rx_data[0]", "rx_data[1]", "rx_data[2]", "rx_data[3]"]
 modes  = ["func"]
-reason = "scan data into the chain heads, never selected while scan_en is held at 0; bounded at 10 ns"
+reason = "scan data into the chain head latches, read only by scan data pins that scan_en at 0 never selects; bounded at 10 ns"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -205,12 +205,19 @@ def write_bench(module, folder, args, cycles):
         if module.directions[port] == "input":
             lines.append(f"        {port} = 0;")
     lines += [f"        {args.test_mode} = 1'b1;", f"        {args.scan_enable} = 1'b1;", f"        {args.reset} = 1'b1;"]
-    lines += [f"        for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin"]
+    # The scan inputs change 1 ns after each rising edge, inside the shift
+    # mode's input window of 0 to 10 ns, so that a chain head latch open
+    # while the clock is high takes each bit before the edge that shifts it
     for chain in range(CHAINS):
-        lines.append(f"            {args.scan_in}[{chain}] = pattern[cycle][{chain}];")
-    outputs = ", ".join(f"{args.scan_out}[{chain}]" for chain in reversed(range(CHAINS)))
+        lines.append(f"        {args.scan_in}[{chain}] = pattern[0][{chain}];")
+    lines += [f"        for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin"]
     lines += [f"            #{SHIFT_PERIOD / 2} {args.clock} = 1'b1;",
-              f"            #{SHIFT_PERIOD / 2} {args.clock} = 1'b0;",
+              f"            #1 if (cycle + 1 < {cycles}) begin"]
+    for chain in range(CHAINS):
+        lines.append(f"                {args.scan_in}[{chain}] = pattern[cycle + 1][{chain}];")
+    outputs = ", ".join(f"{args.scan_out}[{chain}]" for chain in reversed(range(CHAINS)))
+    lines += ["            end",
+              f"            #{SHIFT_PERIOD / 2 - 1} {args.clock} = 1'b0;",
               f'            $display("SHIFT %0d %b", cycle, {{{outputs}}});',
               "        end",
               '        $display("SHIFT DONE");',
@@ -272,9 +279,11 @@ def arrival(pattern, samples, chain, length):
     bits_in = [(value >> chain) & 1 for value in pattern]
     bits_out = [sample[CHAINS - 1 - chain] for sample in samples]
 
+    # The first bit is not compared: a head latch has not yet been open
+    # when the first edge shifts
     def fits(delay, invert):
         compared = 0
-        for cycle in range(delay - 1, len(bits_out)):
+        for cycle in range(delay, len(bits_out)):
             expected = bits_in[cycle - delay + 1] ^ invert
             if bits_out[cycle] != str(expected):
                 return False
@@ -412,7 +421,7 @@ def main():
         return verdict.finish()
     for chain in range(CHAINS):
         intact, found = arrival(pattern, samples, chain, lengths[chain])
-        compared = cycles - lengths[chain] + 1
+        compared = cycles - lengths[chain]
         verdict.item(f"shift {chain}", intact,
                      f"{cycles} random bits shifted at {1000 / SHIFT_PERIOD:.0f} MHz, "
                      + (f"{compared} compared, arrive intact at {args.scan_out}[{chain}] after {lengths[chain]} cycles"
