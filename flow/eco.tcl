@@ -46,6 +46,8 @@ if {$spef_dir ne ""} {
     read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
     read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
 } else {
+    # A trial without them: this extraction drops the routed patches of
+    # every net, which the stage's own routing does not restore
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/7_eco_before.spef
     read_spef -corner slow $build/7_eco_before.spef
@@ -242,8 +244,13 @@ global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Report and checkpoint
+# Checkpoint and report
 # ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the wires, so the database is
+# written first: pallene-5, written after it, carried 9,727 minimum-area
+# markers on Metal2 to Metal4 into sign-off's routing check.
+write_db $build/7_eco.odb
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/7_eco.spef
@@ -261,5 +268,3 @@ puts $report [format "%-24s %10d" "antenna nets" $antenna_nets]
 puts $report [format "%-24s %10.3f ns" "setup worst slack" [sta::worst_slack -max]]
 puts $report [format "%-24s %10.3f ns" "hold worst slack" [sta::worst_slack -min]]
 close $report
-
-write_db $build/7_eco.odb
