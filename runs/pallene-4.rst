@@ -235,8 +235,10 @@ shift, fast      +7.454      -0.094
 
 The ECO stage halved the electrical misses of the trial (74 slew and 49
 capacitance pins at the slow corner) but did not clear them. It repairs
-with the slow and fast views only, loads the SRAMs' -55 C view where
-sign-off reads the -40 C one, and changes nets on estimated parasitics.
+with the slow and fast views only and changes nets on estimated
+parasitics. (An earlier version of this record said that sign-off reads
+the SRAMs' -40 C view; the kit has only a -55 C fast view for them, and
+sign-off reads that one too, as its Liberty folder of pallene-5 shows.)
 The leaf buffers did not clear the clock-pin slew either (38 pins at
 396.58 ps, against 32 pins at 568 ps in the trial), and the remaining slow
 edges are not yet traced. Both are listed in ``signoff/pending``. The
@@ -283,8 +285,8 @@ The misses that the flow does not yet mend, each listed in
   the 10 ns bound that the crossings and constrained checks ask for.
 * A shift-mode hold session in the ECO stage, on sign-off's parasitics,
   with a larger lag of the SPI branch to leave its inputs setup room.
-* The ECO stage's repair with the typical view and the SRAMs' -40 C view
-  loaded, and the clock-pin slew traced to its drivers.
+* The ECO stage's repair with the typical view loaded, and the clock-pin
+  slew traced to its drivers.
 * Window density: more Activ fill in the channels around the keep-out
   square, and Metal4 and Metal5 coverage over the macros.
 * Spare coverage checked again in the ECO stage, with a group added where
