@@ -193,13 +193,20 @@ the cells are legalized again.
 OpenSTA times one mode a session, so ``flow/cts_shift.tcl`` then repairs
 hold in a session of its own with the shift constraints alone, with a
 margin of 0.05 ns. Shift-mode inputs have a minimum delay of 0 counted from
-the clk pin, so scan_en, the chain heads on the rx_data pads and the
-receive and SPI inputs must make up the whole insertion delay of the tree.
-The chain heads need about 4.5 ns of delay cells at the slow corner to hold
-at the fast one. The functional bound on scan data would count those cells
-on top of the 4.5 ns input delay, so the four links from the rx_data pads
-to the chain heads are cut in functional mode, by the same proof as the
-hold cut on every scan data pin.
+the clk pin, so scan_en and the receive and SPI inputs must make up the
+whole insertion delay of the tree. Each chain takes its scan input through
+a latch open while clk is high, which closes half a period after the
+tester changes the input and passes the new bit only after the edge that
+shifts the old one, so the chain heads need no delay cells. Fed straight
+from the pads, they needed about 4.5 ns of delay cells at the slow corner,
+which the functional 10 ns bound on scan data, counting the 4.5 ns input
+delay, could not also take (run pallene-5).
+
+The tree stage also puts a buffer beside each group of register clock pins
+that lies more than 150 um from its leaf driver, grouped in tiles of
+100 um, right after the tree is built and before the balance. Leaf buffers
+of the tree builder up to 670 um from their registers gave them edges of
+0.4 ns at the typical corner against the 150 ps limit (run pallene-5).
 
 The clock latency and span of each clock, the SRAM lead, the port groups,
 the functional slack with both corners loaded and the shift-mode hold slack

@@ -279,10 +279,11 @@ irq                                  clk to port         10
 In functional mode the scan data inputs (SCD) of every register carry a
 10 ns bound that ignores clock latency, with the hold check cut. With
 ``scan_en`` held at 0 they select nothing, and the chains link registers of
-clocks that are asynchronous in this mode. The four links from the rx_data
-pads to the chain heads are cut for setup too, since the bound would also
-count their 4.5 ns input delay. Shift mode times every chain link on clk,
-hold included.
+clocks that are asynchronous in this mode. Each chain's scan input passes
+a latch open while clk is high (``scan_head_latch_0`` to ``_3``), which
+feeds only the head flop's scan data pin; the links from the rx_data pads
+to the latches take the same 10 ns bound and hold cut. Shift mode times
+every chain link on clk, hold included.
 
 The port budgets are those of the specification, counted at the pins.
 Outputs carry 10 pF and inputs a 1 ns transition at their pads. The flow
@@ -300,9 +301,12 @@ Synthesis maps every register to a plain flip-flop. Before global placement
 the flow rebuilds each one as its scan twin under the same name
 (sg13g2_dfrbpq_1 as sg13g2_sdfrbpq_1, sg13g2_dfrbp_1 as sg13g2_sdfrbp_1),
 since the database cannot swap masters whose pins differ, and joins every
-SCE to the scan_en pad's net. After global placement four chains are
-stitched by location. Chain i starts at the core-side net of the
-rx_data[i] pad and ends at the register that drives the tx_data[i] pad. The
+SCE to the scan_en pad's net, and adds one latch for each chain
+(sg13g2_dlhq_1) on the core-side net of its rx_data pad. After global
+placement four chains are stitched by location. Chain i starts at the
+latch of the rx_data[i] pad, which moves beside the chain's first flop and
+joins that flop's clock net, and ends at the register that drives the
+tx_data[i] pad. The
 registers are split into four bands of the core by height, with equal
 counts, and each band is walked as a serpentine from west to east. A
 synchronizer's first stage is always followed by its own second stage, so
@@ -333,13 +337,24 @@ cts         flow/cts.tcl                build/pallene/5_1_cts.odb
 route       flow/route.tcl              build/pallene/6_1_groute.odb
             flow/droute.tcl             build/pallene/6_2_droute.odb,
                                         build/pallene/6_route.odb
+eco         flow/eco_shift.tcl          build/pallene/7_eco_shift.txt
+            flow/eco.tcl                build/pallene/7_eco.odb
 final       flow/finish.tcl, finish.py  build/pallene/6_final.odb,
                                         6_final.gds
-eco         flow/eco.tcl                build/pallene/7_eco.odb
 early       signoff --early             build/signoff/pallene.early
 check       flow/check_floorplan.tcl    none
 signoff     signoff run, own checks     build/signoff/pallene
 ==========  ==========================  ==============================
+
+The ECO stage reads sign-off's own parasitics of the routed database at
+each corner. Its shift-mode session makes the clock leaf edits of the
+functional session (``flow/clock_edits.tcl``) and writes a delay cell for
+each register pin that holds by less than 0.05 ns at any corner, as
+``delay PIN CELL`` lines. The functional session makes the clock leaf
+edits, applies ``eco/timing.txt`` and those lines, repairs slew,
+capacitance, setup and hold, legalizes the new and resized cells with the
+others locked, reroutes the touched nets and writes its database before
+its closing extraction, which would drop the router's patches.
 
 ``make check`` holds the placed database to the floorplan and scan targets:
 utilization between 48% and 56%, core aspect ratio between 1.0 and 1.2, the
@@ -348,7 +363,7 @@ every routing layer, every pad on its edge with tx_clk in the middle of the
 transmit pads, every macro in R0 or MX with its pins toward the logic, logic bands of at
 least 320 um (lower) and 600 um (upper) between the macro halos, no
 signal above Metal5, every register a scan flop on scan_en, four chains that
-reach from their scan inputs to their scan outputs, cover every scan flop
-once and differ in length by at most two, and every synchronizer first stage
+reach from their scan inputs through their head latches to their scan
+outputs, cover every scan flop once and differ in length by at most two, and every synchronizer first stage
 feeding its own second stage alone. The check was seen to fail on a copy of
 the placed database with u_tap0 turned to R0.
