@@ -126,9 +126,10 @@ Metal5 at 24.9%.
 ------------
 
 ``make signoff`` streamed the GDS (14 minutes) and ran the full sign-off
-run beside the transform window's power and drop run. The crossings and
-constrained checks, which failed on pallene-4, pass. The results are in
-the table below.
+run beside the transform window's power and drop run; the full run took
+89 minutes, most of it in the DRC decks. Its verdict was SIGNOFF FAIL, with
+24 checks passed. The crossings and constrained checks, which failed on
+pallene-4, pass, and so does LVS. The results are in the table below.
 
 ==============  ======  ==================================================
 Check           Result  Items
@@ -164,12 +165,18 @@ routing         fail    4 of 9: 8,105, 1,241 and 381 minimum-area markers
                         on Metal2, Metal3 and Metal4 and 5 Metal2
                         spacing markers (unlisted); ports on TopMetal2
                         (tool row, listed)
-drc             -       not ended when this was written: FEOL and well
-                        decks 0 markers, BEOL deck 851 (839 of the
-                        recommended Pad.fR rule at the pads, 5 M2.a, 7
-                        M2.b); the density deck still running
-goals, faults,  -       not reported before the DRC check
-record, levels
+drc             fail    3 of 12: window density under 25% on Activ
+                        and Metal1 (one window, at the keep-out square),
+                        Metal2 (10), Metal3 (6), Metal4 (4) and Metal5
+                        (5), global Metal2 density 28.6% against 35%,
+                        5 M2.a and 7 M2.b markers; AFil.g2, M4Fil.h and
+                        M5Fil.h were listed, the rest not
+goals           pass    2 of 2
+record          open    runs/signoff.csv not written (listed)
+levels,         n/a
+faults,
+frozen,
+rebuilt
 ==============  ======  ==================================================
 
 The worst slack of each mode and corner, read from sign-off's reports, is
@@ -211,6 +218,15 @@ shift cells fill the bound, and the same link misses shift hold by
 two modes ask opposite things of this link, and section 3.3 removes the
 conflict.
 
+The BEOL deck's 839 markers of the recommended rule Pad.fR, where a bond
+pad meets its I/O cell, lie inside cells that sign-off reads as black
+boxes and are not counted. The density deck measured Activ at 23.2% and
+Metal1 at 23.6% in the 800 um window from (400, 400) um, which holds the
+keep-out square, and Metal2 at 28.6% over the die. The stream keeps fill
+1.5 to 2 um from drawn metal and fills about half of what is left, and
+places none over the macros below Metal5; the windows below 25% on
+Metal2 to Metal5 follow from that.
+
 The electrical misses were traced on the final database with sign-off's
 parasitics at each corner. The transform bank's A_DIN[7] and A_DIN[8] are
 tied low, with seven more macro pins, by one tie cell whose wire runs
@@ -239,9 +255,10 @@ the pads, 13.43 mW in the clock) and a drop of 0.55% (6.61 mV).
 2.5 Own checks on the final layout
 ----------------------------------
 
-``make signoff`` runs the own checks after the sign-off run, which had
-not ended, so they were run by hand on the same final database, GDS and
-netlist. The floorplan check gave the figures in the table below.
+``make signoff`` ran the own checks after the sign-off run; while the DRC
+decks ran, they had also been run by hand on the same final database,
+GDS and netlist, with the same results. The floorplan check gave the
+figures in the table below.
 
 =====================  ==========================================  ======
 Item                   pallene-5 final                             Result
@@ -258,9 +275,11 @@ keep-out in the GDS    no shape on any of 56 layers                pass
 
 The current-density check passed every layer and cut of both supplies in
 both windows, the worst at 35.2% of the 70% limit (tap-pass window, VSS
-Metal1) and 25.8% (transform window). The scan check, in its version of
-commit 5f38d5f (section 3.3), traced all four chains and shifted 2,462
-random bits through each, intact at every scan output.
+Metal1) and 25.8% (transform window). The scan check traced all four
+chains (1,199, 1,199, 1,198 and 1,199 flops, with 0, 2, 43 and 1 lockup
+latches) and shifted 2,462 random bits through each, intact at every scan
+output, both in the version of c42b2ff that ``make signoff`` ran and in
+that of commit 5f38d5f (section 3.3).
 
 3. Changes after the run
 ========================
@@ -344,7 +363,10 @@ and 5 Metal2 spacing markers. The stage now writes the database first.
   wires behind small buffers, judged on its own estimate, and the scan
   enable tree in shift mode. Both call for repair on sign-off's
   parasitics of each net, the scan enable tree with the case lifted.
-* Window density, once this run's DRC result is read (section 2.4).
+* Denser metal fill: fill closer to drawn metal, down to the fill rules'
+  spacing, and a denser pattern, checked with the kit's density deck on
+  the stream before a full run, for Metal2's global 35% and the windows
+  of Metal1 to Metal5; and Activ and Metal1 around the keep-out square.
 * Utilization over 53% and spare reach after the ECO stage (section 2.5).
 * ``signoff run --record``, so that ``runs/signoff.csv`` holds a full run's
   figures.

@@ -29,18 +29,13 @@ specification): ECHO_ENTRIES is 16, and the outline is fixed at the smallest
 core that holds the macro plan. Run pallene-5 is one `make signoff` on a
 fresh clone, from an empty build folder through clock trees, routing, ECO,
 fill and seal ring to a GDS, a full sign-off run and the own checks on the
-final layout. Its verdict was not reached when this landed: the density
-deck of the DRC check, about two hours on this die, was still running,
-and the goals, faults, record and levels checks report after it. The own
-checks on the final layout, which `make signoff` runs after sign-off, were
-run by hand on the same layout meanwhile. Sign-off passed lock, design, size, structure, placement,
-crossings, equiv, antenna, bench, parasitics, corners, coverage, grid,
-constrained, sdc, exceptions, gatesim, macros, power, mutants, rtl, ir and
-LVS; the electrical and clock-slew items failed as listed; slack failed on
-one chain head's scan link in setup that was not yet listed, and routing
-on minimum-area markers that the ECO stage caused (section 2.4 of the run
-record). Those are listed now, with the DRC markers that the BEOL deck
-reported.
+final layout. Its verdict was SIGNOFF FAIL: 24 checks passed, among them
+crossings, constrained, LVS, IR, power and gatesim; clocks, electrical and
+record were open with every failed item listed; slack, routing and DRC
+failed on items that were not yet listed when it ran: one chain head's
+scan link in setup, minimum-area markers that the ECO stage caused, and
+metal density windows (section 2.4 of the run record). Every miss is now
+listed.
 
 The flow has changed since pallene-5 (runs/pallene-5.rst, section 3): a
 latch at each chain head, buffers beside far clock sinks in the tree
@@ -76,7 +71,7 @@ Figures of pallene-5 come from its sign-off run or its own checks.
 | Spare cells | about 2%, within 150 um | 1.92% of cell area in 91 groups; 4 of 36,924 cells up to 224.6 um away after the ECO stage, listed (own check) | pallene-5, c42b2ff |
 | Antenna | zero | 0 (sign-off antenna check) | pallene-5, c42b2ff |
 | Routing | no violation | 0 router violations and 0 antenna nets in the flow; sign-off's routing check 4 of 9 items: 9,727 minimum-area and 5 Metal2 spacing markers where the ECO stage dropped the router's patches (fixed since, not rerun), and the ports on TopMetal2 (tool row), listed | pallene-5, c42b2ff |
-| DRC, LVS | zero | LVS 27 of 27 items pass. DRC: FEOL and well decks 0 markers; BEOL deck 851, 839 of them of the recommended rule Pad.fR at the pads and 12 Metal2 width and spacing markers where the patches were dropped, listed; the density deck had not ended when this landed | pallene-5, c42b2ff |
+| DRC, LVS | zero | LVS 27 of 27 items pass. DRC 3 of 12 items: window density under 25% on Activ and Metal1 (one window, at the keep-out square) and on Metal2 to Metal5 (10, 6, 4 and 5 windows), global Metal2 density 28.6% against 35%, and 12 Metal2 width and spacing markers where the patches were dropped, listed | pallene-5, c42b2ff |
 
 Every miss is listed in `signoff/pending` with its figure and cause, and
 the next steps are in runs/pallene-5.rst. The reference model's own
