@@ -35,7 +35,9 @@ pallene-4     bc7e9d8      route        -         -          -          0       
 pallene-5     1752c74      place        +0.092    0.000      -0.823     -         -      32,555    579,476
 pallene-5     1752c74      route        -         -          -          0         0      -         -
 pallene-5     c42b2ff      eco          +0.092    0.000      +0.072     -         0      -         -
-pallene-5     c42b2ff      sign-off     -0.013    -0.013     +0.068     -         851    -         -
+pallene-5     c42b2ff      sign-off     -0.013    -0.013     +0.068     -         12     -         -
+pallene-6     3dc0107      place        -0.088    -0.088     -0.831     -         -      32,726    580,750
+pallene-6     3dc0107      cts          +0.264    0.000      +0.091     -         -      -         -
 ============  ===========  ===========  ========  =========  =========  ========  =====  ========  =========================
 
 The runs up to pallene-2g were made on the integration working tree while
@@ -57,7 +59,8 @@ Record                                 Subject
 ``back-end.rst``                       run pallene-3b and its trials: clock tree, routing, finish
 ``rtl-freeze.rst``                     echo list size and outline, trials p16, p16b and p16c
 ``pallene-4.rst``                      trial p16 and run pallene-4, the first full pass
-``pallene-5.rst``                      run pallene-5, one make signoff to a verdict
+``pallene-5.rst``                      run pallene-5, one make signoff to a verdict, and the
+                                       start of run pallene-6
 =====================================  =========================================================
 
 The placed layouts of runs pallene-2 and pallene-3 are in ``pallene-2/`` and
@@ -65,5 +68,6 @@ The placed layouts of runs pallene-2 and pallene-3 are in ``pallene-2/`` and
 runs pallene-4 and pallene-5 in ``pallene-4/`` and ``pallene-5/``. The eco
 row gives the stage's own slack on the platform's nominal extraction with
 both corners loaded; the sign-off row gives sign-off's slack, one corner at
-a time, and counts the DRC markers of the BEOL deck only, since its density
-deck had not ended when the row was written.
+a time, and its DRC figure counts the Metal2 width and spacing markers,
+besides 20 density windows and the global Metal2 density. The cts rows of
+pallene-4 and pallene-6 give one corner a session on placement estimates.

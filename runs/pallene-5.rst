@@ -354,7 +354,36 @@ drops the router's patches from the wires. Sign-off's routing check then
 found 8,105 minimum-area markers on Metal2, 1,241 on Metal3, 381 on Metal4
 and 5 Metal2 spacing markers. The stage now writes the database first.
 
-4. Next steps
+4. Run pallene-6, started
+=========================
+
+``make signoff`` on a fresh clone of commit 3dc0107, which holds every
+change of section 3, started from an empty build folder before this
+record was written. Placement gave 32,726 cells (580,750 um\ :sup:`2`, 171
+more cells than pallene-5, the ties), with -0.088 ns of setup at the slow
+corner on tx_valid, whose output is timed against the forwarded clock that
+the tree stage balances. The tree stage put 108 buffers beside far clock
+sinks, and every port register group came out inside its window. One
+corner a session on placement estimates, the tree gave the slack in the
+table below, beside pallene-5's tree read the same way.
+
+=============  =====================  =====================
+Mode, corner   pallene-5 setup/hold   pallene-6 setup/hold
+=============  =====================  =====================
+func, slow     -1.156 / +0.113        +0.264 / +0.147
+func, fast     +0.655 / +0.090        +0.797 / +0.091
+shift, slow    +2.244 / +0.113        0.000 / +0.147
+shift, fast    +6.619 / +0.050        0.000 / -0.049
+=============  =====================  =====================
+
+pallene-5's -1.156 ns is the chain head's link from rx_data against the
+10 ns bound, which the latches remove; pallene-6's worst functional path
+at the slow corner is a register path of the output queue. Shift setup
+reads 0.000 ns where the head latches borrow time, as a latch path does;
+its hold miss is rx_sym to ``u_core.u_rx_port.pin_sym_reg/D``, left to the
+ECO stage's shift session.
+
+5. Next steps
 =============
 
 * A full run with sections 3.1 to 3.5, which moves placement, the tree and
