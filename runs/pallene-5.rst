@@ -383,6 +383,15 @@ reads 0.000 ns where the head latches borrow time, as a latch path does;
 its hold miss is rx_sym to ``u_core.u_rx_port.pin_sym_reg/D``, left to the
 ECO stage's shift session.
 
+The routing stage placed 90 spare groups (2.20% of cell area, farthest
+cell 141.6 um) and decap in 60.0% of the free row area. Global routing
+finished with no overflow on any layer (Metal2 18.6% used, 3,168,777 um
+of wire), and the antenna repair on the global routes took 89 violations
+to 0 with 85 jumpers and 99 diodes. Detailed routing was running when
+this record was written; the stage's report times both corners in one
+session, where the forwarded clock spoils the transmit outputs, so its
+slack is not quoted here.
+
 5. Next steps
 =============
 
