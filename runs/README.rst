@@ -69,5 +69,5 @@ runs pallene-4 and pallene-5 in ``pallene-4/`` and ``pallene-5/``. The eco
 row gives the stage's own slack on the platform's nominal extraction with
 both corners loaded; the sign-off row gives sign-off's slack, one corner at
 a time, and its DRC figure counts the Metal2 width and spacing markers,
-besides 20 density windows and the global Metal2 density. The cts rows of
+besides 27 density windows (Activ and Metal1 to Metal5) and the global Metal2 density. The cts rows of
 pallene-4 and pallene-6 give one corner a session on placement estimates.
