@@ -85,6 +85,7 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/clock_edits.tcl
+source [file dirname [info script]]/electrical.tcl
 lassign [buffer_clock_leaves] leaf_buffers fanout_buffers
 puts "clock leaf buffers: $leaf_buffers, clock fanout buffers: $fanout_buffers"
 
@@ -115,10 +116,17 @@ proc apply_edits {path} {
                 insert_delay [find_pin $object] $cell eco_delay_$edits
             }
             size {
-                replace_cell $object $cell
+                set inst [cell_named $object]
+                if {[llength $inst] != 1 || ![replace_cell $inst $cell]} {
+                    error "ECO line '$text' in $path: no such instance or no such cell"
+                }
             }
             buffer {
-                insert_buffer -buffer_cell $cell -net $object -buffer_name eco_buffer_$edits
+                set net [net_named $object]
+                if {[llength $net] != 1} {
+                    error "ECO line '$text' in $path: no such net"
+                }
+                insert_buffer -buffer_cell $cell -net $net -buffer_name eco_buffer_$edits
             }
             default {
                 error "unknown ECO action '$action' in $path"
@@ -137,9 +145,12 @@ set shift_edits [apply_edits $shift_edits_file]
 
 # What is left is repaired on the extracted parasitics: slew, capacitance
 # and fanout first, since routing detours add load that placement did not
-# see, then setup and hold
+# see, then setup and hold. The drivers that repair_design leaves over
+# their limits on sign-off's parasitics get stronger cells or a buffer.
+set electrical_edits 0
 if {$eco_repair} {
     repair_design
+    set electrical_edits [llength [repair_electrical]]
     repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin
 }
@@ -260,7 +271,8 @@ timing_summary "after"
 
 set report [open $build/7_eco.rpt w]
 puts $report [format "%-24s %10d" "edits from list" $list_edits]
-puts $report [format "%-24s %10d" "shift hold edits" $shift_edits]
+puts $report [format "%-24s %10d" "shift mode edits" $shift_edits]
+puts $report [format "%-24s %10d" "electrical edits" $electrical_edits]
 puts $report [format "%-24s %10d" "clock leaf buffers" $leaf_buffers]
 puts $report [format "%-24s %10d" "clock fanout buffers" $fanout_buffers]
 puts $report [format "%-24s %10d" "nets rerouted" [dict size $touched]]

@@ -1,15 +1,19 @@
 # ============================================================================
 # eco_shift.tcl
-# Shift-mode hold edits for the ECO stage, on sign-off's parasitics
+# Shift-mode hold and electrical edits for the ECO stage, on sign-off's
+# parasitics
 # ============================================================================
 
 # OpenSTA times one mode a session, and the ECO stage times the functional
 # mode. This session reads the routed database in shift mode with
 # sign-off's parasitics at the slow, typical and fast corners, puts delay
 # cells ahead of each register pin that holds by less than the margin, and
-# writes them as 'delay PIN CELL' lines. The ECO stage applies the lines
-# ahead of its own repairs and routes them with the rest. Nothing here is
-# written back to the database.
+# writes them as 'delay PIN CELL' lines. It then repairs the drivers over
+# their slew or capacitance limits in shift mode, where the scan enable
+# tree is timed (pallene-5: fanout8654/X at 431 fF against 300 fF), and
+# writes those as 'size INST CELL' and 'buffer NET CELL' lines. The ECO
+# stage applies the lines ahead of its own repairs and routes them with
+# the rest. Nothing here is written back to the database.
 #
 # The tree stage repairs shift hold on placement estimates with the same
 # margin, and routing moved the scan links by up to 0.14 ns at the fast
@@ -45,9 +49,21 @@ if {$spef_dir ne ""} {
     estimate_parasitics -placement
 }
 
+# Names in the routed database: an electrical edit written for the ECO
+# stage must name an instance or net that the stage finds there, not one
+# that this session made
+set routed_names [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set routed_names "size [$inst getName]" 1
+}
+foreach net [[ord::get_db_block] getNets] {
+    dict set routed_names "buffer [$net getName]" 1
+}
+
 # The functional session's clock leaf edits come first there, and move the
 # registers' clock arrivals, so they are made here too before timing
 source [file dirname [info script]]/clock_edits.tcl
+source [file dirname [info script]]/electrical.tcl
 lassign [buffer_clock_leaves] leaf_buffers fanout_buffers
 puts "clock leaf buffers: $leaf_buffers, clock fanout buffers: $fanout_buffers (not written)"
 
@@ -131,6 +147,9 @@ for {set round 0} {$round < $rounds} {incr round} {
 
 set after [shift_summary "shift after edits"]
 
+# Slew and capacitance in shift mode, after the delay cells
+set electrical [repair_electrical]
+
 # A chain's first cell is inserted first, so that each later line puts its
 # cell between the earlier ones and the pin, as here
 set channel [open $edits_file w]
@@ -140,6 +159,13 @@ puts $channel "# $after"
 dict for {name instances} $chains {
     foreach instance $instances {
         puts $channel "delay $name [get_property [get_cells $instance] ref_name]"
+    }
+}
+foreach edit $electrical {
+    if {[dict exists $routed_names "[lindex $edit 0] [lindex $edit 1]"]} {
+        puts $channel [join $edit " "]
+    } else {
+        puts $channel "# [join $edit " "]: made on an object of this session, left to the ECO stage's own repair"
     }
 }
 dict for {name entry} $skipped {

@@ -1,0 +1,138 @@
+# ============================================================================
+# electrical.tcl
+# Drivers upsized where a pin is over its slew or capacitance limit
+# ============================================================================
+
+# The ECO stage's repair_design judges nets on its own wire estimate and
+# leaves long wires behind small drivers that sign-off's parasitics show
+# over their limits (pallene-5: place7436/X, a buf_1, at 390 fF against
+# 300 fF at the slow corner, and the scan-enable tree at 431 fF in shift
+# mode). This pass reads the violations from the timer, which uses the
+# parasitics that the session has read, and gives each driver of a pin
+# over its limit the next drive strength of the same function.
+#
+# Pads, macros and ties are left alone: the pads' limits are judged under
+# the macro pin rules of the sign-off configuration, a macro's pins are
+# its own, and tied pins are split into small groups at placement. Clock
+# nets belong to the tree's edits.
+
+# Pins over a slew or capacitance limit at any corner, by full name
+proc electrical_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set names {}
+    foreach line [split $text \n] {
+        if {[string match *VIOLATED* $line]} {
+            lappend names [lindex [split [string trim $line]] 0]
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# The next drive strength of a master: sg13g2_buf_1 -> sg13g2_buf_2
+proc next_drive {master} {
+    if {![regexp {^(.*)_(\d+)$} $master -> base size]} {
+        return ""
+    }
+    set best ""
+    set best_size 0
+    foreach cell [get_lib_cells -quiet ${base}_*] {
+        set name [get_name $cell]
+        if {![regexp "^[string map {. \\.} $base]_(\\d+)\$" $name -> other]} continue
+        if {$other <= $size || [get_property $cell dont_use]} continue
+        if {$best eq "" || $other < $best_size} {
+            set best $name
+            set best_size $other
+        }
+    }
+    return $best
+}
+
+# Drivers of the nets behind the violating pins: instance name -> {cell
+# net kind}, where kind is "cell" for a standard cell and "macro" for a
+# macro's output pin
+proc overloaded_drivers {} {
+    set drivers [dict create]
+    foreach name [electrical_violators] {
+        if {[catch {find_pin $name} pin]} {
+            # Ports and pad pins are judged elsewhere
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal]} continue
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            set cell [$master getName]
+            if {[string match sg13g2_tie* $cell] || [string match sg13g2_IOPad* $cell]} continue
+            set kind [expr {[$master getType] eq "CORE" ? "cell" : "macro"}]
+            if {$kind eq "macro" && [$master getType] ne "BLOCK"} continue
+            dict set drivers [$inst getName] [list $cell [$net getName] $kind]
+        }
+    }
+    return $drivers
+}
+
+proc net_named {name} {
+    set net [get_nets -quiet [string map {\[ \\\[ \] \\\]} $name]]
+    if {[llength $net] != 1} {
+        set net [get_nets -quiet $name]
+    }
+    return $net
+}
+
+proc cell_named {name} {
+    set inst [get_cells -quiet [string map {\[ \\\[ \] \\\]} $name]]
+    if {[llength $inst] != 1} {
+        set inst [get_cells -quiet $name]
+    }
+    return $inst
+}
+
+# Rounds of repair until no driver is left to change: a stronger cell of
+# the same function where the library has one, else a buffer at the
+# driver (a macro's output pin, the strongest cell of a function, or a
+# hold delay cell, whose delay a stronger cell would take away). Returns the edits as {size INST CELL} and
+# {buffer NET CELL}, in the order applied, the form of the ECO list.
+proc repair_electrical {{rounds 3} {buffer_cell sg13g2_buf_4}} {
+    set edits {}
+    set buffered [dict create]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set changed 0
+        dict for {name entry} [overloaded_drivers] {
+            lassign $entry cell net kind
+            set next [expr {$kind eq "cell" && ![string match sg13g2_dlygate* $cell] ? [next_drive $cell] : ""}]
+            if {$next ne ""} {
+                set inst [cell_named $name]
+                if {[llength $inst] == 1 && [replace_cell $inst $next]} {
+                    lappend edits [list size $name $next]
+                    incr changed
+                    continue
+                }
+            }
+            # A buffer changes the net, and the session's parasitics no
+            # longer describe it: buffers go in the first round only, and
+            # never on a net that this session made
+            if {$round > 0 || [dict exists $buffered $net]} continue
+            dict set buffered $net 1
+            if {[catch {insert_buffer -buffer_cell $buffer_cell -net $net \
+                            -buffer_name electrical_[dict size $buffered]} failed]} {
+                puts "electrical: no buffer on $net behind $name ($cell): $failed"
+                continue
+            }
+            lappend edits [list buffer $net $buffer_cell]
+            incr changed
+        }
+        puts "electrical round $round: $changed edits"
+        if {$changed == 0} break
+    }
+    set left [electrical_violators]
+    puts "electrical: [llength $left] pins still over a slew or capacitance limit"
+    foreach name [lrange $left 0 29] {
+        puts "  $name"
+    }
+    return $edits
+}
