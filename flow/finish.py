@@ -40,22 +40,37 @@ GDS_FILES = [
 # The SRAM views hold empty placeholder cells that the macros never place
 ALLOWED_EMPTY = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_")
 
-# Fill per layer: drawn layer, tile width and height, pitch in x and y, and
-# distance to any drawn shape of that layer (um). GatPoly fill crosses Activ
-# fill, as the kit's own fill does, since only drawn shapes form devices. Its
-# pitch is tighter than the kit's because the rows take no fill, and the kit's
-# pattern reached 5.7% of the die against the global minimum of 15%.
+# Fill per layer: drawn layer, the tile patterns in the order placed (tile
+# width and height, pitch in x and y, um), and the distance to any drawn
+# shape of that layer (um). Each later pattern goes where the earlier ones
+# left room. GatPoly fill crosses Activ fill, as the kit's own fill does,
+# since only drawn shapes form devices. Its pitch is tighter than the
+# kit's because the rows take no fill, and the kit's pattern reached 5.7%
+# of the die against the global minimum of 15%.
+#
+# Metal fill keeps 0.45 um from drawn metal (rule: 0.42 um) in tiles of 1
+# to 5 um (rules: 1 to 5 um) at least 0.45 um apart (rule: 0.42 um): large
+# tiles in the open, then strips of 1 um along the layer's direction and 1
+# um squares between the wires of the routed rows, as the kit's own metal
+# fill puts 1 um squares 0.42 um from metal. Pallene-5's stream kept 1.5 to
+# 2 um from metal with one pattern of half coverage: Metal2 reached 28.6% of
+# the die against the global minimum of 35%, and 27 windows of 800 um held
+# under 25% of Activ or of Metal1 to Metal5. Metal2, whose routed rows hold
+# the least metal, takes its large tiles at 75% coverage, and Metal3 to
+# Metal5 at 50%, which keeps them under the global maximum of 60%.
 FILL_DATATYPE = 22
+STRIPS_H = [(5.0, 1.0, 5.45, 1.45), (1.0, 1.0, 1.45, 1.45)]
+STRIPS_V = [(1.0, 5.0, 1.45, 5.45), (1.0, 1.0, 1.45, 1.45)]
 FILL = {
-    "Activ":     ((1, 0),   3.4, 3.4,  5.0,  5.0, 1.1),
-    "GatPoly":   ((5, 0),   5.0, 1.4,  6.0,  2.5, 1.1),
-    "Metal1":    ((8, 0),   5.0, 2.0,  6.2,  3.2, 1.5),
-    "Metal2":    ((10, 0),  2.0, 5.0,  3.2,  6.2, 1.5),
-    "Metal3":    ((30, 0),  5.0, 2.0,  6.2,  3.2, 2.0),
-    "Metal4":    ((50, 0),  2.0, 5.0,  3.2,  6.2, 2.0),
-    "Metal5":    ((67, 0),  5.0, 2.0,  6.2,  3.2, 2.0),
-    "TopMetal1": ((126, 0), 5.0, 10.0, 8.0, 13.0, 3.0),
-    "TopMetal2": ((134, 0), 10.0, 5.0, 13.0, 8.0, 3.0),
+    "Activ":     ((1, 0),   [(4.0, 4.0, 4.6, 4.6), (1.5, 1.5, 2.1, 2.1)], 1.1),
+    "GatPoly":   ((5, 0),   [(5.0, 1.4, 6.0, 2.5)],                       1.1),
+    "Metal1":    ((8, 0),   [(5.0, 2.0, 5.6, 2.6)] + STRIPS_H,            0.45),
+    "Metal2":    ((10, 0),  [(2.0, 5.0, 2.45, 5.45)] + STRIPS_V,          0.45),
+    "Metal3":    ((30, 0),  [(5.0, 2.0, 6.2, 3.2)] + STRIPS_H,            0.45),
+    "Metal4":    ((50, 0),  [(2.0, 5.0, 3.2, 6.2)] + STRIPS_V,            0.45),
+    "Metal5":    ((67, 0),  [(5.0, 2.0, 6.2, 3.2)] + STRIPS_H,            0.45),
+    "TopMetal1": ((126, 0), [(5.0, 10.0, 8.0, 13.0)],                     3.0),
+    "TopMetal2": ((134, 0), [(10.0, 5.0, 13.0, 8.0)],                     3.0),
 }
 DEVICE_LAYERS = ("Activ", "GatPoly")
 DEVICE_CLEARANCE = 1.1
@@ -209,7 +224,7 @@ drawn_device.merge()
 
 report = []
 chip_area = die.width() * die.height()
-for name, (layer, width, height, step_x, step_y, distance) in FILL.items():
+for name, (layer, patterns, distance) in FILL.items():
     number, datatype = layer
     if name in OVER_MACROS:
         drawn = layer_region(number, [datatype, 2], PAD_CELLS)
@@ -221,18 +236,26 @@ for name, (layer, width, height, step_x, step_y, distance) in FILL.items():
         blocked += all_cells.sized(um(DEVICE_CLEARANCE)) + drawn_device.sized(um(DEVICE_CLEARANCE))
     region = inside - blocked
 
-    fill_cell = final.create_cell(f"{TOP}_fill_{name}")
+    # Each pattern is placed on its own origin for each part of the region,
+    # so that narrow channels take whole tiles, and each later pattern goes
+    # where the earlier ones left room, one tile space away from them
     fill_layer = final.layer(number, FILL_DATATYPE)
-    fill_cell.shapes(fill_layer).insert(pya.Box(0, 0, um(width), um(height)))
-    final_top.fill_region(
-        region,
-        fill_cell.cell_index(),
-        pya.Box(0, 0, um(step_x), um(step_y)),
-        pya.Point(0, 0),
-        None,
-        pya.Vector(0, 0),
-        None,
-    )
+    for order, (width, height, step_x, step_y) in enumerate(patterns):
+        if region.is_empty():
+            break
+        fill_cell = final.create_cell(f"{TOP}_fill_{name}_{order}")
+        fill_cell.shapes(fill_layer).insert(pya.Box(0, 0, um(width), um(height)))
+        remaining = pya.Region()
+        final_top.fill_region(
+            region,
+            fill_cell.cell_index(),
+            pya.Box(0, 0, um(step_x), um(step_y)),
+            None,
+            remaining,
+            pya.Vector(um(step_x - width), um(step_y - height)),
+            None,
+        )
+        region = remaining
 
     filled = layer_region(number, [FILL_DATATYPE])
     total = (drawn + filled).merged().area() * final.dbu ** 2
