@@ -23,6 +23,7 @@ set tie_fanout     8
 set diode_cell     sg13g2_antennanp
 set decap_cells    {sg13g2_decap_8 sg13g2_decap_4}
 set decap_share    0.6
+set decap_full_reach 400.0
 set hold_margin    0.1
 
 # ----------------------------------------------------------------------------
@@ -359,8 +360,36 @@ foreach inst [$block getInsts] {
     }
 }
 set decaps [lsort -integer -index 0 [lsort -integer -index 1 $decaps]]
-set placed_area [dict get [cell_areas] decap]
-set surplus [expr {max(0.0, 1.0 - $decap_share * $free_area / $placed_area)}]
+
+# The kit's density rules want 25% of Activ and of Metal1 in every window
+# of 800 um, and the window at (400, 400) um holds the keep-out square,
+# 31% of it, where no layer may go. Decap carries more of both than the
+# fill cells that it replaces (Activ 44% against 37% of the row area,
+# Metal1 50% against 23%), so within the reach of the square every decap
+# stays. Pallene-5 left 85,514 um2 of fill cells in that window, which read
+# 23.2% of Activ and 23.6% of Metal1 there.
+set core [$block getCoreArea]
+set square_x1 [expr {[$core xMin] + [dbu $decap_full_reach] + [dbu [expr {[microns [$core dx]] / 5.0}]]}]
+set square_y1 [expr {[$core yMin] + [dbu $decap_full_reach] + [dbu [expr {[microns [$core dx]] / 5.0}]]}]
+set near {}
+set far {}
+foreach entry $decaps {
+    lassign $entry y x
+    if {$x < $square_x1 && $y < $square_y1} {
+        lappend near $entry
+    } else {
+        lappend far $entry
+    }
+}
+set decaps $far
+set near_area 0.0
+foreach entry $near {
+    set near_area [expr {$near_area + [area_of_master [[[lindex $entry 2] getMaster] getName]]}]
+}
+set placed_area [expr {[dict get [cell_areas] decap] - $near_area}]
+set surplus [expr {max(0.0, 1.0 - ($decap_share * $free_area - $near_area) / $placed_area)}]
+puts [format "decap kept whole within %.0f um of the keep-out square: %d cells, %.0f um2" \
+    $decap_full_reach [llength $near] $near_area]
 set share 0.0
 foreach entry $decaps {
     set share [expr {$share + $surplus}]
