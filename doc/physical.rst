@@ -350,11 +350,30 @@ The ECO stage reads sign-off's own parasitics of the routed database at
 each corner. Its shift-mode session makes the clock leaf edits of the
 functional session (``flow/clock_edits.tcl``) and writes a delay cell for
 each register pin that holds by less than 0.05 ns at any corner, as
-``delay PIN CELL`` lines. The functional session makes the clock leaf
-edits, applies ``eco/timing.txt`` and those lines, repairs slew,
-capacitance, setup and hold, legalizes the new and resized cells with the
-others locked, reroutes the touched nets and writes its database before
-its closing extraction, which would drop the router's patches.
+``delay PIN CELL`` lines. It then repairs the drivers that shift mode
+shows over their slew or capacitance limit, where the scan enable tree is
+timed, and writes them as ``size INST CELL`` and ``buffer NET CELL``
+lines (``flow/electrical.tcl``: the next drive strength of the driver's
+function, or a buffer at the driver where there is none, for a macro's
+output pin and for delay cells). The functional session makes the clock
+leaf edits, applies ``eco/timing.txt`` and those lines, runs repair_design
+and then the same driver repair on sign-off's parasitics, since
+repair_design judges nets on its own wire estimate, repairs setup and hold,
+legalizes the new and resized cells with the others locked, reroutes the
+touched nets and writes its database before its closing extraction, which
+would drop the router's patches.
+
+Decap fills 60% of the free row area, spread evenly, except within 400 um
+of the keep-out square, where every decap that the placer fits stays: the
+kit's density window at (400, 400) um holds the square, and decap carries
+more Activ and Metal1 than the fill cells that it replaces. The stream
+(``flow/finish.py``) fills Metal1 to Metal5 0.45 um from drawn metal (the
+rule is 0.42 um) with large tiles, then 1 um strips along the layer's
+direction, then 1 um squares, each pattern on its own origin for each part
+of the free region; Metal2's large tiles cover 75% of the open area and
+the others' 50%. Activ and GatPoly fill keep 1.1 um from every cell and
+from drawn devices, and Metal5 fill also covers the macros, which draw
+nothing above Metal4.
 
 ``make check`` holds the placed database to the floorplan and scan targets:
 utilization between 48% and 56%, core aspect ratio between 1.0 and 1.2, the
