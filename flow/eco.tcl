@@ -86,6 +86,7 @@ global_route -start_incremental
 
 source [file dirname [info script]]/clock_edits.tcl
 source [file dirname [info script]]/electrical.tcl
+source [file dirname [info script]]/spares.tcl
 lassign [buffer_clock_leaves] leaf_buffers fanout_buffers
 puts "clock leaf buffers: $leaf_buffers, clock fanout buffers: $fanout_buffers"
 
@@ -154,6 +155,69 @@ if {$eco_repair} {
     repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin
 }
+
+# ----------------------------------------------------------------------------
+# Spare groups for new cells out of reach
+# ----------------------------------------------------------------------------
+
+# The routing stage puts the spare groups within reach of every logic cell
+# that it has then, and adds the pads' antenna diodes after them, and the
+# edits above add more cells: pallene-5 left 4 cells up to 224.6 um from a
+# spare cell against 150 um. A cell beyond reach, farthest first, gets a
+# group of its own where it stands; legalization moves both.
+set spare_points {}
+set checked_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]]} {
+        # One point a group, at its inverter
+        if {[string match *_sg13g2_inv_2 [$inst getName]]} {
+            lappend spare_points [centre_of $inst]
+        }
+    } elseif {[string match CORE* [$master getType]] && [$master getType] ne "CORE_SPACER"
+              && ![string match sg13g2_decap_* [$master getName]]} {
+        lappend checked_cells [centre_of $inst]
+    }
+}
+if {[llength $spare_points] == 0} {
+    error "no spare groups in the routed database"
+}
+# Distance of each cell to its nearest group, kept up to date as groups
+# are added
+set nearest {}
+foreach point $checked_cells {
+    lassign $point x y
+    set best 1e12
+    foreach site $spare_points {
+        lassign $site sx sy
+        set best [expr {min($best, hypot($x - $sx, $y - $sy))}]
+    }
+    lappend nearest $best
+}
+set eco_spare_groups 0
+while {1} {
+    set far_index -1
+    set far_distance 0.0
+    set index 0
+    foreach distance $nearest {
+        if {$distance > $far_distance} {
+            set far_distance $distance
+            set far_index $index
+        }
+        incr index
+    }
+    if {$far_distance <= $spare_reach - 10.0} break
+    lassign [lindex $checked_cells $far_index] gx gy
+    add_spare_group spare_eco$eco_spare_groups $gx $gy
+    incr eco_spare_groups
+    set updated {}
+    foreach point $checked_cells distance $nearest {
+        lassign $point x y
+        lappend updated [expr {min($distance, hypot($x - $gx, $y - $gy))}]
+    }
+    set nearest $updated
+}
+puts "spare groups added beside cells out of reach: $eco_spare_groups"
 
 # ----------------------------------------------------------------------------
 # Legalization of new and changed cells only
@@ -273,6 +337,7 @@ set report [open $build/7_eco.rpt w]
 puts $report [format "%-24s %10d" "edits from list" $list_edits]
 puts $report [format "%-24s %10d" "shift mode edits" $shift_edits]
 puts $report [format "%-24s %10d" "electrical edits" $electrical_edits]
+puts $report [format "%-24s %10d" "spare groups added" $eco_spare_groups]
 puts $report [format "%-24s %10d" "clock leaf buffers" $leaf_buffers]
 puts $report [format "%-24s %10d" "clock fanout buffers" $fanout_buffers]
 puts $report [format "%-24s %10d" "nets rerouted" [dict size $touched]]

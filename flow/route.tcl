@@ -8,18 +8,14 @@
 # that a detailed route can be started again without the steps before it.
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/spares.tcl
 set_thread_count 4
 
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
 
-set spare_cells    {sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_1
-                    sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_4
-                    sg13g2_dfrbpq_1}
 set spare_pitch    200.0
-set spare_reach    150.0
-set tie_fanout     8
 set diode_cell     sg13g2_antennanp
 set decap_cells    {sg13g2_decap_8 sg13g2_decap_4}
 set decap_share    0.6
@@ -72,12 +68,6 @@ proc area_of {inst} {
     return [area_of_master [[$inst getMaster] getName]]
 }
 
-proc centre_of {inst} {
-    set box [$inst getBBox]
-    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                 [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
 proc row_area {} {
     set area 0.0
     foreach row [[ord::get_db_block] getRows] {
@@ -104,16 +94,6 @@ proc cell_areas {} {
     return $areas
 }
 
-proc new_instance {name master_name x y} {
-    set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} {
-        error "cell $master_name not in the libraries"
-    }
-    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-    $inst setLocation [dbu $x] [dbu $y]
-    $inst setPlacementStatus PLACED
-    return $inst
-}
 
 # ----------------------------------------------------------------------------
 # Spare cell groups
@@ -176,42 +156,12 @@ while {1} {
     lappend group_sites $farthest_point
 }
 
-proc add_spare_group {index x y} {
-    global spare_cells tie_fanout
-    set inputs {}
-    set members {}
-    foreach cell $spare_cells {
-        set inst [new_instance spare_${index}_$cell $cell $x $y]
-        lappend members $inst
-        foreach iterm [$inst getITerms] {
-            set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] in {POWER GROUND}} continue
-            if {[$mterm getIoType] eq "INPUT"} {
-                lappend inputs $iterm
-            }
-        }
-    }
-
-    # Inputs tied low, at most eight to a tie cell
-    set tie_index 0
-    for {set first 0} {$first < [llength $inputs]} {incr first $tie_fanout} {
-        set tie [new_instance spare_${index}_tie$tie_index sg13g2_tielo $x $y]
-        set net [odb::dbNet_create [ord::get_db_block] spare_${index}_low$tie_index]
-        [$tie findITerm L_LO] connect $net
-        foreach iterm [lrange $inputs $first [expr {$first + $tie_fanout - 1}]] {
-            $iterm connect $net
-        }
-        lappend members $tie
-        incr tie_index
-    }
-    return $members
-}
 
 set spares {}
 set index 0
 foreach site $group_sites {
     lassign $site x y
-    lappend spares {*}[add_spare_group $index $x $y]
+    lappend spares {*}[add_spare_group spare_$index $x $y]
     incr index
 }
 
