@@ -359,8 +359,11 @@ output pin and for delay cells). The functional session makes the clock
 leaf edits, applies ``eco/timing.txt`` and those lines, runs repair_design
 and then the same driver repair on sign-off's parasitics, since
 repair_design judges nets on its own wire estimate, repairs setup and hold,
-legalizes the new and resized cells with the others locked, reroutes the
-touched nets and writes its database before its closing extraction, which
+gives every cell still more than 140 um from a spare group (the pads'
+antenna diodes, which the routing stage adds after its groups, and the
+ECO's own cells) a spare group where it stands (``flow/spares.tcl``, the
+routing stage's group builder), legalizes the new and resized cells with
+the others locked, reroutes the touched nets and writes its database before its closing extraction, which
 would drop the router's patches.
 
 Decap fills 60% of the free row area, spread evenly, except within 400 um

@@ -592,7 +592,59 @@ proc port_register_pins {clock ports direction} {
     return $pins
 }
 
+# The chain heads' latches take rx_data like port registers, and sign-off
+# holds them to the window too. They stood on the tree nets where the
+# placer put them, ahead of the balance delays of their head flops:
+# pallene-6 read scan_head_latch_3/GATE 1.16 ns ahead of the clk port
+# registers' mean at the slow corner, and scan_head_latch_1/GATE at 311 ps
+# of slew at the end of a 370 um wire. Each latch moves to its head flop's
+# clock net, and then joins the alignment with its head flop's clock.
+proc head_latch_gates {} {
+    global registers
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match scan_head_latch_* [$inst getName]]} continue
+        set flop_clock ""
+        foreach load [[[$inst findITerm Q] getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] eq "SCD"} {
+                set flop_clock [[$load getInst] findITerm CLK]
+            }
+        }
+        if {$flop_clock eq "" || [$flop_clock getNet] eq "NULL"} {
+            error "no head flop's clock for [$inst getName]"
+        }
+        # Names compared without the escapes that one side may carry
+        set flop_pin [string map {\\ {}} [iterm_name $flop_clock]]
+        set clock ""
+        dict for {name pins} $registers {
+            if {$flop_pin in [lmap pin $pins {string map {\\ {}} $pin}]} {
+                set clock $name
+            }
+        }
+        if {$clock eq ""} {
+            error "the head flop of [$inst getName] is on no clock's register list"
+        }
+        lappend gates [list [$inst findITerm GATE] [$flop_clock getNet] $clock]
+    }
+    return $gates
+}
+
+set head_latches [head_latch_gates]
+foreach entry $head_latches {
+    lassign $entry gate net clock
+    $gate disconnect
+    $gate connect $net
+}
+puts "chain head latches moved to their head flops' clock nets: [llength $head_latches]"
+estimate_parasitics -placement
+
 set aligned {}
+set index 0
+foreach entry $head_latches {
+    lassign $entry gate net clock
+    lappend aligned [list head_latch_clock$index [list $gate] [expr {[mean_latency $clock] - $port_window / 2}]]
+    incr index
+}
 foreach {group clock ports direction} $port_groups {
     set by_net [dict create]
     foreach pin [port_register_pins $clock $ports $direction] {

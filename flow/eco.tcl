@@ -15,7 +15,10 @@ set eco_repair     [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) :
 set diode_cell     sg13g2_antennanp
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set hold_margin    0.1
-set antenna_rounds 1
+# pallene-6: one round left one net, u_core.bist_addr[1], at a ratio of
+# 314.5 against 200 on Metal2 behind a new hold cell, which sign-off's
+# antenna check failed
+set antenna_rounds 3
 
 # ----------------------------------------------------------------------------
 # Database and extracted parasitics
