@@ -15,6 +15,9 @@ set eco_repair     [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) :
 set diode_cell     sg13g2_antennanp
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set hold_margin    0.1
+# The stage's own timing read +0.001 ns of setup on pallene-6, and sign-off
+# -0.073 ns on the same path (noise_floor[29] to symbol_floor_mantissa[0])
+set setup_margin   0.1
 # pallene-6: one round left one net, u_core.bist_addr[1], at a ratio of
 # 314.5 against 200 on Metal2 behind a new hold cell, which sign-off's
 # antenna check failed
@@ -147,6 +150,21 @@ set shift_edits_file $build/7_eco_shift.txt
 set list_edits  [apply_edits $eco_file]
 set shift_edits [apply_edits $shift_edits_file]
 
+# Scan flops keep their size from here on: a stronger flop launches the
+# next scan data pin earlier, and the shift session sized its hold cells
+# for the flops as they were. Pallene-6's repair took
+# u_core.u_dd_update.s3_select[3]_reg from sdfrbpq_1 to _2, and shift hold
+# on its link to s1_load_reg/SCD fell from +0.050 to -0.157 ns at the fast
+# corner. Their nets may still take buffers.
+set kept_flops 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL" && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr kept_flops
+    }
+}
+puts "scan flops kept at their size: $kept_flops"
+
 # What is left is repaired on the extracted parasitics: slew, capacitance
 # and fanout first, since routing detours add load that placement did not
 # see, then setup and hold. The drivers that repair_design leaves over
@@ -155,7 +173,16 @@ set electrical_edits 0
 if {$eco_repair} {
     repair_design
     set electrical_edits [llength [repair_electrical]]
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+}
+# Hold repair puts its cells ahead of register pins, which it refuses on a
+# kept instance (RSZ-3009), and makes no launching flop faster
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+        $inst setDoNotTouch 0
+    }
+}
+if {$eco_repair} {
     repair_timing -hold -hold_margin $hold_margin
 }
 

@@ -105,6 +105,10 @@ if {$worst < -1.0} {
     error "shift hold misses by [format %.3f $worst] ns before the edits: not edited pin by pin"
 }
 
+# Slew and capacitance in shift mode first, since a stronger driver makes
+# its scan links faster, and the delay cells below are sized for it
+set electrical [repair_electrical]
+
 # cells: load pin -> list of delay instances, nearest the pin last
 set chains [dict create]
 set skipped [dict create]
@@ -147,8 +151,6 @@ for {set round 0} {$round < $rounds} {incr round} {
 
 set after [shift_summary "shift after edits"]
 
-# Slew and capacitance in shift mode, after the delay cells
-set electrical [repair_electrical]
 
 # A chain's first cell is inserted first, so that each later line puts its
 # cell between the earlier ones and the pin, as here
@@ -156,16 +158,17 @@ set channel [open $edits_file w]
 puts $channel "# Shift-mode hold edits written by flow/eco_shift.tcl (margin $margin ns)"
 puts $channel "# $before"
 puts $channel "# $after"
-dict for {name instances} $chains {
-    foreach instance $instances {
-        puts $channel "delay $name [get_property [get_cells $instance] ref_name]"
-    }
-}
+# The electrical edits come first, in the order of this session
 foreach edit $electrical {
     if {[dict exists $routed_names "[lindex $edit 0] [lindex $edit 1]"]} {
         puts $channel [join $edit " "]
     } else {
         puts $channel "# [join $edit " "]: made on an object of this session, left to the ECO stage's own repair"
+    }
+}
+dict for {name instances} $chains {
+    foreach instance $instances {
+        puts $channel "delay $name [get_property [get_cells $instance] ref_name]"
     }
 }
 dict for {name entry} $skipped {

@@ -94,8 +94,9 @@ proc cell_named {name} {
 
 # Rounds of repair until no driver is left to change: a stronger cell of
 # the same function where the library has one, else a buffer at the
-# driver (a macro's output pin, the strongest cell of a function, or a
-# hold delay cell, whose delay a stronger cell would take away). Returns the edits as {size INST CELL} and
+# driver (a macro's output pin, the strongest cell of a function, a hold
+# delay cell, whose delay a stronger cell would take away, or a cell kept
+# from changes). Returns the edits as {size INST CELL} and
 # {buffer NET CELL}, in the order applied, the form of the ECO list.
 proc repair_electrical {{rounds 3} {buffer_cell sg13g2_buf_4}} {
     set edits {}
@@ -105,6 +106,11 @@ proc repair_electrical {{rounds 3} {buffer_cell sg13g2_buf_4}} {
         dict for {name entry} [overloaded_drivers] {
             lassign $entry cell net kind
             set next [expr {$kind eq "cell" && ![string match sg13g2_dlygate* $cell] ? [next_drive $cell] : ""}]
+            # An instance kept from changes takes a buffer instead
+            set inst_db [[ord::get_db_block] findInst $name]
+            if {$inst_db ne "NULL" && [$inst_db isDoNotTouch]} {
+                set next ""
+            }
             if {$next ne ""} {
                 set inst [cell_named $name]
                 if {[llength $inst] == 1 && [replace_cell $inst $next]} {
