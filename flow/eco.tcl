@@ -155,15 +155,12 @@ set shift_edits [apply_edits $shift_edits_file]
 # for the flops as they were. Pallene-6's repair took
 # u_core.u_dd_update.s3_select[3]_reg from sdfrbpq_1 to _2, and shift hold
 # on its link to s1_load_reg/SCD fell from +0.050 to -0.157 ns at the fast
-# corner. Their nets may still take buffers.
-set kept_flops 0
-foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL" && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        incr kept_flops
-    }
-}
-puts "scan flops kept at their size: $kept_flops"
+# corner. The stronger scan flops are barred rather than the flops kept as
+# instances, since repair_design stops on a kept load pin (RSZ-3006,
+# pallene-8's first ECO run); a flop's net may still take a buffer.
+set scan_flop_sizes {sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2}
+set_dont_use $scan_flop_sizes
+puts "scan flop sizes barred from repair: $scan_flop_sizes"
 
 # What is left is repaired on the extracted parasitics: slew, capacitance
 # and fanout first, since routing detours add load that placement did not
@@ -174,15 +171,6 @@ if {$eco_repair} {
     repair_design
     set electrical_edits [llength [repair_electrical]]
     repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-}
-# Hold repair puts its cells ahead of register pins, which it refuses on a
-# kept instance (RSZ-3009), and makes no launching flop faster
-foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
-        $inst setDoNotTouch 0
-    }
-}
-if {$eco_repair} {
     repair_timing -hold -hold_margin $hold_margin
 }
 
