@@ -38,6 +38,15 @@ pallene-5     c42b2ff      eco          +0.092    0.000      +0.072     -       
 pallene-5     c42b2ff      sign-off     -0.013    -0.013     +0.068     -         12     -         -
 pallene-6     3dc0107      place        -0.088    -0.088     -0.831     -         -      32,726    580,750
 pallene-6     3dc0107      cts          +0.264    0.000      +0.091     -         -      -         -
+pallene-6     3dc0107      route        -         -          -          0         0      -         -
+pallene-6     3dc0107      eco          +0.001    0.000      +0.056     -         0      -         -
+pallene-6     3dc0107      sign-off     -0.073    -0.073     -0.157     -         25     38,742    707,768
+pallene-7     3c0c5f0      place        -0.088    -0.088     -0.831     -         -      32,726    580,750
+pallene-7     3c0c5f0      route        -         -          -          0         0      -         -
+pallene-7     3c0c5f0      eco          -0.043    -0.043     +0.054     -         0      -         -
+pallene-7     3c0c5f0      sign-off     -0.121    -0.121     -0.162     -         0      38,759    708,055
+pallene-8     050c670      place        -0.088    -0.088     -0.831     -         -      32,726    580,750
+pallene-8     050c670      route        -         -          -          0         0      -         -
 ============  ===========  ===========  ========  =========  =========  ========  =====  ========  =========================
 
 The runs up to pallene-2g were made on the integration working tree while
@@ -61,13 +70,19 @@ Record                                 Subject
 ``pallene-4.rst``                      trial p16 and run pallene-4, the first full pass
 ``pallene-5.rst``                      run pallene-5, one make signoff to a verdict, and the
                                        start of run pallene-6
+``pallene-7.rst``                      runs pallene-6 and pallene-7 to their verdicts, and
+                                       the start of run pallene-8
 =====================================  =========================================================
 
 The placed layouts of runs pallene-2 and pallene-3 are in ``pallene-2/`` and
 ``pallene-3/``, with report excerpts beside them, and the routed layouts of
-runs pallene-4 and pallene-5 in ``pallene-4/`` and ``pallene-5/``. The eco
+runs pallene-4, pallene-5 and pallene-7 in ``pallene-4/``, ``pallene-5/``
+and ``pallene-7/`` (rendered by ``flow/snapshot.py`` from the final DEF). The eco
 row gives the stage's own slack on the platform's nominal extraction with
 both corners loaded; the sign-off row gives sign-off's slack, one corner at
 a time, and its DRC figure counts the Metal2 width and spacing markers,
 besides 27 density windows (Activ and Metal1 to Metal5) and the global Metal2 density. The cts rows of
 pallene-4 and pallene-6 give one corner a session on placement estimates.
+From pallene-6 on, the sign-off row's DRC figure is sign-off's own count
+(drc_violations), its hold figure the worst of both modes, and its cells
+and area the final database's standard cells as sign-off counts them.

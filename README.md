@@ -12,11 +12,11 @@ decision-directed path refines every carrier's estimate from each data
 symbol. The chip has a 61-pad ring, about 32,000 standard cells and nine
 SRAM macros.
 
-![Routed layout, run pallene-5](runs/pallene-5/routed.png)
+![Routed layout, run pallene-7](runs/pallene-7/routed.png)
 
-The picture shows the routed layout of run pallene-5 with its fill cells
-(placement, tree and routing from commit 1752c74, ECO and stream from
-c42b2ff, see runs/pallene-5.rst): the transform banks and twiddle table
+The picture shows the routed layout of run pallene-7 with its fill cells
+(commit 3c0c5f0, rendered from the final DEF; see the record of runs
+pallene-6 and pallene-7 in runs/): the transform banks and twiddle table
 along the north edge, the tap-state banks in the middle, the estimate and
 previous-carrier banks along the south edge, the process-monitor keep-out
 square in the south-west corner, and the 61 pads with their bond pads
@@ -26,55 +26,60 @@ around the core.
 
 The design is **not signed off**. RTL freeze is declared (section 5 of the
 specification): ECHO_ENTRIES is 16, and the outline is fixed at the smallest
-core that holds the macro plan. Run pallene-5 is one `make signoff` on a
-fresh clone, from an empty build folder through clock trees, routing, ECO,
-fill and seal ring to a GDS, a full sign-off run and the own checks on the
-final layout. Its verdict was SIGNOFF FAIL: 24 checks passed, among them
-crossings, constrained, LVS, IR, power and gatesim; clocks, electrical and
-record were open with every failed item listed; slack, routing and DRC
-failed on items that were not yet listed when it ran: one chain head's
-scan link in setup, minimum-area markers that the ECO stage caused, and
-metal density windows (section 2.4 of the run record). Every miss is now
-listed.
+core that holds the macro plan. Runs pallene-6 and pallene-7 are each one
+`make signoff` on a fresh clone, through clock trees, routing, ECO, fill
+and seal ring to a GDS, a full sign-off run and the own checks on the
+final layout. Pallene-7 (commit 3c0c5f0, from an empty build folder) ended
+in SIGNOFF FAIL with 23 checks passed, among them LVS, crossings,
+constrained, gatesim, power and IR, and with no violation of the kit's DRC
+decks. Slack, electrical and record were open with every failure listed.
+Four checks failed: antenna (one net), clocks (the chain head latches'
+port skew and one latch's clock slew), and routing and DRC, where only
+pending rows of pallene-5's misses that no longer fail were left (fill
+density and minimum-area markers). The pending list now names pallene-7's
+misses and nothing else.
 
-The flow has changed since pallene-5 (runs/pallene-5.rst, section 3): a
-latch at each chain head, buffers beside far clock sinks in the tree
-stage, ties in small groups at macro pins, shift-mode cells on the
-transmit registers' nets, and the ECO stage's database written before
-its extraction. Each was judged on pallene-5's databases at the stage it
-changes; none has been through a full run yet.
+The flow has changed since pallene-7 (record of runs pallene-6 and
+pallene-7, section 4): the head latches on their head flops' clocks, three
+antenna rounds, scan flop sizes barred and a setup margin in the ECO
+stage, and spare groups beside cells out of reach. Each was judged on a
+database at the stage it changes. Run pallene-8 holds them all and was in
+its ECO stage when this was written; it has no verdict yet.
 
 The targets are compared with the measured results in the table below.
 Each figure names the run that made it and the commit it was made from.
-Figures of pallene-5 come from its sign-off run or its own checks.
+Figures of pallene-7 come from its sign-off run or its own checks.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at the slow corner with OCV | 10 ns | register paths +0.028 ns (func, slow), shift +3.206 ns; one chain head's scan link -0.013 ns against its 10 ns bound, listed; -1.156 ns before the ECO stage | pallene-5, c42b2ff |
-| Hold at the fast corner | met | func +0.068 ns; shift -0.127 ns on 4 endpoints (and -0.036 ns at the typical corner on 2), all on the chain heads' links, listed | pallene-5, c42b2ff |
+| Core clock, setup at the slow corner with OCV | 10 ns | -0.121 ns on one register path (noise_floor[29] to symbol_floor_mantissa[0]), listed; typical +0.727 ns, fast +0.880 ns; shift mode 0.000 ns where the head latches borrow | pallene-7, 3c0c5f0 |
+| Hold at the fast corner | met | func +0.051 ns; shift -0.162 ns on one scan link (s3_select[3] to s1_load), and -0.007 ns at typical, listed | pallene-7, 3c0c5f0 |
 | Reference symbol processing | at most 30,000 cycles | 26,282 cycles (bench_prs_cycles) | bench, 79989d6 |
 | Carrier in to estimate out | at most 24 cycles | 16 cycles (bench_latency_cycles) | bench, 79989d6 |
-| Placed standard cells | about 32,000 | 32,555 at ECHO_ENTRIES = 16 | pallene-5, 1752c74 |
-| Utilization | 52% | 50.6% at placement, the most that the macro plan allows at this size (runs/rtl-freeze.rst); 53.05% on the final database against the own check's 51 to 53%, listed on the final database | pallene-5, c42b2ff |
-| Core aspect ratio | 1.0 to 1.2 | 1.101 (2,225.76 x 2,022.30 um) | pallene-5, 1752c74 |
-| Die area | goal at freeze | 8,584,712 um2 (3,032.16 x 2,831.22 um) | pallene-5, 1752c74 |
+| Placed standard cells | about 32,000 | 32,726 at ECHO_ENTRIES = 16 | pallene-7, 3c0c5f0 |
+| Utilization | 52% | 50.6% at placement, the most that the macro plan allows at this size (record 'Echo list size and outline at RTL freeze'); 53.42% on the final database against the own check's 51 to 53%, listed | pallene-7, 3c0c5f0 |
+| Core aspect ratio | 1.0 to 1.2 | 1.101 (2,225.76 x 2,022.30 um) | pallene-7, 3c0c5f0 |
+| Die area | goal at freeze | 8,584,712 um2 (3,032.16 x 2,831.22 um) | pallene-7, 3c0c5f0 |
 | Pads | 61 | 61 | rtl/pallene_chip.sv |
-| Scan chains | 4, intact after reordering | 4 chains of 1,198 to 1,199 flops; shift simulation of the final netlist intact on all four (own check as of 5f38d5f) | pallene-5, c42b2ff |
-| Memory BIST on nine macros | passes on the final netlist | gatesim passed all 24 runs, bist included, on the synthesized and final netlists | pallene-5, c42b2ff |
-| Sign-off function checks | lock, design, bench, coverage, mutants pass | pass: bench 17 of 17 items, coverage 3 of 3, mutants 2 of 2 | pallene-5, c42b2ff |
-| Clock-domain crossings | every crossing listed, every path bounded | crossings 13 of 13, constrained 19 of 19 | pallene-5, c42b2ff |
-| Static IR drop | at most 1.6% at the peak workload | 0.47% (5.66 mV) in the tap-pass window, whose instances sum to 107.31 mW; 0.55% (6.61 mV) in the transform window at 127.97 mW | pallene-5, c42b2ff |
-| Current density | under 70% of the LEF limit | worst 35.2% of the 70% limit (tap-pass window, VSS Metal1), 25.8% (transform window), own check | pallene-5, c42b2ff |
-| Slew, capacitance, fanout | Liberty and SDC limits | 31 slew and 36 capacitance pins over at the slow corner, 40 capacitance pins in shift mode, SRAM data pins' slew over at typical and fast, listed; fanout met | pallene-5, c42b2ff |
-| Clock-pin slew | at most 150 ps at typical | 396.44 ps on 38 of 4,841 pins, listed | pallene-5, c42b2ff |
-| Decap | at least half of free row area | 58.1% on the final database (own check) | pallene-5, c42b2ff |
-| Spare cells | about 2%, within 150 um | 1.92% of cell area in 91 groups; 4 of 36,924 cells up to 224.6 um away after the ECO stage, listed (own check) | pallene-5, c42b2ff |
-| Antenna | zero | 0 (sign-off antenna check) | pallene-5, c42b2ff |
-| Routing | no violation | 0 router violations and 0 antenna nets in the flow; sign-off's routing check 4 of 9 items: 9,727 minimum-area and 5 Metal2 spacing markers where the ECO stage dropped the router's patches (fixed since, not rerun), and the ports on TopMetal2 (tool row), listed | pallene-5, c42b2ff |
-| DRC, LVS | zero | LVS 27 of 27 items pass. DRC 3 of 12 items: window density under 25% on Activ and Metal1 (one window, at the keep-out square) and on Metal2 to Metal5 (10, 6, 4 and 5 windows), global Metal2 density 28.6% against 35%, and 12 Metal2 width and spacing markers where the patches were dropped, listed | pallene-5, c42b2ff |
+| Scan chains | 4, intact after reordering | 4 chains of 1,198 to 1,199 flops; shift simulation of the final netlist intact on all four (own check) | pallene-7, 3c0c5f0 |
+| Memory BIST on nine macros | passes on the final netlist | gatesim passed all 24 runs, bist included, on the synthesized and final netlists | pallene-7, 3c0c5f0 |
+| Sign-off function checks | lock, design, bench, coverage, mutants pass | pass: bench 17 of 17 items, coverage 3 of 3, mutants 2 of 2 | pallene-7, 3c0c5f0 |
+| Clock-domain crossings | every crossing listed, every path bounded | crossings 13 of 13, constrained 19 of 19 | pallene-7, 3c0c5f0 |
+| Static IR drop | at most 1.6% at the peak workload | 0.44% (5.31 mV) in the tap-pass window at 111.79 mW; 0.64% (7.71 mV) in the transform window at 129.21 mW | pallene-7, 3c0c5f0 |
+| Current density | under 70% of the LEF limit | worst 31.7% of the 70% limit (transform window, VDD Metal1), own check | pallene-7, 3c0c5f0 |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; 3 capacitance pins over at the slow corner (worst place7144/X 321.8 fF against 300 fF), listed | pallene-7, 3c0c5f0 |
+| Clock-pin slew | at most 150 ps at typical | 311.37 ps on 1 of 4,900 pins (scan_head_latch_1/GATE), listed | pallene-7, 3c0c5f0 |
+| Port registers at the clock's mean | within 0.5 ns | over on 3 of 21 clk and 1 of 15 rx_clk port registers at the slow corner, worst a chain head latch at 1.162 ns, listed | pallene-7, 3c0c5f0 |
+| Decap | at least half of free row area | 58.2% on the final database (own check) | pallene-7, 3c0c5f0 |
+| Spare cells | about 2%, within 150 um | 1.86% of cell area in 90 groups; 3 of 37,949 cells up to 249.2 um away, listed (own check) | pallene-7, 3c0c5f0 |
+| Antenna | zero | 1 net (ratio 304.8 against 200 on Metal3), listed | pallene-7, 3c0c5f0 |
+| Routing | no violation | 0 router violations; sign-off's routing check has no marker but the ports on TopMetal2 (tool row) | pallene-7, 3c0c5f0 |
+| DRC, LVS | zero | DRC: no violation of the kit's decks (global Metal2 39.80%, every 800 um window at 25% or more); LVS 27 of 27 items pass | pallene-7, 3c0c5f0 |
 
-Every miss is listed in `signoff/pending` with its figure and cause, and
-the next steps are in runs/pallene-5.rst. The reference model's own
+Every miss of pallene-7 is listed in `signoff/pending` with its figure and
+cause, and the next steps are in the record of runs pallene-6 and
+pallene-7, section 6. Pallene-7's verdict counted the pending list of its
+clone, which still held pallene-5's rows. The reference model's own
 property checks pass 24 of 25; the noise floor's step for a 20 dB SNR step
 reads 17.0 dB against the check's 20 +- 2 dB window, because band-edge
 leakage holds the floor at high SNR (see doc/model.rst).
@@ -83,7 +88,8 @@ One item is open against the sign-off command itself: its routing check
 counts the 43 signal ports as nets above Metal5, because they sit on the
 kit's bond pads on TopMetal2, although no signal wire is routed above
 Metal5. The floorplan check's routing item on the final database stands
-in for it (`signoff/pending`, row `pallene:routing:top_layer`).
+in for it (`signoff/pending`, row `pallene:routing:top_layer`); tried again
+with signoff 1.6d on pallene-6 and pallene-7.
 
 ## Repository
 
