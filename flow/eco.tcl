@@ -324,11 +324,24 @@ set route_arguments [list \
 
 detailed_route {*}$route_arguments
 
-# Rerouted long nets can break the antenna rules again
+# Rerouted long nets can break the antenna rules again. A diode goes on a
+# net that the tree stage keeps from repair too (pallene-8's first round
+# found core_tx_valid among 10 nets, and repair_antennas stopped with
+# ODB-0373 on it): such nets are opened for the rounds and closed again.
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch 0
+        lappend kept_nets $net
+    }
+}
 for {set round 0} {$round < $antenna_rounds} {incr round} {
     if {[check_antennas] == 0} break
     repair_antennas $diode_cell -iterations 1 -ratio_margin 30
     detailed_route {*}$route_arguments
+}
+foreach net $kept_nets {
+    $net setDoNotTouch 1
 }
 set antenna_nets [check_antennas -report_file $build/7_eco_antennas.rpt]
 
