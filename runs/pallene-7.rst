@@ -308,12 +308,24 @@ of setup and +0.100 ns of hold on its own timing before legalization,
 with 3 driver edits, 32 hold cells and 4 spare groups. The clone was
 brought forward to that commit (a11e08b), which changes only the ECO
 stage's script, and ``make signoff`` went on from the routing stage's
-stamp. The ECO stage was running when this record was written.
+stamp. The ECO stage's second run found 10 antenna nets after its
+detailed route, and its first antenna round stopped on one of them:
+
+::
+
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net core_tx_valid
+
+The tree stage keeps the transmit pads' nets from repair, for their fixed
+delay. The ECO stage now opens such nets for its antenna rounds and
+closes them again (commit fffbe36), and the clone was brought forward to
+it in the same way. The third ECO run was running when this record was
+written.
 
 6. Next steps
 =============
 
-* Run pallene-8's ECO stage, stream and sign-off to a verdict. Its changes
+* Run pallene-8's ECO stage, stream and sign-off to a verdict, from its
+  stamps in a fresh clone of the newest commit. Its changes
   address every check that failed on pallene-7: the head latches' clock
   (clocks), three antenna rounds (antenna), scan flop sizes and the setup
   margin (slack), and spare groups in the ECO stage (own check). The

@@ -43,8 +43,10 @@ The flow has changed since pallene-7 (record of runs pallene-6 and
 pallene-7, section 4): the head latches on their head flops' clocks, three
 antenna rounds, scan flop sizes barred and a setup margin in the ECO
 stage, and spare groups beside cells out of reach. Each was judged on a
-database at the stage it changes. Run pallene-8 holds them all and was in
-its ECO stage when this was written; it has no verdict yet.
+database at the stage it changes. Run pallene-8 holds them all. Its ECO
+stage stopped twice on two of those changes, first with RSZ-3006 and then
+with ODB-0373, and two later commits fix them. The ECO stage was running
+again when this was written; the run has no verdict yet.
 
 The targets are compared with the measured results in the table below.
 Each figure names the run that made it and the commit it was made from.
