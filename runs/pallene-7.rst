@@ -203,7 +203,8 @@ slack           open    setup -0.121 ns at the slow corner on the same register
 electrical      open    3 capacitance pins at the slow corner in each mode
                         (place7144/X 321.8 fF against 300 fF, the twiddle table's
                         A_DOUT[19] 71.1 fF against 64 fF)
-record          open    no runs/signoff.csv
+record          open    no runs/signoff.csv (written since from this run's
+                        build, section 6)
 ==============  ======  ==========================================================
 
 The final GDS met every rule of the kit's decks that sign-off ran
@@ -337,5 +338,9 @@ written.
   netlist holds 1,562 dlygate4sd3_1 and 729 dlygate4sd1_1 cells, most of
   them shift-mode hold cells of the tree stage (shift hold at the fast
   corner was -1.077 ns before its repair).
-* ``signoff run --record`` on a full run, so that runs/signoff.csv holds
-  its figures.
+* ``runs/signoff.csv`` holds pallene-7's 19 main figures, written by
+  ``signoff run signoff/pallene.toml --record`` on pallene-7's build in its
+  own clone (a full run of every check, whose verdict was pallene-7's
+  again with the record item added). Later runs are held to them within
+  2%; pallene-8 moves setup and hold, and takes a new record once it
+  passes.

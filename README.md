@@ -32,7 +32,9 @@ and seal ring to a GDS, a full sign-off run and the own checks on the
 final layout. Pallene-7 (commit 3c0c5f0, from an empty build folder) ended
 in SIGNOFF FAIL with 23 checks passed, among them LVS, crossings,
 constrained, gatesim, power and IR, and with no violation of the kit's DRC
-decks. Slack, electrical and record were open with every failure listed.
+decks. Slack, electrical and record were open with every failure listed;
+`runs/signoff.csv` now holds pallene-7's main figures, written by
+`signoff run --record` on its build.
 Four checks failed: antenna (one net), clocks (the chain head latches'
 port skew and one latch's clock slew), and routing and DRC, where only
 pending rows of pallene-5's misses that no longer fail were left (fill
