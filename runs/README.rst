@@ -47,6 +47,7 @@ pallene-7     3c0c5f0      eco          -0.043    -0.043     +0.054     -       
 pallene-7     3c0c5f0      sign-off     -0.121    -0.121     -0.162     -         0      38,759    708,055
 pallene-8     050c670      place        -0.088    -0.088     -0.831     -         -      32,726    580,750
 pallene-8     050c670      route        -         -          -          0         0      -         -
+pallene-8     fffbe36      eco          +0.008    0.000      +0.068     -         0      -         -
 ============  ===========  ===========  ========  =========  =========  ========  =====  ========  =========================
 
 The runs up to pallene-2g were made on the integration working tree while

@@ -319,7 +319,10 @@ detailed route, and its first antenna round stopped on one of them:
 The tree stage keeps the transmit pads' nets from repair, for their fixed
 delay. The ECO stage now opens such nets for its antenna rounds and
 closes them again (commit fffbe36), and the clone was brought forward to
-it in the same way. The third ECO run was running when this record was
+it in the same way. The third ECO run ended in 3,909 s: 146 lines of the
+shift session, 3 driver edits, 4 spare groups, 492 nets rerouted, no
+antenna net left after its rounds, and +0.008 ns of setup and +0.068 ns
+of hold on its own timing. The stream was running when this record was
 written.
 
 6. Next steps

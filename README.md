@@ -47,8 +47,9 @@ antenna rounds, scan flop sizes barred and a setup margin in the ECO
 stage, and spare groups beside cells out of reach. Each was judged on a
 database at the stage it changes. Run pallene-8 holds them all. Its ECO
 stage stopped twice on two of those changes, first with RSZ-3006 and then
-with ODB-0373, and two later commits fix them. The ECO stage was running
-again when this was written; the run has no verdict yet.
+with ODB-0373, and two later commits fix them. Its third ECO run ended
+with no antenna net and +0.008 ns of setup on its own timing; the stream
+was running when this was written, and the run has no verdict yet.
 
 The targets are compared with the measured results in the table below.
 Each figure names the run that made it and the commit it was made from.
