@@ -48,6 +48,9 @@ pallene-7     3c0c5f0      sign-off     -0.121    -0.121     -0.162     -       
 pallene-8     050c670      place        -0.088    -0.088     -0.831     -         -      32,726    580,750
 pallene-8     050c670      route        -         -          -          0         0      -         -
 pallene-8     fffbe36      eco          +0.008    0.000      +0.068     -         0      -         -
+pallene-8     fffbe36      sign-off     -0.084    -0.084     -0.030     -         0      38,889    709,964
+pallene-9     08bddd8      place        -0.088    -0.088     -0.831     -         -      32,726    580,750
+pallene-9     08bddd8      route        -         -          -          0         0      -         -
 ============  ===========  ===========  ========  =========  =========  ========  =====  ========  =========================
 
 The runs up to pallene-2g were made on the integration working tree while
@@ -73,12 +76,15 @@ Record                                 Subject
                                        start of run pallene-6
 ``pallene-7.rst``                      runs pallene-6 and pallene-7 to their verdicts, and
                                        the start of run pallene-8
+``pallene-8.rst``                      run pallene-8 to its verdict, run pallene-9, the
+                                       causes of pallene-8's misses and the ECO changes
+                                       that follow
 =====================================  =========================================================
 
 The placed layouts of runs pallene-2 and pallene-3 are in ``pallene-2/`` and
 ``pallene-3/``, with report excerpts beside them, and the routed layouts of
-runs pallene-4, pallene-5 and pallene-7 in ``pallene-4/``, ``pallene-5/``
-and ``pallene-7/`` (rendered by ``flow/snapshot.py`` from the final DEF). The eco
+runs pallene-4, pallene-5, pallene-7 and pallene-8 in ``pallene-4/``,
+``pallene-5/``, ``pallene-7/`` and ``pallene-8/`` (rendered by ``flow/snapshot.py`` from the final DEF). The eco
 row gives the stage's own slack on the platform's nominal extraction with
 both corners loaded; the sign-off row gives sign-off's slack, one corner at
 a time, and its DRC figure counts the Metal2 width and spacing markers,
