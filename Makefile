@@ -19,7 +19,7 @@ PDN_ID       := $(call stamp,$(FLOORPLAN_ID),flow/pdn.tcl)
 PLACE_ID     := $(call stamp,$(PDN_ID),flow/place.tcl flow/scan.tcl flow/snapshot.py $(SDC_FILE))
 CTS_ID       := $(call stamp,$(PLACE_ID),flow/clock_edits.tcl flow/cts.tcl flow/cts_shift.tcl constraints/shift.sdc)
 ROUTE_ID     := $(call stamp,$(CTS_ID),flow/spares.tcl flow/route.tcl flow/droute.tcl)
-ECO_ID       := $(call stamp,$(ROUTE_ID),flow/spares.tcl flow/electrical.tcl flow/eco_shift.tcl flow/eco.tcl $(wildcard eco/timing.txt))
+ECO_ID       := $(call stamp,$(ROUTE_ID),flow/spares.tcl flow/electrical.tcl flow/trim.tcl flow/eco_shift.tcl flow/eco.tcl $(wildcard eco/timing.txt))
 FINAL_ID     := $(call stamp,$(ECO_ID),flow/finish.tcl flow/finish.py)
 
 # Runs a stage with its log and its wall-clock time

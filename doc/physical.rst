@@ -348,23 +348,39 @@ signoff     signoff run, own checks     build/signoff/pallene
 
 The ECO stage reads sign-off's own parasitics of the routed database at
 each corner. Its shift-mode session makes the clock leaf edits of the
-functional session (``flow/clock_edits.tcl``) and writes a delay cell for
-each register pin that holds by less than 0.05 ns at any corner, as
-``delay PIN CELL`` lines. It then repairs the drivers that shift mode
-shows over their slew or capacitance limit, where the scan enable tree is
-timed, and writes them as ``size INST CELL`` and ``buffer NET CELL``
-lines (``flow/electrical.tcl``: the next drive strength of the driver's
-function, or a buffer at the driver where there is none, for a macro's
-output pin and for delay cells). The functional session makes the clock
-leaf edits, applies ``eco/timing.txt`` and those lines, runs repair_design
-and then the same driver repair on sign-off's parasitics, since
-repair_design judges nets on its own wire estimate, repairs setup and hold,
-gives every cell still more than 140 um from a spare group (the pads'
-antenna diodes, which the routing stage adds after its groups, and the
-ECO's own cells) a spare group where it stands (``flow/spares.tcl``, the
-routing stage's group builder), legalizes the new and resized cells with
-the others locked, reroutes the touched nets and writes its database before its closing extraction, which
-would drop the router's patches.
+functional session (``flow/clock_edits.tcl``). It then moves each chain
+head latch of the core clock that lies more than 0.25 ns from the mean
+arrival of the core clock's registers to the nearest leaf net, within 600
+um, whose registers arrive within 0.15 ns of that mean at the slow and the
+fast corner, and beside that leaf's registers where it lies more than 40
+um from them, as ``move INST X Y`` and ``clock PIN NET`` lines. It repairs
+the drivers that shift mode shows over their slew or capacitance limit,
+where the scan enable tree is timed, and writes them as ``size INST
+CELL`` and ``buffer NET CELL`` lines (``flow/electrical.tcl``: the next
+drive strength of the driver's function, or a buffer at the driver where
+there is none, for a macro's output pin and for delay cells). Last, it
+writes a delay cell for each register pin that holds by less than 0.1 ns
+at any corner, as ``delay PIN CELL`` lines, in up to 24 rounds.
+
+The functional session makes the clock leaf edits and applies
+``eco/timing.txt`` and those lines. It then removes the hold cells that
+the parasitics show in excess (``flow/trim.tcl``): one at a time on the
+updated timing, the worst setup paths first, a cell whose every path
+keeps the hold margin of 0.1 ns at the slow and the fast corner without
+it, and only where those paths start and end at flip-flops clocked from
+clk alone, whose shift-mode hold checks are the functional ones. It runs
+repair_design with 10% of each slew and capacitance limit kept free and
+then the driver repair on sign-off's parasitics, since repair_design
+judges nets on its own wire estimate, repairs setup without removing
+buffers (which would undo the driver repair) and then hold, gives every
+cell still more than 140 um from a spare group (the pads' antenna
+diodes, which the routing stage adds after its groups, and the ECO's own
+cells) a spare group where it stands (``flow/spares.tcl``, the routing
+stage's group builder), legalizes the new, resized and moved cells with
+the others locked, reroutes the touched nets, the moved clock pins' nets
+and the nets that took a removed hold cell's loads, and writes its
+database before its closing extraction, which would drop the router's
+patches.
 
 Decap fills 60% of the free row area, spread evenly, except within 400 um
 of the keep-out square, where every decap that the placer fits stays: the

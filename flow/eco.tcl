@@ -22,6 +22,8 @@ set setup_margin   0.1
 # 314.5 against 200 on Metal2 behind a new hold cell, which sign-off's
 # antenna check failed
 set antenna_rounds 3
+# Percent of the slew and capacitance limits kept free by repair_design
+set electrical_margin 10
 
 # ----------------------------------------------------------------------------
 # Database and extracted parasitics
@@ -93,6 +95,7 @@ global_route -start_incremental
 source [file dirname [info script]]/clock_edits.tcl
 source [file dirname [info script]]/electrical.tcl
 source [file dirname [info script]]/spares.tcl
+source [file dirname [info script]]/trim.tcl
 lassign [buffer_clock_leaves] leaf_buffers fanout_buffers
 puts "clock leaf buffers: $leaf_buffers, clock fanout buffers: $fanout_buffers"
 
@@ -104,11 +107,14 @@ puts "clock leaf buffers: $leaf_buffers, clock fanout buffers: $fanout_buffers"
 #   delay  PIN CELL     a delay cell ahead of a load pin (hold)
 #   size   INST CELL    another drive strength (setup)
 #   buffer NET CELL     a buffer at the driver of a net (setup, slew)
+#   clock  PIN NET      a clock pin moved to another clock net (port skew)
+#   move   INST X Y     a cell moved to (X, Y) um, legalized below
 # The committed list comes first, then the shift-mode hold edits that
 # flow/eco_shift.tcl wrote for this database, where it ran.
 set edits 0
+set moved_nets {}
 proc apply_edits {path} {
-    global edits
+    global edits moved_nets
     if {![file exists $path]} {
         return 0
     }
@@ -134,6 +140,26 @@ proc apply_edits {path} {
                     error "ECO line '$text' in $path: no such net"
                 }
                 insert_buffer -buffer_cell $cell -net $net -buffer_name eco_buffer_$edits
+            }
+            move {
+                set inst [$::block findInst $object]
+                if {$inst eq "NULL"} {
+                    error "ECO line '$text' in $path: no such instance"
+                }
+                $inst setLocation [dbu $cell] [dbu [lindex $text 3]]
+                $inst setPlacementStatus PLACED
+            }
+            clock {
+                # object is the pin, cell the net that it moves to
+                set pin [find_pin $object]
+                set from [get_nets -of_objects $pin]
+                set to [net_named $cell]
+                if {[llength $from] != 1 || [llength $to] != 1} {
+                    error "ECO line '$text' in $path: no such pin or net"
+                }
+                lappend moved_nets [[sta::sta_to_db_net $from] getName] [[sta::sta_to_db_net $to] getName]
+                disconnect_pin $from $pin
+                connect_pin $to $pin
             }
             default {
                 error "unknown ECO action '$action' in $path"
@@ -166,11 +192,22 @@ puts "scan flop sizes barred from repair: $scan_flop_sizes"
 # and fanout first, since routing detours add load that placement did not
 # see, then setup and hold. The drivers that repair_design leaves over
 # their limits on sign-off's parasitics get stronger cells or a buffer.
+#
+# Hold cells in excess go first, on the parasitics as read (pallene-8: the
+# setup miss of -0.084 ns at sign-off ran through seven hold cells in a
+# row). Setup repair keeps its buffers: on pallene-8 it took out the
+# buffer that the driver repair had put behind the twiddle table's
+# A_DOUT[19], which sign-off then read at 66.8 fF against 64 fF. The
+# margins on slew and capacitance allow for the rerouted nets, which read
+# up to 9% more load at sign-off (place6060/X, 326 fF against 300 fF).
 set electrical_edits 0
+set trimmed {}
+set trimmed_nets {}
 if {$eco_repair} {
-    repair_design
+    lassign [trim_hold_cells $hold_margin {slow fast}] trimmed trimmed_nets
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
     set electrical_edits [llength [repair_electrical]]
-    repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+    repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_margin
 }
 
@@ -243,11 +280,17 @@ puts "spare groups added beside cells out of reach: $eco_spare_groups"
 
 # Decap leaves gaps of one decap_8 or less, too narrow for a leaf buffer
 # or an upsized flop with every other cell locked. Decap within a few rows
-# of each new or resized cell is removed to make room.
+# of each new, resized or moved cell is removed to make room.
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name]} {
+        lappend changed [$inst getBBox]
+        continue
+    }
+    lassign [dict get $before $name] x y master
+    lassign [$inst getLocation] new_x new_y
+    if {$master ne [[$inst getMaster] getName] || $x != $new_x || $y != $new_y} {
         lappend changed [$inst getBBox]
     }
 }
@@ -272,7 +315,9 @@ set unchanged {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} continue
+    lassign [dict get $before $name] x y master
+    lassign [$inst getLocation] new_x new_y
+    if {$master ne [[$inst getMaster] getName] || $x != $new_x || $y != $new_y} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend unchanged $inst
@@ -301,6 +346,15 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
             dict set touched [$net getName] $net
         }
+    }
+}
+# Nets whose pins changed with no cell of theirs moved: the moved clock
+# pins' old and new nets, and the nets that took the loads of removed
+# hold cells
+foreach name [concat $moved_nets $trimmed_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched [$net getName] $net
     }
 }
 dict for {name net} $touched {
@@ -368,6 +422,7 @@ set report [open $build/7_eco.rpt w]
 puts $report [format "%-24s %10d" "edits from list" $list_edits]
 puts $report [format "%-24s %10d" "shift mode edits" $shift_edits]
 puts $report [format "%-24s %10d" "electrical edits" $electrical_edits]
+puts $report [format "%-24s %10d" "hold cells removed" [llength $trimmed]]
 puts $report [format "%-24s %10d" "spare groups added" $eco_spare_groups]
 puts $report [format "%-24s %10d" "clock leaf buffers" $leaf_buffers]
 puts $report [format "%-24s %10d" "clock fanout buffers" $fanout_buffers]

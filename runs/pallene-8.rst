@@ -137,8 +137,7 @@ corner), 4.024 ns from the clock port, while the clk registers' mean is
 4. Changes after pallene-8, judged on its routed database
 =========================================================
 
-All four change only the ECO stage's scripts, in the commit after the one
-that lists pallene-8's misses. The trial ran the stage's shift and
+All four change only the ECO stage's scripts. The trial ran the stage's shift and
 functional sessions on pallene-8's ``6_route.odb`` with sign-off's
 parasitics of that database, in a build folder of its own.
 
@@ -168,7 +167,33 @@ On the trial, the shift session moved scan_head_latch_0 (0.538 ns from
 its mean of 3.344 ns) by 588 um and scan_head_latch_1 (1.103 ns) by 239
 um, and its rounds then left no shift endpoint under 0.1 ns (226 delay
 cells on 211 pins, 16 rounds). The functional session removed 145 hold
-cells and rerouted 806 nets.
+cells and rerouted 806 nets, and ended with no antenna net and +0.329 ns
+of setup and +0.010 ns of hold on its own timing (pallene-8: +0.008 and
++0.068 ns). ``signoff run --only parasitics,slack,clocks,electrical,antenna``
+on the trial's database, against the pending list of pallene-8:
+
+==============  ======  ==========================================================
+Check           Result  Items
+==============  ======  ==========================================================
+slack           fail    setup met at every corner in both modes, so the setup row
+                        failed as stale; shift hold -0.0004 ns at the fast corner
+                        on rdata_hold[11]_reg to echo_changing_reg/SCD
+clocks          fail    every port register within its window, so the port skew
+                        row failed as stale
+electrical      open    1 capacitance pin at the slow corner in each mode,
+                        place6060/X 326.1 fF against 300 fF; A_DOUT[19] met
+antenna         pass    no net
+==============  ======  ==========================================================
+
+Two misses are left. The shift link has no delay cell: its capture clock
+runs through a clock fanout buffer that the ECO stage adds
+(``eco_fanout_012199``), and the shift session times that buffer's new
+nets without wire, so it read the link above its margin. ``place6060``'s
+net read 268 fF of wire on the routed database's parasitics, under the
+limit and the driver repair's reach, and 323 fF once the stage had
+rerouted it. The pending list now names these two and no longer the
+setup and port skew rows; the changes are in the commit that follows
+pallene-9's pending list.
 
 5. Area of the clock tree and the hold cells
 ============================================
@@ -184,10 +209,23 @@ and buf_8 in the tree took the tree's area down by 17,700 um\
 :sup:`2`, but its balance then used 1,689 delay cells, and its shift-mode
 legalization failed on one hold cell (DPL-0036); it is not taken.
 
-6. Next steps
+6. Run pallene-10, started
+==========================
+
+A fresh clone of the commit that holds the changes of section 4, with a
+build folder that holds a copy of pallene-9's stages up to routing: their
+stamps hold, since the commit changes only the ECO stage's scripts and the
+Makefile's ECO stamp, and pallene-9's routed database is byte for byte
+pallene-8's. Its ECO stage, stream and sign-off run from there.
+
+7. Next steps
 =============
 
-* Pallene-9's verdict, with the pending list of section 1.2.
-* The ECO changes of section 4 through a full run.
+* The verdicts of pallene-9 and pallene-10.
+* Shift hold behind the ECO stage's own clock buffers: give their new
+  nets a wire estimate in the shift session, or a larger margin at the
+  registers behind them.
+* Drivers within a tenth of their limit on the routed database's
+  parasitics, whose nets the ECO stage reroutes.
 * A clock tree with fewer long wires and delay cells, and hold repair at
   the routing stage on parasitics closer to extraction.

@@ -44,12 +44,22 @@ Against pallene-7, the antenna net, the clock-pin slew, the spare reach
 and two of the three latch skews are gone, setup moved from -0.121 to
 -0.084 ns and shift hold from -0.162 to -0.030 ns.
 
-The pending list now names pallene-8's misses and nothing else, and
 `runs/signoff.csv` holds the exceptions check's figures renewed on
 pallene-8's build (record of runs pallene-8 and pallene-9, section 1.2).
 Run pallene-9, a fresh clone of 08bddd8 from an empty build folder,
 repeats pallene-8's flow files: its tree and routed databases are byte for
-byte pallene-8's. Its verdict is not in yet.
+byte pallene-8's. Its clone was brought forward to bfd2280, whose pending
+list names pallene-8's misses and nothing else. Its verdict is not in yet.
+
+Since then the ECO stage removes hold cells in excess, keeps its buffers
+through setup repair, keeps a margin on slew and capacitance and in the
+shift session, and moves a chain head latch far from its clock's mean to
+a leaf net at the mean (record, section 4). A trial on pallene-8's routed
+database met setup and every port register's window at sign-off and left
+one capacitance pin and a shift hold miss of 0.0004 ns, which the pending
+list now names in place of pallene-8's rows. Run pallene-10 takes these
+changes through the stream and a full sign-off run from pallene-9's
+routed database.
 
 The targets are compared with the measured results in the table below.
 Each figure names the run that made it and the commit it was made from.
