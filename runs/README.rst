@@ -51,6 +51,9 @@ pallene-8     fffbe36      eco          +0.008    0.000      +0.068     -       
 pallene-8     fffbe36      sign-off     -0.084    -0.084     -0.030     -         0      38,889    709,964
 pallene-9     08bddd8      place        -0.088    -0.088     -0.831     -         -      32,726    580,750
 pallene-9     08bddd8      route        -         -          -          0         0      -         -
+pallene-9     08bddd8      eco          +0.008    0.000      +0.068     -         0      -         -
+pallene-9     bfd2280      sign-off     -0.084    -0.084     -0.030     -         0      38,889    709,964
+pallene-10    8b9cd65      eco          +0.329    0.000      +0.010     -         0      -         -
 ============  ===========  ===========  ========  =========  =========  ========  =====  ========  =========================
 
 The runs up to pallene-2g were made on the integration working tree while

@@ -8,7 +8,7 @@ pallene-6 and pallene-7. Its clone was brought forward twice, to a11e08b
 and fffbe36, each of which changes only the ECO stage's script (that
 record, section 5). Run pallene-9 is ``make signoff`` on a fresh clone of
 08bddd8, whose flow files are those of fffbe36, from another empty build
-folder.
+folder; it ended in ``SIGNOFF OPEN`` with every miss listed (section 2).
 
 1. Run pallene-8 to its verdict
 ===============================
@@ -87,7 +87,30 @@ pallene-8's stream. Synthesis took 49 s, placement 271 s (the same 32,726
 cells; ``4_place.def`` is byte for byte pallene-8's), the tree 645 s and
 routing 4,075 s. The routed database ``6_route.odb`` and the tree's
 ``5_cts.odb`` are byte for byte pallene-8's: at four threads, and eight in
-detailed routing, the flow repeats exactly.
+detailed routing, the flow repeats exactly. The ECO stage took 4,375 s and
+the stream 920 s; ``7_eco.odb`` and ``6_final.odb`` are byte for byte
+pallene-8's too (the GDS differs only in its header's date).
+
+While the ECO stage ran, the clone was brought forward from 08bddd8 to
+bfd2280, which changes only the README, records, the pending list and
+``runs/signoff.csv``; every stamp of the run is the same at both commits,
+and the stages read none of those files. The sign-off run and the own
+checks then ran in the clone at bfd2280.
+
+2.1 Sign-off
+------------
+
+``SIGNOFF OPEN``: 26 checks passed, and routing, slack, clocks and
+electrical were open, each failure under its row of the pending list; no
+check failed. Frozen, rebuilt, levels and faults do not apply. Every
+failing item is pallene-8's, with the same figures: setup -0.084 ns and
+shift hold -0.030 ns, the port skew of scan_head_latch_1 (1.042 ns at
+the slow corner), 2 capacitance pins, and the tool row top_layer. Record
+passed 21 of 21 against the figures of section 1.2. The own checks on the
+final layout passed scan shift (all four chains), current density (20 of
+20 in each window), aspect ratio, keep-out in the database and the GDS,
+decap (58.3%), spare area (1.93%) and reach (131.7 um) and the seal ring,
+and failed utilization at 53.47%, as listed.
 
 3. Causes of pallene-8's misses
 ===============================
@@ -221,7 +244,7 @@ pallene-8's. Its ECO stage, stream and sign-off run from there.
 7. Next steps
 =============
 
-* The verdicts of pallene-9 and pallene-10.
+* The verdict of pallene-10.
 * Shift hold behind the ECO stage's own clock buffers: give their new
   nets a wire estimate in the shift session, or a larger margin at the
   registers behind them.

@@ -48,8 +48,13 @@ and two of the three latch skews are gone, setup moved from -0.121 to
 pallene-8's build (record of runs pallene-8 and pallene-9, section 1.2).
 Run pallene-9, a fresh clone of 08bddd8 from an empty build folder,
 repeats pallene-8's flow files: its tree and routed databases are byte for
-byte pallene-8's. Its clone was brought forward to bfd2280, whose pending
-list names pallene-8's misses and nothing else. Its verdict is not in yet.
+byte pallene-8's, and so are its ECO and final databases. Its clone was
+brought forward to bfd2280, which changes no stage's input, and whose
+pending list names pallene-8's misses and nothing else. Pallene-9 ended in
+**SIGNOFF OPEN**: 26 checks passed, and routing, slack, clocks and
+electrical were open with every failure listed; no check failed. The own
+checks on its final layout passed but for utilization (53.47%), which is
+listed.
 
 Since then the ECO stage removes hold cells in excess, keeps its buffers
 through setup repair, keeps a margin on slew and capacitance and in the
@@ -64,7 +69,8 @@ routed database.
 The targets are compared with the measured results in the table below.
 Each figure names the run that made it and the commit it was made from.
 Figures of pallene-8 come from its sign-off run or its own checks; its
-flow files are those of commit fffbe36.
+flow files are those of commit fffbe36. Pallene-9 (clone at bfd2280, the same
+flow files) repeated each of them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
