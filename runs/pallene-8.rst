@@ -241,14 +241,40 @@ stamps hold, since the commit changes only the ECO stage's scripts and the
 Makefile's ECO stamp, and pallene-9's routed database is byte for byte
 pallene-8's. Its ECO stage, stream and sign-off run from there.
 
-7. Next steps
+7. A second ECO trial, not taken
+================================
+
+Two further changes to the ECO stage's shift session were tried on
+pallene-8's routed database, with the changes of section 4:
+
+* the clock edits' nets, which the routed database's parasitics do not
+  describe, got a wire load from their pins' bounding box (a first try,
+  the placement estimate for every net before sign-off's parasitics, made
+  every delay insertion stop with EST-0104, inconsistent parasitics
+  state);
+* drivers whose load on the slow corner's parasitics is over 90% of their
+  Liberty limit joined the driver repair (set_max_capacitance on pins did
+  not reach the timer's capacitance check).
+
+The shift session then put a delay cell on echo_changing_reg/SCD and made
+place6060 a buf_2, and ``signoff run --only
+parasitics,slack,clocks,electrical,antenna`` on the trial's database met
+both of the first trial's misses. It brought two others: functional and
+shift hold -0.065 ns at the fast corner on car_q[0]_reg to
+u_dd_update.s1_r_imag[0]_reg/D, where the hold cell removal took a cell
+that the first trial kept (147 removed against 145) on joined nets with
+no parasitics, and 0.622 ns of slew against 0.595 ns on A_ADDR[3] of the
+tap table u_tap0. The ECO stage's own timing read -0.122 ns of hold. The
+changes are not taken; the hold cell removal needs parasitics on the nets
+it joins before it judges the next cell.
+
+8. Next steps
 =============
 
 * The verdict of pallene-10.
-* Shift hold behind the ECO stage's own clock buffers: give their new
-  nets a wire estimate in the shift session, or a larger margin at the
-  registers behind them.
-* Drivers within a tenth of their limit on the routed database's
-  parasitics, whose nets the ECO stage reroutes.
+* Shift hold behind the ECO stage's own clock buffers, and drivers within
+  a tenth of their limit on the routed database's parasitics, with the
+  hold cell removal judged on estimated parasitics of the nets that it
+  joins (section 7).
 * A clock tree with fewer long wires and delay cells, and hold repair at
   the routing stage on parasitics closer to extraction.
