@@ -54,6 +54,7 @@ pallene-9     08bddd8      route        -         -          -          0       
 pallene-9     08bddd8      eco          +0.008    0.000      +0.068     -         0      -         -
 pallene-9     bfd2280      sign-off     -0.084    -0.084     -0.030     -         0      38,889    709,964
 pallene-10    8b9cd65      eco          +0.329    0.000      +0.010     -         0      -         -
+pallene-10    8b9cd65      sign-off     +0.054    0.000      -0.0004    -         0      38,877    708,926
 ============  ===========  ===========  ========  =========  =========  ========  =====  ========  =========================
 
 The runs up to pallene-2g were made on the integration working tree while
@@ -79,9 +80,9 @@ Record                                 Subject
                                        start of run pallene-6
 ``pallene-7.rst``                      runs pallene-6 and pallene-7 to their verdicts, and
                                        the start of run pallene-8
-``pallene-8.rst``                      run pallene-8 to its verdict, run pallene-9, the
-                                       causes of pallene-8's misses and the ECO changes
-                                       that follow
+``pallene-8.rst``                      runs pallene-8, pallene-9 and pallene-10 to their
+                                       verdicts, the causes of pallene-8's misses and the
+                                       ECO changes that follow
 =====================================  =========================================================
 
 The placed layouts of runs pallene-2 and pallene-3 are in ``pallene-2/`` and

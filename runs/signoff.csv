@@ -8,7 +8,7 @@ pallene,bench_tap_start_ns,558545
 pallene,cell_area_um2,708055
 pallene,core_area_um2,4.50115e+06
 pallene,die_area_um2,8.58471e+06
-pallene,excepted_endpoints,11628
+pallene,excepted_endpoints,11626
 pallene,exceptions,33
 pallene,hold_slack_ns,-0.161658
 pallene,max_delays_ns,18

@@ -62,9 +62,15 @@ shift session, and moves a chain head latch far from its clock's mean to
 a leaf net at the mean (record, section 4). A trial on pallene-8's routed
 database met setup and every port register's window at sign-off and left
 one capacitance pin and a shift hold miss of 0.0004 ns, which the pending
-list now names in place of pallene-8's rows. Run pallene-10 takes these
-changes through the stream and a full sign-off run from pallene-9's
-routed database.
+list now names in place of pallene-8's rows. Run pallene-10 (8b9cd65,
+from a copy of pallene-9's stages up to routing) took these changes
+through the stream and a full sign-off run: functional setup +0.054 ns
+at the slow corner, every port register within its window, and only the
+listed shift hold (-0.0004 ns), capacitance pin and tool row open. Its
+verdict was SIGNOFF FAIL on the record check alone (the exceptions'
+endpoints 11,626 against 11,628), whose figure `runs/signoff.csv` now
+holds from pallene-10's build (record of runs pallene-8 and pallene-9,
+section 6).
 
 The targets are compared with the measured results in the table below.
 Each figure names the run that made it and the commit it was made from.
