@@ -33,6 +33,7 @@ set clock_pin_names {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 read_db $build/4_place.odb
 read_timing_views
 read_wire_model
+read_fitted_wire_rc
 read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
@@ -258,6 +259,18 @@ puts "forwarded clock pads: [llength $forwarded], test clock inputs: [llength $t
 # extracted clock wire has about 0.44 ohm/um and 0.15 fF/um, so 300 um adds
 # under 20 ps against about 70 ps for a buffer stage, and closer steps only
 # add insertion delay.
+# The tree builder's latency balancer times each sink from the net that it
+# builds, but the clocks' paths start at the ports, behind the pad cells,
+# so it found only the bond pad and balanced nothing (record of the tree
+# trials, section 2). For the build the clocks are defined at the pads'
+# core-side pins, with the constraints' periods; the constraints are read
+# again after it. The balancer then puts delay buffers at the top of the
+# early gated groups, and the groups' spread at the slow corner halves.
+foreach clock {clk rx_clk spi_sck} {
+    set period [get_property [get_clocks $clock] period]
+    create_clock -name $clock -period $period [get_pins u_pad_$clock/p2c]
+}
+
 clock_tree_synthesis \
     -buf_list                     $tree_buffers \
     -root_buf                     $root_buffer \

@@ -18,6 +18,7 @@ set shift_sdc   [file dirname $::env(SDC_FILE)]/shift.sdc
 read_db $build/5_1_cts.odb
 read_timing_views
 read_wire_model
+read_fitted_wire_rc
 set ::clock_tree_built 1
 read_sdc $shift_sdc
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

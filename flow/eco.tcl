@@ -32,6 +32,7 @@ set electrical_margin 10
 read_db $build/6_route.odb
 read_timing_views
 read_wire_model
+read_fitted_wire_rc
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
@@ -48,8 +49,16 @@ set_false_path -to [get_ports {tx_data[*] tx_valid tx_sym}]
 # The platform's extraction rules hold one nominal corner, which read 0.42
 # ns more setup slack than sign-off on trial p16.
 set spef_dir [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
+#
+# The placement estimate comes first, and the extracted parasitics replace
+# it on every routed net. A net that this stage makes or changes then
+# keeps an estimate with its wire, where it had none before: on
+# pallene-11's routed database the repairs saw a new net's wire as zero,
+# so that a buf_1 put on a 460 um net to u_est1's A_BIST_ADDR[7] read
+# within its limit here and 0.754 ns against 0.595 ns at sign-off.
 define_process_corner -ext_model_index 0 slow
 define_process_corner -ext_model_index 0 fast
+estimate_parasitics -placement
 if {$spef_dir ne ""} {
     read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
     read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
@@ -188,10 +197,17 @@ set scan_flop_sizes {sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2}
 set_dont_use $scan_flop_sizes
 puts "scan flop sizes barred from repair: $scan_flop_sizes"
 
-# What is left is repaired on the extracted parasitics: slew, capacitance
-# and fanout first, since routing detours add load that placement did not
-# see, then setup and hold. The drivers that repair_design leaves over
-# their limits on sign-off's parasitics get stronger cells or a buffer.
+# What is left is repaired: slew, capacitance and fanout first, since
+# routing detours add load that placement did not see, then setup and
+# hold. repair_design judges every net on its own placement estimate, not
+# on the extracted parasitics (on pallene-11's routed database it left
+# 14 outputs over 300 fF at the slow corner, which its estimate read at
+# about half that), so it serves for fanout and for the nets that this
+# stage makes. The driver pass that follows reads the timer, on sign-off's
+# parasitics for every routed net, and gives each driver of a pin over
+# its limit, or within the margin of it, a stronger cell or a buffer
+# (pallene-11: u_dd_update.s1_send_reg/Q at 300 fF here and 303.8 fF at
+# sign-off, behind the scan flop whose size may not change).
 #
 # Hold cells in excess go first, on the parasitics as read (pallene-8: the
 # setup miss of -0.084 ns at sign-off ran through seven hold cells in a
@@ -206,7 +222,7 @@ set trimmed_nets {}
 if {$eco_repair} {
     lassign [trim_hold_cells $hold_margin {slow fast}] trimmed trimmed_nets
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-    set electrical_edits [llength [repair_electrical]]
+    set electrical_edits [llength [repair_electrical [expr {$electrical_margin / 100.0}]]]
     repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_margin
 }
@@ -417,6 +433,11 @@ write_spef $build/7_eco.spef
 read_spef -corner slow $build/7_eco.spef
 read_spef -corner fast $build/7_eco.spef
 timing_summary "after"
+# Pins over their limits, and within the margin of them, on the stage's
+# own extraction of its result, for the report
+set electrical_over   [llength [electrical_violators]]
+set electrical_within [llength [electrical_violators [expr {$electrical_margin / 100.0}]]]
+puts "after: $electrical_over pins over a slew or capacitance limit, $electrical_within within $electrical_margin% of one (pads included)"
 
 set report [open $build/7_eco.rpt w]
 puts $report [format "%-24s %10d" "edits from list" $list_edits]
@@ -428,6 +449,8 @@ puts $report [format "%-24s %10d" "clock leaf buffers" $leaf_buffers]
 puts $report [format "%-24s %10d" "clock fanout buffers" $fanout_buffers]
 puts $report [format "%-24s %10d" "nets rerouted" [dict size $touched]]
 puts $report [format "%-24s %10d" "antenna nets" $antenna_nets]
+puts $report [format "%-24s %10d" "pins over a limit" $electrical_over]
+puts $report [format "%-24s %10d" "pins within margin" $electrical_within]
 puts $report [format "%-24s %10.3f ns" "setup worst slack" [sta::worst_slack -max]]
 puts $report [format "%-24s %10.3f ns" "hold worst slack" [sta::worst_slack -min]]
 close $report

@@ -30,6 +30,8 @@ set edits_file $build/7_eco_shift.txt
 set shift_sdc  [file dirname $::env(SDC_FILE)]/shift.sdc
 # A moved head latch's link takes several delay cells, a step a round
 set rounds     24
+# Share of the slew and capacitance limits kept free, as in the ECO stage
+set electrical_margin 0.1
 
 # Delay cells from the shortest up. A pin still short after the last one
 # gets a second cell ahead of the first.
@@ -38,17 +40,23 @@ set delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_d
 read_db $database
 read_timing_views {slow typ fast}
 read_wire_model
+read_fitted_wire_rc {slow typ fast}
 set ::clock_tree_built 1
 read_sdc $shift_sdc
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-# Without sign-off's parasitics (a trial on a placed database), the
-# placement estimate stands in
+# The placement estimate comes first, and sign-off's parasitics replace it
+# on every routed net, so that the nets that this session makes (clock
+# fanout buffers, delay cells, electrical buffers) are timed with their
+# wire. Pallene-11's session read those nets with no wire: the SPI
+# registers' capture clock came about 0.07 ns early behind the ECO's clock
+# fanout buffer eco_fanout_1611900, and spi_mosi to command[1] held by
+# at least +0.100 ns here and by -0.052 ns at sign-off. Without sign-off's
+# parasitics (a trial on a placed database), the estimate stands alone.
+estimate_parasitics -placement
 if {$spef_dir ne ""} {
     foreach {corner file} {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} {
         read_spef -corner $corner $spef_dir/$file.spef
     }
-} else {
-    estimate_parasitics -placement
 }
 
 # Names in the routed database: an electrical edit written for the ECO
@@ -302,7 +310,7 @@ set latch_moves [align_head_latches $routed_names]
 
 # Slew and capacitance in shift mode first, since a stronger driver makes
 # its scan links faster, and the delay cells below are sized for it
-set electrical [repair_electrical]
+set electrical [repair_electrical $electrical_margin]
 
 # cells: load pin -> list of delay instances, nearest the pin last
 set chains [dict create]

@@ -16,16 +16,92 @@
 # its own, and tied pins are split into small groups at placement. Clock
 # nets belong to the tree's edits.
 
-# Pins over a slew or capacitance limit at any corner, by full name
-proc electrical_violators {} {
+# Pins are found by name as the clock edits find them
+if {[info procs find_pin] eq ""} {
+    source [file dirname [info script]]/clock_edits.tcl
+}
+
+# Pins over a limit at any corner, with their values, from the timer's
+# report: a list of {PIN VALUE}
+proc check_report {args} {
     sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
+    report_check_types {*}$args -violators
     set text [sta::redirect_string_end]
-    set names {}
+    set found {}
     foreach line [split $text \n] {
         if {[string match *VIOLATED* $line]} {
-            lappend names [lindex [split [string trim $line]] 0]
+            set fields [regexp -all -inline {\S+} $line]
+            lappend found [list [lindex $fields 0] [lindex $fields 2]]
         }
+    }
+    return $found
+}
+
+# Capacitance limits of the standard cells' output pins by cell, from the
+# slow corner's view, with the library's default for cells that give none
+proc cell_capacitance_limits {} {
+    global platform electrical_cell_limits
+    if {[info exists electrical_cell_limits]} {
+        return $electrical_cell_limits
+    }
+    set limits [dict create]
+    set default ""
+    set cell ""
+    set channel [open $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {default_max_capacitance\s*:\s*([0-9.]+)} $line -> value]} {
+            set default $value
+        } elseif {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell]} {
+            dict set limits $cell $default
+        } elseif {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> value]} {
+            dict set limits $cell $value
+        }
+    }
+    close $channel
+    if {$default eq "" || [dict size $limits] < 50} {
+        error "no capacitance limits read from the standard cell view"
+    }
+    set electrical_cell_limits $limits
+    return $limits
+}
+
+# Pins over a slew or capacitance limit at any corner, by full name. With
+# a margin, also the pins within that share of their own limit: an SRAM
+# data pin over (1 - margin) of its slew limit at the slow corner
+# (0.5952 ns), a standard cell pin over (1 - margin) of the library's slew
+# limit, and a standard cell output over (1 - margin) of its cell's
+# capacitance limit. The margin is found with tighter limits on the design
+# for one report, which are then lifted again (the constraints set none).
+proc electrical_violators {{margin 0.0}} {
+    set names [lmap entry [check_report -max_slew -max_capacitance] {lindex $entry 0}]
+    if {$margin > 0.0} {
+        set keep [expr {1.0 - $margin}]
+        set block [ord::get_db_block]
+        set sram_slew 0.5952
+        set cell_slew 2.5074
+        set_max_transition [expr {$keep * $sram_slew}] [current_design]
+        foreach entry [check_report -max_slew] {
+            lassign $entry name value
+            if {[catch {find_pin $name} pin]} continue
+            set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+            set limit [expr {[$master getType] eq "BLOCK" ? $sram_slew : $cell_slew}]
+            if {$value > $keep * $limit} {
+                lappend names $name
+            }
+        }
+        set_max_transition 1000 [current_design]
+        set limits [cell_capacitance_limits]
+        set_max_capacitance [expr {$keep * 0.3}] [current_design]
+        foreach entry [check_report -max_capacitance] {
+            lassign $entry name value
+            if {[catch {find_pin $name} pin]} continue
+            set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+            if {![dict exists $limits [$master getName]]} continue
+            if {$value > $keep * [dict get $limits [$master getName]]} {
+                lappend names $name
+            }
+        }
+        set_max_capacitance 1000 [current_design]
     }
     return [lsort -unique $names]
 }
@@ -52,9 +128,9 @@ proc next_drive {master} {
 # Drivers of the nets behind the violating pins: instance name -> {cell
 # net kind}, where kind is "cell" for a standard cell and "macro" for a
 # macro's output pin
-proc overloaded_drivers {} {
+proc overloaded_drivers {{margin 0.0}} {
     set drivers [dict create]
-    foreach name [electrical_violators] {
+    foreach name [electrical_violators $margin] {
         if {[catch {find_pin $name} pin]} {
             # Ports and pad pins are judged elsewhere
             continue
@@ -98,12 +174,12 @@ proc cell_named {name} {
 # delay cell, whose delay a stronger cell would take away, or a cell kept
 # from changes). Returns the edits as {size INST CELL} and
 # {buffer NET CELL}, in the order applied, the form of the ECO list.
-proc repair_electrical {{rounds 3} {buffer_cell sg13g2_buf_4}} {
+proc repair_electrical {{margin 0.0} {rounds 3} {buffer_cell sg13g2_buf_4}} {
     set edits {}
     set buffered [dict create]
     for {set round 0} {$round < $rounds} {incr round} {
         set changed 0
-        dict for {name entry} [overloaded_drivers] {
+        dict for {name entry} [overloaded_drivers $margin] {
             lassign $entry cell net kind
             set next [expr {$kind eq "cell" && ![string match sg13g2_dlygate* $cell] ? [next_drive $cell] : ""}]
             # An instance kept from changes takes a buffer instead
@@ -135,8 +211,8 @@ proc repair_electrical {{rounds 3} {buffer_cell sg13g2_buf_4}} {
         puts "electrical round $round: $changed edits"
         if {$changed == 0} break
     }
-    set left [electrical_violators]
-    puts "electrical: [llength $left] pins still over a slew or capacitance limit"
+    set left [electrical_violators $margin]
+    puts "electrical: [llength $left] pins still over a slew or capacitance limit (margin $margin)"
     foreach name [lrange $left 0 29] {
         puts "  $name"
     }

@@ -59,13 +59,25 @@ ALLOWED_EMPTY = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_")
 # the least metal, takes its large tiles at 75% coverage, and Metal3 to
 # Metal5 at 50%, which keeps them under the global maximum of 60%.
 FILL_DATATYPE = 22
+# Metal2 takes more tile shapes, from the widest down, each placed again
+# with its origin moved to every part that is left (fill_region_multi).
+# Its free space lies in narrow upright strips between the routed wires,
+# which one origin for a whole region part misses: on run pallene-11 the
+# 800 um window centred at (1600, 1600) um, over parts of u_tbank1 and
+# u_twiddle, held 24.88% Metal2 against 25% (M2Fil.h), with 29% of the room
+# that takes a 1 um tile filled. These shapes and the moved origins gave
+# 27.71% in that window on the same layout.
+METAL2_TILES = [(2.0, 5.0, 2.45, 5.45), (1.5, 5.0, 1.95, 5.45), (1.0, 5.0, 1.45, 5.45),
+                (1.5, 3.0, 1.95, 3.45), (1.0, 3.0, 1.45, 3.45), (1.0, 2.0, 1.45, 2.45),
+                (1.0, 1.0, 1.45, 1.45)]
+MULTI_ORIGIN = ("Metal2",)
 STRIPS_H = [(5.0, 1.0, 5.45, 1.45), (1.0, 1.0, 1.45, 1.45)]
 STRIPS_V = [(1.0, 5.0, 1.45, 5.45), (1.0, 1.0, 1.45, 1.45)]
 FILL = {
     "Activ":     ((1, 0),   [(4.0, 4.0, 4.6, 4.6), (1.5, 1.5, 2.1, 2.1)], 1.1),
     "GatPoly":   ((5, 0),   [(5.0, 1.4, 6.0, 2.5)],                       1.1),
     "Metal1":    ((8, 0),   [(5.0, 2.0, 5.6, 2.6)] + STRIPS_H,            0.45),
-    "Metal2":    ((10, 0),  [(2.0, 5.0, 2.45, 5.45)] + STRIPS_V,          0.45),
+    "Metal2":    ((10, 0),  METAL2_TILES,                                0.45),
     "Metal3":    ((30, 0),  [(5.0, 2.0, 6.2, 3.2)] + STRIPS_H,            0.45),
     "Metal4":    ((50, 0),  [(2.0, 5.0, 3.2, 6.2)] + STRIPS_V,            0.45),
     "Metal5":    ((67, 0),  [(5.0, 2.0, 6.2, 3.2)] + STRIPS_H,            0.45),
@@ -246,15 +258,27 @@ for name, (layer, patterns, distance) in FILL.items():
         fill_cell = final.create_cell(f"{TOP}_fill_{name}_{order}")
         fill_cell.shapes(fill_layer).insert(pya.Box(0, 0, um(width), um(height)))
         remaining = pya.Region()
-        final_top.fill_region(
-            region,
-            fill_cell.cell_index(),
-            pya.Box(0, 0, um(step_x), um(step_y)),
-            None,
-            remaining,
-            pya.Vector(um(step_x - width), um(step_y - height)),
-            None,
-        )
+        if name in MULTI_ORIGIN:
+            final_top.fill_region_multi(
+                region,
+                fill_cell.cell_index(),
+                pya.Box(0, 0, um(step_x), um(step_y)),
+                pya.Vector(um(step_x), 0),
+                pya.Vector(0, um(step_y)),
+                pya.Vector(um(step_x - width), um(step_y - height)),
+                remaining,
+                pya.Box(),
+            )
+        else:
+            final_top.fill_region(
+                region,
+                fill_cell.cell_index(),
+                pya.Box(0, 0, um(step_x), um(step_y)),
+                None,
+                remaining,
+                pya.Vector(um(step_x - width), um(step_y - height)),
+                None,
+            )
         region = remaining
 
     filled = layer_region(number, [FILL_DATATYPE])
