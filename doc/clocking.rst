@@ -66,6 +66,20 @@ tree buffers from 60,195 to 52,937 um\ :sup:`2` and the clk mean before
 the balance from 3.02 to 2.81 ns at the slow corner, against 100 um steps
 (trials tree-a and tree-b of the record of the clock tree trials).
 
+While the tree is built, each of clk, rx_clk and spi_sck is defined at its
+pad's core-side pin (``p2c``) with the constraints' period, and the
+constraints are read again after the build. Defined at the port, the clock
+reaches the tree builder's latency balancer through the bond pad only, and
+the balancer inserted no delay buffer; defined at the pad's core-side pin,
+it walks the tree and puts delay buffers at the top of the early gated
+groups (147 on the freeze netlist: 112 on clk, 33 on rx_clk, 2 on spi_sck).
+The placement estimate uses the wire RC fitted to sign-off's extraction,
+per corner, for clock and signal nets. With both, the balance cells fell
+from 26,013 to 9,818 um\ :sup:`2` and the clk span after the balance from
+0.630 to 0.389 ns at the slow corner, and the clk mean after the balance
+from 3.45 to 3.41 ns (trials tree-b and tree-e of the record of the clock
+tree trials, on placement parasitics).
+
 Every clock gate is an sg13g2_slgcp_1 with its test enable on scan_en, so
 that in shift mode every gated register receives the clock.
 
@@ -161,9 +175,12 @@ register still feeds a register on another branch directly.
 ================================
 
 The tree builder balances each gated branch on its own. The registers
-behind one clock gate arrive within 0.2 ns of each other, but the means of
-the gated groups ranged from 1.6 to 3.8 ns at the slow corner, a span of
-1.84 ns for clk. In shift mode scan_en and rst_n reach every register, so
+behind one clock gate arrive within 0.2 ns of each other, but with the
+clocks defined at the ports the means of the gated groups ranged from 1.6
+to 3.8 ns at the slow corner, a span of 1.84 ns for clk. With the clocks
+defined at the pads for the build (section 1.2), the builder's own balance
+brings the group means within 0.53 ns of each other (3.1 to 3.6 ns), and
+the hand balance below adds the rest. In shift mode scan_en and rst_n reach every register, so
 every register is a port register there and the span is judged against the
 0.5 ns window.
 

@@ -357,16 +357,31 @@ of a routed database (the wire RC correlation record, made by ``make
 rc-correlation``), with which the leaf arrivals come within 15 ps on
 average.
 
+Every stage reads run-time copies of the SRAM views (``sram_view`` in
+``flow/load.tcl``, written to the build folder), whose default slew limit
+is set to the largest input transition of the macro's constraint tables:
+0.5952 ns at the slow corner, 0.476 ns typical and 0.38 ns fast. The
+kit's views give only a default of 1.0 ns, while sign-off holds the data
+pins to the tables' range, so no repair saw that limit before run
+pallene-12.
+
 The ECO stage reads sign-off's own parasitics of the routed database at
-each corner. Its shift-mode session makes the clock leaf edits of the
+each corner. Its shift-mode session reads them over the placement estimate
+with the fitted wire RC, so that the nets that it makes or changes (clock
+fanout buffers, delay cells) are timed with their wire, where they had
+none before. The functional session cannot do the same: with incremental
+global routing open, the estimator stops with EST-0104 on the placement
+estimate, and the resizer crashed on the first inserted buffer with the
+global-route estimate, so its new nets are still read with no wire. The
+shift-mode session makes the clock leaf edits of the
 functional session (``flow/clock_edits.tcl``). It then moves each chain
 head latch of the core clock that lies more than 0.25 ns from the mean
 arrival of the core clock's registers to the nearest leaf net, within 600
 um, whose registers arrive within 0.15 ns of that mean at the slow and the
 fast corner, and beside that leaf's registers where it lies more than 40
 um from them, as ``move INST X Y`` and ``clock PIN NET`` lines. It repairs
-the drivers that shift mode shows over their slew or capacitance limit,
-where the scan enable tree is timed, and writes them as ``size INST
+the drivers that shift mode shows over their slew or capacitance limit, or
+within 10% of it, where the scan enable tree is timed, and writes them as ``size INST
 CELL`` and ``buffer NET CELL`` lines (``flow/electrical.tcl``: the next
 drive strength of the driver's function, or a buffer at the driver where
 there is none, for a macro's output pin and for delay cells). Last, it
@@ -380,9 +395,12 @@ updated timing, the worst setup paths first, a cell whose every path
 keeps the hold margin of 0.1 ns at the slow and the fast corner without
 it, and only where those paths start and end at flip-flops clocked from
 clk alone, whose shift-mode hold checks are the functional ones. It runs
-repair_design with 10% of each slew and capacitance limit kept free and
-then the driver repair on sign-off's parasitics, since repair_design
-judges nets on its own wire estimate, repairs setup without removing
+repair_design with 10% of each slew and capacitance limit kept free, which
+judges every net on its own placement estimate and so serves for fanout,
+and then the driver repair on the timer,
+which reads sign-off's parasitics and repairs every driver of a pin over
+its limit or within 10% of it (an SRAM data pin over 0.536 ns, a standard
+cell output over 90% of its cell's capacitance limit), repairs setup without removing
 buffers (which would undo the driver repair) and then hold, gives every
 cell still more than 140 um from a spare group (the pads' antenna
 diodes, which the routing stage adds after its groups, and the ECO's own
@@ -401,7 +419,11 @@ more Activ and Metal1 than the fill cells that it replaces. The stream
 rule is 0.42 um) with large tiles, then 1 um strips along the layer's
 direction, then 1 um squares, each pattern on its own origin for each part
 of the free region; Metal2's large tiles cover 75% of the open area and
-the others' 50%. Activ and GatPoly fill keep 1.1 um from every cell and
+the others' 50%. Metal2, whose free room lies in narrow upright strips
+between routed wires, takes tiles of 2.0, 1.5 and 1.0 um by 5, 3, 2 and
+1 um, each placed again with its origin moved to every part left
+(KLayout's fill_region_multi): on run pallene-11's layout the 800 um
+window centred at (1600, 1600) um went from 24.88% to 27.71% Metal2. Activ and GatPoly fill keep 1.1 um from every cell and
 from drawn devices, and Metal5 fill also covers the macros, which draw
 nothing above Metal4.
 

@@ -50,15 +50,19 @@ set_false_path -to [get_ports {tx_data[*] tx_valid tx_sym}]
 # ns more setup slack than sign-off on trial p16.
 set spef_dir [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
 #
-# The placement estimate comes first, and the extracted parasitics replace
-# it on every routed net. A net that this stage makes or changes then
-# keeps an estimate with its wire, where it had none before: on
-# pallene-11's routed database the repairs saw a new net's wire as zero,
-# so that a buf_1 put on a 460 um net to u_est1's A_BIST_ADDR[7] read
-# within its limit here and 0.754 ns against 0.595 ns at sign-off.
+# A net that this stage makes or changes has no parasitics here, and the
+# repairs read it with no wire (pallene-11: a buf_1 that the ECO's
+# repair_design put on a 460 um net to u_est1's A_BIST_ADDR[7] read within
+# its limit here, and 0.754 ns against 0.595 ns at sign-off). The shift
+# session reads the placement estimate under the extracted parasitics for
+# that reason, but this session cannot: with incremental global routing
+# open, the estimator stops with EST-0104 (placement estimate) or the
+# resizer crashes on the first inserted buffer (global-route estimate),
+# both seen on pallene-11's routed database. The driver repair below keeps
+# a margin instead, and the stage reports the pins over their limits on
+# its own extraction of the result.
 define_process_corner -ext_model_index 0 slow
 define_process_corner -ext_model_index 0 fast
-estimate_parasitics -placement
 if {$spef_dir ne ""} {
     read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
     read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
@@ -202,8 +206,7 @@ puts "scan flop sizes barred from repair: $scan_flop_sizes"
 # hold. repair_design judges every net on its own placement estimate, not
 # on the extracted parasitics (on pallene-11's routed database it left
 # 14 outputs over 300 fF at the slow corner, which its estimate read at
-# about half that), so it serves for fanout and for the nets that this
-# stage makes. The driver pass that follows reads the timer, on sign-off's
+# about half that), so it serves for fanout. The driver pass that follows reads the timer, on sign-off's
 # parasitics for every routed net, and gives each driver of a pin over
 # its limit, or within the margin of it, a stronger cell or a buffer
 # (pallene-11: u_dd_update.s1_send_reg/Q at 300 fF here and 303.8 fF at
