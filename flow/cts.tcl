@@ -22,6 +22,7 @@ set buffer_distance 300
 set sram_lead       0.6
 set lead_tolerance  0.08
 set pad_delay       0.6
+set forwarded_lead  1.5
 set port_window     0.5
 set hold_margin     0.1
 set clock_pin_names {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
@@ -381,10 +382,6 @@ proc delay_to_targets {groups} {
 # leaf net whose registers arrive early gets delay cells up to a common
 # target, the arrival that most registers of the clock reach.
 set balance_share 0.9
-set mean_before [dict create]
-foreach clock {clk rx_clk spi_sck} {
-    dict set mean_before $clock [mean_latency $clock]
-}
 foreach clock {clk rx_clk spi_sck} {
     set pins [dict get $registers $clock]
     set late [lsort -real [lmap pin $pins {late_arrival $pin}]]
@@ -424,15 +421,24 @@ foreach clock {clk rx_clk spi_sck} {
 }
 
 # The forwarded clock and the test inputs of the clock multiplexers hang on
-# the root ahead of the tree. The forwarded clock gets the delay that the
-# balance added to the mean arrival of clk, so that the transmit outputs
-# keep their margin. Each test input is brought to the point at which its
+# the root ahead of the tree. The forwarded clock leaves for its pad a
+# fixed lead ahead of the clk mean, so that the transmit outputs keep
+# their margin whichever part of the tree's delay the builder's balancer
+# or the hand balance adds. It used to get the delay that the hand balance
+# added to the mean; with the builder's balancer working (17 buf_16 at the
+# root of the register tree on run pallene-12), that was 0.065 ns, the pin
+# stood 2.27 ns ahead of the mean, and the transmit outputs missed setup
+# by 0.035 ns at the slow corner with 1.05 ns of hold to spare at the fast
+# one (trial of pallene-12's routed database). Hold at the fast corner
+# moves by about 0.45 times the slow corner's step, so a lead of 1.5 ns
+# leaves both about 0.7 ns (pallene-11's lead was 1.10 ns, and both met).
+# Each test input is brought to the point at which its
 # registers reach the clk mean in shift mode, found from the arrival at the
 # multiplexer's functional input.
 set forwarded_pin [[ord::get_db_block] findITerm u_pad_tx_clk/c2p]
-set clock_delay [expr {[mean_latency clk] - [dict get $mean_before clk]}]
-set branch_groups [list [list forwarded_clock_balance [list $forwarded_pin] \
-    [expr {[pins_arrival [list $forwarded_pin]] + $clock_delay}]]]
+set forwarded_target [expr {max([pins_arrival [list $forwarded_pin]], [mean_latency clk] - $forwarded_lead)}]
+set clock_delay [expr {$forwarded_target - [pins_arrival [list $forwarded_pin]]}]
+set branch_groups [list [list forwarded_clock_balance [list $forwarded_pin] $forwarded_target]]
 foreach iterm $test_inputs {
     set mux [$iterm getInst]
     set other [$mux findITerm [expr {[[$iterm getMTerm] getName] eq "A1" ? "A0" : "A1"}]]
@@ -444,8 +450,9 @@ foreach iterm $test_inputs {
         [pins_arrival [list $iterm]] [expr {[mean_latency clk] - $behind}]]
 }
 delay_to_targets $branch_groups
-puts [format "forwarded clock pin %.3f ns after %.3f ns of balance" \
-    [pins_arrival [list $forwarded_pin]] $clock_delay]
+puts [format "forwarded clock pin %.3f ns after %.3f ns of balance, %.3f ns ahead of the clk mean" \
+    [pins_arrival [list $forwarded_pin]] $clock_delay \
+    [expr {[mean_latency clk] - [pins_arrival [list $forwarded_pin]]}]]
 
 # The SPI inputs arrive 18 ns after the falling edge of spi_sck, which
 # leaves 2 ns and the branch's latency for setup. In shift mode the same

@@ -220,13 +220,43 @@ puts "scan flop sizes barred from repair: $scan_flop_sizes"
 # margins on slew and capacitance allow for the rerouted nets, which read
 # up to 9% more load at sign-off (place6060/X, 326 fF against 300 fF).
 set electrical_edits 0
+set delay_restored 0
 set trimmed {}
 set trimmed_nets {}
 if {$eco_repair} {
     lassign [trim_hold_cells $hold_margin {slow fast}] trimmed trimmed_nets
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
     set electrical_edits [llength [repair_electrical [expr {$electrical_margin / 100.0}]]]
+    # Delay cells keep their masters through setup repair. This session
+    # times the functional mode alone, and a delay cell may stand for
+    # shift-mode hold: on pallene-11 and on a trial of its routed
+    # database, setup repair swapped hold11527, the last of four delay
+    # cells between the spi_mosi pad and the SPI registers, from
+    # sg13g2_dlygate4sd3_1 to sg13g2_buf_1, since the functional setup of
+    # spi_mosi to held_addr[0] read +0.09 ns, inside the setup margin, and
+    # shift hold to command[1] then read -0.050 ns at sign-off. A delay
+    # cell that setup repair has changed gets its master back here.
+    set delay_masters [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_dlygate* $master] || [regexp {^(hold|eco_shift_|eco_delay_)} [$inst getName]]} {
+            dict set delay_masters [$inst getName] $master
+        }
+    }
     repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffer_removal
+    set delay_restored 0
+    dict for {name master} $delay_masters {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "delay cell $name was removed by setup repair"
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+            puts "delay cell $name: [[$inst getMaster] getName] back to $master"
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr delay_restored
+        }
+    }
+    timing_summary "setup repair"
     repair_timing -hold -hold_margin $hold_margin
 }
 
@@ -447,6 +477,7 @@ puts $report [format "%-24s %10d" "edits from list" $list_edits]
 puts $report [format "%-24s %10d" "shift mode edits" $shift_edits]
 puts $report [format "%-24s %10d" "electrical edits" $electrical_edits]
 puts $report [format "%-24s %10d" "hold cells removed" [llength $trimmed]]
+puts $report [format "%-24s %10d" "delay cells restored" $delay_restored]
 puts $report [format "%-24s %10d" "spare groups added" $eco_spare_groups]
 puts $report [format "%-24s %10d" "clock leaf buffers" $leaf_buffers]
 puts $report [format "%-24s %10d" "clock fanout buffers" $fanout_buffers]
