@@ -23,7 +23,10 @@ set setup_margin   0.1
 # antenna check failed
 set antenna_rounds 3
 # Percent of the slew and capacitance limits kept free by repair_design
-set electrical_margin 10
+# and the driver pass. Rerouted nets read more load at sign-off than on
+# the routed database: 9% on pallene-10 (place6060/X), 13.2% on pallene-13
+# (u_dd_update.s1_r_imag[0], 273.5 to 309.7 fF)
+set electrical_margin 15
 
 # ----------------------------------------------------------------------------
 # Database and extracted parasitics

@@ -31,7 +31,7 @@ set shift_sdc  [file dirname $::env(SDC_FILE)]/shift.sdc
 # A moved head latch's link takes several delay cells, a step a round
 set rounds     24
 # Share of the slew and capacitance limits kept free, as in the ECO stage
-set electrical_margin 0.1
+set electrical_margin 0.15
 
 # Delay cells from the shortest up. A pin still short after the last one
 # gets a second cell ahead of the first.

@@ -22,10 +22,13 @@ if {[info procs find_pin] eq ""} {
 }
 
 # Pins over a limit at any corner, with their values, from the timer's
-# report: a list of {PIN VALUE}
+# report: a list of {PIN VALUE}. The report prints six digits: at its
+# default of two, 0.2735 pF read 0.27 and passed the margin's 0.27 pF
+# limit, and pallene-13's u_dd_update.s1_r_imag[0]_reg/Q, 273.5 fF on
+# the routed database, went unrepaired and read 309.7 fF at sign-off.
 proc check_report {args} {
     sta::redirect_string_begin
-    report_check_types {*}$args -violators
+    report_check_types {*}$args -violators -digits 6
     set text [sta::redirect_string_end]
     set found {}
     foreach line [split $text \n] {
