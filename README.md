@@ -12,9 +12,9 @@ decision-directed path refines every carrier's estimate from each data
 symbol. The chip has a 61-pad ring, about 32,000 standard cells and nine
 SRAM macros.
 
-![Final layout of run pallene-11, without filler cells](runs/pallene-11/final.png)
+![Final layout of run pallene-13, without filler cells](runs/pallene-13/final.png)
 
-The picture shows the final layout of run pallene-11 (commit 8cd5fc5,
+The picture shows the final layout of run pallene-13 (commit 9af031a,
 `make picture`: the final database without its filler and decap cells).
 The transform banks and twiddle table stand along the north edge, the
 tap-state banks in the middle and the estimate and previous-carrier banks
@@ -22,6 +22,20 @@ along the south edge, with the upper logic band between the first two rows
 and the lower band between the last two. The grid's TopMetal stripes cross
 the core, the process-monitor square is empty in the south-west corner,
 and the 61 pads with their bond pads surround the core.
+
+## Status
+
+The latest clean run, pallene-13 (one `make signoff` on a fresh clone of
+commit 9af031a from an empty build folder, record `runs/pallene-13.rst`),
+ends with **SIGNOFF FAIL** on one item: capacitance at the slow corner,
+u_dd_update.s1_r_imag[0]_reg/Q at 309.7 fF against 300 fF. Every slack item
+(setup and hold, both modes, every corner), drc, lvs, antenna, clocks, IR,
+gatesim and the die-area goal pass there, and so do the own checks on the
+final layout. The cause, a two-digit read of the timer's report in the
+ECO's driver pass, is fixed in commit fab27a9, which no run has judged yet.
+Still open: the routing tool row, the record (renewed only from a run with
+no other miss), and the clock-tree figures of the plan (clk mean 3.4 ns
+against 2.5 ns). The table below still holds run pallene-11's figures.
 
 ## Targets
 
