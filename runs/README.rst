@@ -59,6 +59,13 @@ pallene-11    8cd5fc5      place        +0.108    0.000      -0.829     -       
 pallene-11    8cd5fc5      route        -         -          -          0         0      -         -
 pallene-11    8cd5fc5      eco          +0.548    0.000      +0.066     -         0      -         -
 pallene-11    8cd5fc5      sign-off     +0.153    0.000      -0.051     -         1      38,275    696,013
+pallene-12    01a9ea9      place        -         -          -          -         -      32,763    580,835
+pallene-12    01a9ea9      route        -         -          -          0         0      -         -
+pallene-12    01a9ea9      eco          +0.218    0.000      +0.074     -         0      -         -
+pallene-12    01a9ea9      sign-off     -0.035    -          +0.062     -         0      36,808    678,713
+pallene-13    9af031a      place        -         -          -          -         -      32,763    -
+pallene-13    9af031a      eco          +0.252    0.000      +0.042     -         0      -         -
+pallene-13    9af031a      sign-off     0.000     -          +0.064     -         0      -         686,090
 ============  ===========  ===========  ========  =========  =========  ========  =====  ========  =========================
 
 The runs up to pallene-2g were made on the integration working tree while
@@ -93,6 +100,8 @@ Record                                 Subject
                                        extraction, per layer (generated)
 ``pallene-11.rst``                     run pallene-11 on the 520-row outline, its verdict,
                                        the hand-off views and release 1.0
+``pallene-13.rst``                     clean runs pallene-12 and pallene-13, verdicts, the
+                                       capacitance miss, its cause and fix
 =====================================  =========================================================
 
 The placed layouts of runs pallene-2 and pallene-3 are in ``pallene-2/`` and
