@@ -38,7 +38,7 @@ endef
 # ----------------------------------------------------------------------------
 
 .PHONY: synth floorplan pdn place cts route final eco signoff early check clean cases bench ci \
-        check-scan check-xcheck check-floorplan check-final check-cases views rc-correlation picture tree-report
+        check-scan check-xcheck check-floorplan check-final check-antenna check-cases views rc-correlation picture tree-report
 
 synth: $(BUILD)/synth.$(SYNTH_ID).done
 floorplan: $(BUILD)/floorplan.$(FLOORPLAN_ID).done
@@ -141,6 +141,16 @@ check-final:
 	echo "check-final: exit $$status" > $(CHECKS)/final/status.txt; \
 	exit $$status
 
+# Antenna ratios of the final GDS with a diode counted only where the
+# layers built so far join it (signoff/checks/antenna_strict.py). The kit's
+# deck takes half an hour or more on the whole die, so sign-off runs it
+# beside its own checks.
+check-antenna:
+	@rm -rf $(CHECKS)/antenna && mkdir -p $(CHECKS)/antenna
+	python3 signoff/checks/antenna_strict.py --gds $(BUILD)/6_final.gds --topcell pallene_chip \
+	    --work $(CHECKS)/antenna --threads 4 > $(CHECKS)/antenna/check.log 2>&1; \
+	status=$$?; cat $(CHECKS)/antenna/check.log; exit $$status
+
 # Each check must fail on its own bad input
 check-cases:
 	@mkdir -p $(CHECKS)
@@ -162,6 +172,12 @@ check-cases:
 	if python3 flow/views_report.py --views $(CHECKS)/case_views --build $(CHECKS)/case_views \
 	    --signoff $(CHECKS)/case_views --checks $(CHECKS)/case_views > $(CHECKS)/case_views_report.log 2>&1; then exit 1; fi
 	grep -q "^FAIL  pallene_chip.lef  *OpenROAD cannot read it" $(CHECKS)/case_views/readback.txt
+	$(PYTHON_EXE) tests/cases/antenna_plate.py $(CHECKS)/case_antenna > $(CHECKS)/case_antenna.log 2>&1
+	if python3 signoff/checks/antenna_strict.py --gds $(CHECKS)/case_antenna/antenna_bad.gds --topcell TOP \
+	    --work $(CHECKS)/case_antenna/bad --threads 2 >> $(CHECKS)/case_antenna.log 2>&1; then exit 1; fi
+	grep -q "^FAIL Ant.b_Metal1: 2 items" $(CHECKS)/case_antenna.log
+	python3 signoff/checks/antenna_strict.py --gds $(CHECKS)/case_antenna/antenna_good.gds --topcell TOP \
+	    --work $(CHECKS)/case_antenna/good --threads 2 >> $(CHECKS)/case_antenna.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -246,9 +262,12 @@ signoff: final
 	status=0; \
 	signoff run signoff/pallene.toml -D window=fft --only power,ir --out build/signoff/pallene-fft \
 	    > $(BUILD)/logs/signoff-fft.log 2>&1 & transform=$$!; \
+	$(MAKE) check-antenna > $(BUILD)/logs/check-antenna.log 2>&1 & antenna=$$!; \
 	signoff run signoff/pallene.toml || status=1; \
 	wait $$transform || status=1; \
 	cat $(BUILD)/logs/signoff-fft.log; \
+	wait $$antenna || status=1; \
+	cat $(BUILD)/logs/check-antenna.log; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status

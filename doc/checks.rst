@@ -4,7 +4,8 @@ Pallene-CE project checks
 
 The sign-off command does not trace scan chains, simulate the control outputs
 in four states, or measure utilization, the keep-out square, decap, spare
-cells, the seal ring and supply current density. Four short scripts in
+cells, the seal ring and supply current density, and it does not run the
+kit's antenna deck on the GDS. Five short scripts in
 ``signoff/checks`` measure these targets of the specification. Each prints one
 line for every item it judges and ends with the line
 ``NAME: N passed, M failed``. It exits with a non-zero status when an item
@@ -20,12 +21,14 @@ scan_shift.py          python3                  placed database or netlist
 xcheck.py              python3                  RTL, ``tb/xcheck_tb.sv``
 floorplan.py           openroad -python         database, final GDS
 current_density.py     openroad -python         database, sign-off ir files
+antenna_strict.py      python3, klayout         final GDS
 =====================  =======================  ==============================
 
 Kit models, Liberty and the technology LEF are read at run time from
 ``$PDK_ROOT/ihp-sg13g2`` and ``$FLOW_HOME/platforms/ihp-sg13g2``. The two
 simulation scripts write their benches, models and logs to the folder given
-with ``--build``. The other two write nothing.
+with ``--build``. ``antenna_strict.py`` writes its deck, log and report to
+the folder given with ``--work``. The other two write nothing.
 
 1. Scan shift
 =============
@@ -201,7 +204,33 @@ standard cells are counted and left to the cell library. A segment that
 matches no wire, via or pin fails the net. The script reports the worst ratio
 for each net and layer, one item each.
 
-5. Bad inputs
+5. Antenna ratios, read strictly
+================================
+
+``antenna_strict.py`` runs the kit's antenna deck on the final GDS with
+three edits, made at run time in its work folder from the kit's own deck
+(``make check-antenna``; ``make signoff`` runs it beside the sign-off run).
+The kit's deck counts any diffusion of more than 0.16 um2 anywhere on a net
+as protection for every gate on it. During manufacture a gate is protected
+only once the layers built so far join it to that diffusion. The edited
+deck clears the net-wide flag, and for each layer it counts that layer's
+ratio as zero on a net whose layers up to that one join a diffusion of more
+than 0.16 um2 to the gate. Every net is then judged against the limits
+without a diode (Ant.b 200 for the metals, Ant.d 20 for the vias). Each
+edit must match the kit's deck exactly once, or the check fails.
+
+==============  ============================================================
+Item            Passes when
+==============  ============================================================
+report          no item in the deck's report; each rule with items fails
+==============  ============================================================
+
+On the GDS of run pallene-14, the check found two SRAM input gates over the
+limit from Metal3 up. The router's own antenna check passed those nets,
+because it counts the driver's diffusion on every layer. The SRAM views
+alone pass the edited deck.
+
+6. Bad inputs
 =============
 
 Each script was run once on a bad input and failed. The inputs and the items
@@ -231,6 +260,11 @@ that failed are listed in the table below.
      - ``tests/cases/checks_current_density``: one rail segment and one via
        array over the limit
      - Metal1 (129.9% of the 70% limit), Via2 (114.3%)
+   * - antenna_strict.py
+     - ``tests/cases/antenna_plate.py`` writes one kit inverter with a
+       40 x 40 um Metal1 plate on its input (``make check-cases``)
+     - Ant.b from Metal1 to TopMetal2, 2 items each (the inverter's two
+       gate stripes); the inverter alone passes
 
 The damaged copy for ``xcheck.py`` is made and checked with these commands:
 

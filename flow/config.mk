@@ -7,6 +7,8 @@ BUILD    ?= build/pallene
 SDC_FILE ?= constraints/func.sdc
 OPENROAD ?= openroad -no_init -threads 8 -exit
 KLAYOUT  ?= klayout -zz
+# Python with the klayout module, for the own checks' test layouts
+PYTHON_EXE ?= python3
 YOSYS    ?= yosys
 
 # Sources from design.json, else every file in rtl/
