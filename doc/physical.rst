@@ -381,7 +381,7 @@ um, whose registers arrive within 0.15 ns of that mean at the slow and the
 fast corner, and beside that leaf's registers where it lies more than 40
 um from them, as ``move INST X Y`` and ``clock PIN NET`` lines. It repairs
 the drivers that shift mode shows over their slew or capacitance limit, or
-within 10% of it, where the scan enable tree is timed, and writes them as ``size INST
+within 15% of it, where the scan enable tree is timed, and writes them as ``size INST
 CELL`` and ``buffer NET CELL`` lines (``flow/electrical.tcl``: the next
 drive strength of the driver's function, or a buffer at the driver where
 there is none, for a macro's output pin and for delay cells). Last, it
@@ -395,12 +395,14 @@ updated timing, the worst setup paths first, a cell whose every path
 keeps the hold margin of 0.1 ns at the slow and the fast corner without
 it, and only where those paths start and end at flip-flops clocked from
 clk alone, whose shift-mode hold checks are the functional ones. It runs
-repair_design with 10% of each slew and capacitance limit kept free, which
+repair_design with 15% of each slew and capacitance limit kept free, which
 judges every net on its own placement estimate and so serves for fanout,
 and then the driver repair on the timer,
 which reads sign-off's parasitics and repairs every driver of a pin over
-its limit or within 10% of it (an SRAM data pin over 0.536 ns, a standard
-cell output over 90% of its cell's capacitance limit), repairs setup without removing
+its limit or within 15% of it (an SRAM data pin over 0.506 ns, a standard
+cell output over 85% of its cell's capacitance limit; the timer's report is
+read at six digits, since at its default of two pallene-13's 273.5 fF read
+0.27 pF and passed), repairs setup without removing
 buffers (which would undo the driver repair) and then hold, gives every
 cell still more than 140 um from a spare group (the pads' antenna
 diodes, which the routing stage adds after its groups, and the ECO's own
