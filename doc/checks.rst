@@ -228,7 +228,8 @@ report          no item in the deck's report; each rule with items fails
 On the GDS of run pallene-14, the check found two SRAM input gates over the
 limit from Metal3 up. The router's own antenna check passed those nets,
 because it counts the driver's diffusion on every layer. The SRAM views
-alone pass the edited deck.
+alone pass the edited deck. The routing stage now puts a diode beside each
+SRAM input (physical design notes, section 5).
 
 6. Bad inputs
 =============

@@ -357,6 +357,15 @@ of a routed database (the wire RC correlation record, made by ``make
 rc-correlation``), with which the leaf arrivals come within 15 ps on
 average.
 
+Before global routing, the routing stage puts an antenna diode beside each
+SRAM input pin on a signal net, shared by the pins of one net on one macro
+within 20 um of each other, and leaves out tied pins and clock pins: 791
+diodes on the tree stage's database of run pallene-14, moved at most 30 um
+by legalization. The router's antenna check counts a driver's diffusion on
+every layer of a net, while the kit's deck read strictly (project checks,
+section 5) counts it only from the layer that joins it, and on pallene-14's
+GDS two SRAM input gates were over the limit from Metal3 up.
+
 Every stage reads run-time copies of the SRAM views (``sram_view`` in
 ``flow/load.tcl``, written to the build folder), whose default slew limit
 is set to the largest input transition of the macro's constraint tables:

@@ -212,6 +212,56 @@ foreach inst [$block getInsts] {
 }
 puts "spare groups: [llength $group_sites], pad diodes: $diodes"
 
+# ----------------------------------------------------------------------------
+# Antenna diodes at the SRAM inputs
+# ----------------------------------------------------------------------------
+
+# The router's antenna check counts a driver's diffusion as protection on
+# every layer of the net, while the kit's deck, read strictly, counts a
+# diffusion only from the layer that joins it to the gate. On pallene-14's
+# GDS the strict antenna check found two SRAM input gates over the ratio
+# limit from Metal3 up: u_tap0's A_ADDR[5] (router's figure at Metal3 161
+# against 200, with the SRAM's own wiring on top) and one twiddle table
+# address input; the SRAM views alone pass. A diode beside each SRAM input
+# joins the gate on the lowest routed layer. Pins of one net on one macro
+# within diode_share_reach of a pin that has a diode share it. Tied pins
+# are left out, since a tie cell's own diffusion sits a few microns away,
+# and so are clock pins, which belong to the tree.
+set diode_share_reach 20.0
+set sram_diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set placed_on {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set tied 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {$tied} continue
+        set box [$iterm getBBox]
+        set x [microns [$box xMin]]
+        set y [microns [$box yMin]]
+        set shared 0
+        foreach entry $placed_on {
+            lassign $entry other_net other_x other_y
+            if {$other_net eq $net && hypot($x - $other_x, $y - $other_y) <= $diode_share_reach} {
+                set shared 1
+                break
+            }
+        }
+        if {$shared} continue
+        add_diode [$inst getName]_diode_$sram_diodes $net $x $y
+        lappend placed_on [list $net $x $y]
+        incr sram_diodes
+    }
+}
+puts "SRAM input diodes: $sram_diodes"
+
 legalize
 global_connect
 check_placement -verbose
