@@ -66,6 +66,10 @@ pallene-12    01a9ea9      sign-off     -0.035    -          +0.062     -       
 pallene-13    9af031a      place        -         -          -          -         -      32,763    -
 pallene-13    9af031a      eco          +0.252    0.000      +0.042     -         0      -         -
 pallene-13    9af031a      sign-off     0.000     -          +0.064     -         0      -         686,090
+pallene-14    ed75dc8      place        +0.108    0.000      -0.829     -         -      32,763    580,835
+pallene-14    ed75dc8      route        -         -          -          0         0      -         -
+pallene-14    ed75dc8      eco          +0.235    0.000      +0.033     -         0      -         -
+pallene-14    ed75dc8      sign-off     0.000     0.000      +0.063     -         0      37,298    686,212
 ============  ===========  ===========  ========  =========  =========  ========  =====  ========  =========================
 
 The runs up to pallene-2g were made on the integration working tree while
@@ -102,6 +106,8 @@ Record                                 Subject
                                        the hand-off views and release 1.0
 ``pallene-13.rst``                     clean runs pallene-12 and pallene-13, verdicts, the
                                        capacitance miss, its cause and fix
+``pallene-14.rst``                     clean run pallene-14 of the driver fix, its verdict,
+                                       the record's renewal and the strict antenna finding
 =====================================  =========================================================
 
 The placed layouts of runs pallene-2 and pallene-3 are in ``pallene-2/`` and
@@ -109,7 +115,8 @@ The placed layouts of runs pallene-2 and pallene-3 are in ``pallene-2/`` and
 runs pallene-4, pallene-5, pallene-7 and pallene-8 in ``pallene-4/``,
 ``pallene-5/``, ``pallene-7/`` and ``pallene-8/`` (rendered by ``flow/snapshot.py`` from the final DEF).
 The final layout of run pallene-11 without filler and decap cells, with
-report excerpts, is in ``pallene-11/`` (``make picture``). The eco
+report excerpts, is in ``pallene-11/`` (``make picture``), and those of runs
+pallene-13 and pallene-14 in ``pallene-13/`` and ``pallene-14/``. The eco
 row gives the stage's own slack on the platform's nominal extraction with
 both corners loaded; the sign-off row gives sign-off's slack, one corner at
 a time, and its DRC figure counts the Metal2 width and spacing markers,

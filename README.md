@@ -12,9 +12,9 @@ decision-directed path refines every carrier's estimate from each data
 symbol. The chip has a 61-pad ring, about 32,000 standard cells and nine
 SRAM macros.
 
-![Final layout of run pallene-13, without filler cells](runs/pallene-13/final.png)
+![Final layout of run pallene-14, without filler cells](runs/pallene-14/final.png)
 
-The picture shows the final layout of run pallene-13 (commit 9af031a,
+The picture shows the final layout of run pallene-14 (commit ed75dc8,
 `make picture`: the final database without its filler and decap cells).
 The transform banks and twiddle table stand along the north edge, the
 tap-state banks in the middle and the estimate and previous-carrier banks
@@ -25,53 +25,68 @@ and the 61 pads with their bond pads surround the core.
 
 ## Status
 
-The latest clean run, pallene-13 (one `make signoff` on a fresh clone of
-commit 9af031a from an empty build folder, record `runs/pallene-13.rst`),
-ends with **SIGNOFF FAIL** on one item: capacitance at the slow corner,
-u_dd_update.s1_r_imag[0]_reg/Q at 309.7 fF against 300 fF. Every slack item
-(setup and hold, both modes, every corner), drc, lvs, antenna, clocks, IR,
-gatesim and the die-area goal pass there, and so do the own checks on the
-final layout. The cause, a two-digit read of the timer's report in the
-ECO's driver pass, is fixed in commit fab27a9, which no run has judged yet.
-Still open: the routing tool row, the record (renewed only from a run with
-no other miss), and the clock-tree figures of the plan (clk mean 3.4 ns
-against 2.5 ns). The table below still holds run pallene-11's figures.
+The latest clean run, pallene-14 (one `make signoff` on a fresh clone of
+commit ed75dc8 from an empty build folder, record `runs/pallene-14.rst`),
+ends with **SIGNOFF OPEN**: 28 checks pass, and the open items are the
+routing tool row and the record. Every slack item (setup and hold, both
+modes, every corner), electrical, drc, lvs, antenna, clocks, IR, gatesim
+and the die-area goal pass, and so do the own checks on the final layout
+that `make signoff` ran. The record was open because `runs/signoff.csv`
+still held the previous outline's figures. It was renewed from pallene-14's
+build with `signoff run --record` (commit 1fd65d0), and its pending row is
+removed. No clean run has yet judged the renewed record.
+
+The design is **not signed off**; the open items are:
+
+- the sign-off command's routing check, which counts the 43 signal ports
+  on the bond pads' TopMetal2 as wires above Metal5 (tool row in
+  `signoff/pending`; the floorplan check's routing item stands in);
+- the strict antenna check (`make check-antenna`, added after pallene-14
+  and run on its GDS): two SRAM input gates are over the kit's ratio
+  limit from Metal3 up, where the router counts the driver's diffusion and
+  the deck, read strictly, does not. The routing stage now puts a diode
+  beside each SRAM input (commit c31c978), and no run has judged that yet;
+- the clock-tree figures of the plan: clk mean 3.41 ns at the slow corner
+  against 2.5 ns, tree and balance cells 65,625 um2 against 37,350 um2,
+  and 1,323 hold cells against 637, of which 833 are shift-mode delay cells
+  (three attempts in `runs/tree-trials.rst`).
 
 ## Targets
 
 The targets are compared with the measured results in the table below.
-Every layout figure is from run pallene-11, one `make signoff` on a fresh
-clone of commit 8cd5fc5 from an empty build folder (record
-`runs/pallene-11.rst`), and its sign-off verdict is **SIGNOFF FAIL**, with every miss listed in `signoff/pending`.
+Every layout figure is from run pallene-14, one `make signoff` on a fresh
+clone of commit ed75dc8 from an empty build folder (record
+`runs/pallene-14.rst`), whose sign-off verdict is **SIGNOFF OPEN**
+(routing tool row, and the record before its renewal).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at the slow corner with OCV | 10 ns | func +0.153 ns; typical +0.916 ns, fast +1.011 ns; shift mode 0.000 ns where the head latches borrow | pallene-11, 8cd5fc5 |
-| Hold at the slow and fast corners | met | func +0.247 ns slow, +0.067 ns fast; shift +0.074 ns slow, **-0.051 ns fast** on spi_mosi to the SPI command register (2 endpoints), **open** and listed | pallene-11, 8cd5fc5 |
-| Reference symbol processing | at most 30,000 cycles | 26,282 cycles (bench_prs_cycles) | pallene-11, 8cd5fc5 |
-| Carrier in to estimate out | at most 24 cycles | 16 cycles (bench_latency_cycles) | pallene-11, 8cd5fc5 |
-| Placed standard cells | about 32,000 | 32,763 at placement, ECHO_ENTRIES = 16 (38,275 on the final database) | pallene-11, 8cd5fc5 |
-| Utilization | 52% at freeze | 52.06% at placement (own check, 51.5 to 52.5%); 54.69% on the final database, of which tree buffers 54,069 um2, balance cells 26,013 um2 and hold cells 9,997 um2 | pallene-11, 8cd5fc5 |
-| Core aspect ratio | 1.0 to 1.2 | 1.132 (2,225.76 x 1,965.60 um) | pallene-11, 8cd5fc5 |
-| Die area | at most 8,425,000 um2 (goal at freeze) | 8,412,789 um2 (3,032.16 x 2,774.52 um), goal met | pallene-11, 8cd5fc5 |
-| Pads | 61 | 61 in the pad order of the final database | pallene-11, 8cd5fc5 |
-| Scan chains | 4, intact after reordering | 4 chains of 1,198 to 1,199 flops; shift simulation of the final netlist intact on all four (own check) | pallene-11, 8cd5fc5 |
-| Memory BIST on nine macros | passes on the final netlist | gatesim passed all 24 runs, bist included, on the synthesized and final netlists | pallene-11, 8cd5fc5 |
-| Four-state reset check | no control output unknown | 5 of 5 outputs known after reset (own check) | pallene-11, 8cd5fc5 |
-| Sign-off function checks | lock, design, bench, coverage, mutants pass | pass: bench 17 of 17 items, lines 98.5%, branches 97.7%, mutants 86.7% | pallene-11, 8cd5fc5 |
-| Clock-domain crossings | every crossing listed, every path bounded | crossings 13 of 13, constrained 19 of 19 | pallene-11, 8cd5fc5 |
-| Static IR drop | at most 1.6% at the peak workload | 0.54% (6.51 mV) in the tap-pass window at 111.19 mW; 0.56% (6.66 mV) in the transform window at 128.13 mW | pallene-11, 8cd5fc5 |
-| Current density | under 70% of the LEF's DC limit | worst 25.3% of the LEF's DC limit (VDD Metal1, tap-pass window), own check | pallene-11, 8cd5fc5 |
-| Slew, capacitance, fanout | Liberty and SDC limits | fanout met; **2 slew pins and 1 capacitance pin over** at the slow corner (u_est1 A_BIST_ADDR[7] 0.754 ns and u_tbank1 B_ADDR[0] 0.615 ns against 0.595 ns; s1_send_reg/Q 303.8 fF against 300 fF), **open** and listed | pallene-11, 8cd5fc5 |
-| Clock-pin slew | at most 150 ps at typical | 128 ps worst | pallene-11, 8cd5fc5 |
-| Port registers at the clock's mean | within their window | every port register inside, worst clk port register 0.284 ns from the mean at the slow corner | pallene-11, 8cd5fc5 |
-| Decap | at least half of free row area | 57.7% (own check) | pallene-11, 8cd5fc5 |
-| Spare cells | about 2%, within 150 um | 1.72% of cell area in 82 groups; farthest cell 133.6 um from a spare cell (own check) | pallene-11, 8cd5fc5 |
-| Antenna | zero | 0 nets | pallene-11, 8cd5fc5 |
-| Routing | no violation | 0 router violations; sign-off's routing check has no marker but the ports on TopMetal2 (tool row) | pallene-11, 8cd5fc5 |
-| DRC | zero, no waivers | **1 marker**: Metal2 with fill under 25% in the 800 um window at (1600, 1600) um (M2Fil.h), **open** and listed | pallene-11, 8cd5fc5 |
-| LVS | clean, no waivers | 27 of 27 items pass | pallene-11, 8cd5fc5 |
-| Hand-off views | each read back | GDS, LEF, Liberty at three corners, netlists, SPEF and SDC all read back; OpenSTA on the views gives sign-off's slack in both modes at every corner | pallene-11, 8cd5fc5 |
+| Core clock, setup at the slow corner with OCV | 10 ns | func +0.147 ns; typical +0.559 ns, fast +0.788 ns; shift mode 0.000 ns where the head latches borrow | pallene-14, ed75dc8 |
+| Hold at the slow and fast corners | met | func +0.290 ns slow, +0.081 ns fast; shift +0.190 ns slow, +0.063 ns fast | pallene-14, ed75dc8 |
+| Reference symbol processing | at most 30,000 cycles | 26,282 cycles (bench_prs_cycles) | pallene-14, ed75dc8 |
+| Carrier in to estimate out | at most 24 cycles | 16 cycles (bench_latency_cycles) | pallene-14, ed75dc8 |
+| Placed standard cells | about 32,000 | 32,763 at placement, ECHO_ENTRIES = 16 (37,298 on the final database) | pallene-14, ed75dc8 |
+| Utilization | 52% at freeze | 52.06% at placement (own check, 51.5 to 52.5%); 54.47% on the final database, of which tree buffers about 55,800 um2, balance cells about 9,800 um2, hold cells 19,211 um2 and spare cells 12,184 um2 | pallene-14, ed75dc8 |
+| Core aspect ratio | 1.0 to 1.2 | 1.132 (2,225.76 x 1,965.60 um) | pallene-14, ed75dc8 |
+| Die area | at most 8,425,000 um2 (goal at freeze) | 8,412,789 um2 (3,032.16 x 2,774.52 um), goal met | pallene-14, ed75dc8 |
+| Pads | 61 | 61 in the pad order of the final database | pallene-14, ed75dc8 |
+| Scan chains | 4, intact after reordering | 4 chains of 1,198 to 1,199 flops; shift simulation of the final netlist intact on all four (own check) | pallene-14, ed75dc8 |
+| Memory BIST on nine macros | passes on the final netlist | gatesim passed all 24 runs, bist included, on the synthesized and final netlists | pallene-14, ed75dc8 |
+| Four-state reset check | no control output unknown | 5 of 5 outputs known after reset (own check) | pallene-14, ed75dc8 |
+| Sign-off function checks | lock, design, bench, coverage, mutants pass | pass: bench 17 of 17 items, lines 98.5%, branches 97.7%, mutants 86.7% | pallene-14, ed75dc8 |
+| Clock-domain crossings | every crossing listed, every path bounded | crossings 13 of 13, constrained 19 of 19 | pallene-14, ed75dc8 |
+| Static IR drop | at most 1.6% at the peak workload | 0.55% (6.63 mV) in the tap-pass window at 110.93 mW; 0.56% (6.67 mV) in the transform window at 127.89 mW | pallene-14, ed75dc8 |
+| Current density | under 70% of the LEF's DC limit | worst 23.0% of the LEF's DC limit (32.9% of the 70% bar; VDD Metal1, both windows), own check | pallene-14, ed75dc8 |
+| Slew, capacitance, fanout | Liberty and SDC limits | electrical 19 of 19 items pass; the 21 pad pins that face the board are judged under the pad rules | pallene-14, ed75dc8 |
+| Clock-pin slew | at most 150 ps at typical | 79 ps worst | pallene-14, ed75dc8 |
+| Port registers at the clock's mean | within their window | every port register inside, worst clk port register 0.138 ns from the mean at the slow corner | pallene-14, ed75dc8 |
+| Decap | at least half of free row area | 55.1% (own check) | pallene-14, ed75dc8 |
+| Spare cells | about 2%, within 150 um | 1.81% of cell area in 85 groups; farthest cell 134.0 um from a spare cell (own check) | pallene-14, ed75dc8 |
+| Antenna | zero | sign-off's antenna check passes; the strict own check on the GDS finds **2 SRAM input gates over** (18 items), **open**, fix c31c978 not yet judged | pallene-14, ed75dc8 |
+| Routing | no violation | 0 router violations; sign-off's routing check has no marker but the ports on TopMetal2 (tool row) | pallene-14, ed75dc8 |
+| DRC | zero, no waivers | 0 (drc 3 of 3) | pallene-14, ed75dc8 |
+| LVS | clean, no waivers | 27 of 27 items pass | pallene-14, ed75dc8 |
+| Hand-off views | each read back | GDS, LEF, Liberty at three corners, netlists, SPEF and SDC all read back, 0 failed | pallene-14, ed75dc8 |
 
 ## Release 1.0
 
@@ -106,35 +121,33 @@ of run pallene-11, section 5):
 - the record check's areas, which the new outline moved by design.
 
 To rebuild, clone the repository, link `build/` to an empty folder and run
-`make signoff` (about four and a half hours on 15 cores, with the thread
-counts pinned in the flow), then `signoff run signoff/pallene.toml
---release`. The views are in `build/pallene/views/`.
+`make signoff` (about 1 hour 40 minutes on 15 cores for run pallene-14,
+with the thread counts pinned in the flow), then `signoff run
+signoff/pallene.toml --release`. The views are in `build/pallene/views/`.
 
-## Status
+## History and other open items
 
 RTL freeze is declared (section 5 of the specification), with
 ECHO_ENTRIES = 16 and the outline at 52% utilization of the placed design.
-Runs pallene-5 to pallene-11 are each one `make signoff` on a fresh clone,
+Runs pallene-5 to pallene-14 are each one `make signoff` on a fresh clone,
 through clock trees, routing, ECO, fill and seal ring to a GDS, a full
-sign-off run and the own checks on the final layout; their records are in
-`runs/`. Pallene-10 was the last run on the previous 535-row core (SIGNOFF
-FAIL on the record check alone). Trials of the clock tree on the new core
-(`runs/tree-trials.rst`) show a tree with about a fifth less area in
-buffers and balance cells and half the span, which the next run takes up,
-and the wire RC correlation (`runs/rc-correlation.rst`) set the routing
-stage's estimate, which cut its hold cells from 567 to 48.
+sign-off run and the own checks on the final layout; their records and
+the run table are in `runs/`. Pallene-10 was the last run on the previous
+535-row core. The wire RC correlation (`runs/rc-correlation.rst`) set the
+routing stage's estimate, which cut that stage's hold cells from 567 to 48
+on the run that it was judged on.
 
-The reference model's own property checks pass 24 of 25; the noise floor's
-step for a 20 dB SNR step reads 17.0 dB against the check's 20 +- 2 dB
-window, because band-edge leakage holds the floor at high SNR (see
-doc/model.rst).
+The reference model's own property checks pass 24 of 25. The noise
+floor's step for a 20 dB SNR step reads 17.0 dB against the check's
+20 +- 2 dB window, because band-edge leakage holds the floor at high SNR
+(see doc/model.rst). This miss is listed in `signoff/pending`.
 
-One item is open against the sign-off command itself: its routing check
+One item is open against the sign-off command itself. Its routing check
 counts the 43 signal ports as nets above Metal5, because they sit on the
 kit's bond pads on TopMetal2, although no signal wire is routed above
 Metal5. The floorplan check's routing item on the final database stands
-in for it (`signoff/pending`, row `pallene:routing:top_layer`); tried again
-with signoff 1.6d on pallene-6 to pallene-11.
+in for it (`signoff/pending`, row `pallene:routing:top_layer`). It was
+tried again with signoff 1.6d on pallene-6 to pallene-14.
 
 ## Repository
 
@@ -156,7 +169,7 @@ The project needs the installed `signoff` command, which is its sign-off
 (only SIGNOFF PASS is signed off), and Yosys 0.69 with `read_slang`,
 OpenROAD, OpenROAD-flow-scripts' `ihp-sg13g2` platform (`$FLOW_HOME`), the
 IHP SG13G2 kit (`$PDK_ROOT`), Verilator 5, Icarus Verilog, KLayout and
-Python 3 with numpy.
+Python 3 with numpy and the klayout module (`$PYTHON_EXE`, else `python3`).
 
 ## Use
 
@@ -165,12 +178,13 @@ vectors and compares them with the committed ones, runs the sign-off
 command's lock, design, bench, coverage and mutant checks, the flow through
 placement, the early sign-off on the placed database, the floorplan check,
 the four-state reset check, the receive port's unit bench and the own
-checks' bad inputs.
+checks' bad inputs, the strict antenna check's plate case among them.
 
 | Command | Result |
 |---|---|
 | `make place` | synthesis, floorplan, grid and placement in `build/pallene/` |
 | `make check`, `make early` | floorplan check and early sign-off of the placed database |
+| `make check-antenna` | the kit's antenna deck on the final GDS, with a diffusion counted only from the layer that joins it (about 40 minutes) |
 | `make final` | clock trees, routing, GDS with seal ring and fill |
 | `make signoff` | everything from a clean checkout to GDS, `signoff run`, the own checks on the final layout and the hand-off views |
 | `make views` | GDS, LEF, Liberty, netlists, SPEF, SDC and pad order in `build/pallene/views/`, each read back, with the reports |
