@@ -229,7 +229,8 @@ On the GDS of run pallene-14, the check found two SRAM input gates over the
 limit from Metal3 up. The router's own antenna check passed those nets,
 because it counts the driver's diffusion on every layer. The SRAM views
 alone pass the edited deck. The routing stage now puts a diode beside each
-SRAM input (physical design notes, section 5).
+SRAM input (physical design notes, section 5), and on the GDS of run
+pallene-16 the check found no item.
 
 6. Bad inputs
 =============

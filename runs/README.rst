@@ -70,6 +70,11 @@ pallene-14    ed75dc8      place        +0.108    0.000      -0.829     -       
 pallene-14    ed75dc8      route        -         -          -          0         0      -         -
 pallene-14    ed75dc8      eco          +0.235    0.000      +0.033     -         0      -         -
 pallene-14    ed75dc8      sign-off     0.000     0.000      +0.063     -         0      37,298    686,212
+pallene-15    1fd65d0      eco          +0.235    0.000      +0.033     -         0      -         -
+pallene-15    1fd65d0      sign-off     0.000     0.000      +0.063     -         0      37,298    686,212
+pallene-16    c31c978      route        -         -          -          0         0      -         -
+pallene-16    c31c978      eco          +0.297    0.000      +0.053     -         0      -         -
+pallene-16    c31c978      sign-off     0.000     0.000      +0.034     -         0      38,280    692,901
 ============  ===========  ===========  ========  =========  =========  ========  =====  ========  =========================
 
 The runs up to pallene-2g were made on the integration working tree while
@@ -108,6 +113,9 @@ Record                                 Subject
                                        capacitance miss, its cause and fix
 ``pallene-14.rst``                     clean run pallene-14 of the driver fix, its verdict,
                                        the record's renewal and the strict antenna finding
+``pallene-16.rst``                     clean runs pallene-15 and pallene-16, the renewed
+                                       record, the SRAM input diodes; SIGNOFF OPEN on the
+                                       tool row alone
 =====================================  =========================================================
 
 The placed layouts of runs pallene-2 and pallene-3 are in ``pallene-2/`` and
@@ -116,7 +124,8 @@ runs pallene-4, pallene-5, pallene-7 and pallene-8 in ``pallene-4/``,
 ``pallene-5/``, ``pallene-7/`` and ``pallene-8/`` (rendered by ``flow/snapshot.py`` from the final DEF).
 The final layout of run pallene-11 without filler and decap cells, with
 report excerpts, is in ``pallene-11/`` (``make picture``), and those of runs
-pallene-13 and pallene-14 in ``pallene-13/`` and ``pallene-14/``. The eco
+pallene-13, pallene-14 and pallene-16 in ``pallene-13/``, ``pallene-14/``
+and ``pallene-16/``. The eco
 row gives the stage's own slack on the platform's nominal extraction with
 both corners loaded; the sign-off row gives sign-off's slack, one corner at
 a time, and its DRC figure counts the Metal2 width and spacing markers,

@@ -12,9 +12,9 @@ decision-directed path refines every carrier's estimate from each data
 symbol. The chip has a 61-pad ring, about 32,000 standard cells and nine
 SRAM macros.
 
-![Final layout of run pallene-14, without filler cells](runs/pallene-14/final.png)
+![Final layout of run pallene-16, without filler cells](runs/pallene-16/final.png)
 
-The picture shows the final layout of run pallene-14 (commit ed75dc8,
+The picture shows the final layout of run pallene-16 (commit c31c978,
 `make picture`: the final database without its filler and decap cells).
 The transform banks and twiddle table stand along the north edge, the
 tap-state banks in the middle and the estimate and previous-carrier banks
@@ -25,68 +25,64 @@ and the 61 pads with their bond pads surround the core.
 
 ## Status
 
-The latest clean run, pallene-14 (one `make signoff` on a fresh clone of
-commit ed75dc8 from an empty build folder, record `runs/pallene-14.rst`),
-ends with **SIGNOFF OPEN**: 28 checks pass, and the open items are the
-routing tool row and the record. Every slack item (setup and hold, both
-modes, every corner), electrical, drc, lvs, antenna, clocks, IR, gatesim
-and the die-area goal pass, and so do the own checks on the final layout
-that `make signoff` ran. The record was open because `runs/signoff.csv`
-still held the previous outline's figures. It was renewed from pallene-14's
-build with `signoff run --record` (commit 1fd65d0), and its pending row is
-removed. No clean run has yet judged the renewed record.
+The latest clean run, pallene-16 (one `make signoff` on a fresh clone of
+commit c31c978 from an empty build folder, record `runs/pallene-16.rst`),
+ends with **SIGNOFF OPEN**. 29 checks pass, and the one open item is the
+routing tool row. Every slack item (setup and hold, both modes, every
+corner), electrical, drc, lvs, antenna, clocks, IR, gatesim, the die-area
+goal and the record pass. So does every own check on the final layout,
+the strict antenna check among them, and `make signoff` exits with status
+0. Pallene-15 (commit 1fd65d0, without the SRAM input diodes) gave the
+same verdict, but failed the strict antenna check on two SRAM input gates.
 
-The design is **not signed off**; the open items are:
+The design is **not signed off**: only SIGNOFF PASS is, and the open items
+are these:
 
 - the sign-off command's routing check, which counts the 43 signal ports
   on the bond pads' TopMetal2 as wires above Metal5 (tool row in
   `signoff/pending`; the floorplan check's routing item stands in);
-- the strict antenna check (`make check-antenna`, added after pallene-14
-  and run on its GDS): two SRAM input gates are over the kit's ratio
-  limit from Metal3 up, where the router counts the driver's diffusion and
-  the deck, read strictly, does not. The routing stage now puts a diode
-  beside each SRAM input (commit c31c978), and no run has judged that yet;
 - the clock-tree figures of the plan: clk mean 3.41 ns at the slow corner
   against 2.5 ns, tree and balance cells 65,625 um2 against 37,350 um2,
-  and 1,323 hold cells against 637, of which 833 are shift-mode delay cells
-  (three attempts in `runs/tree-trials.rst`).
+  and 1,453 hold cells against 637, of which 975 are shift-mode delay
+  cells. Three attempts are named in `runs/tree-trials.rst`.
 
 ## Targets
 
 The targets are compared with the measured results in the table below.
-Every layout figure is from run pallene-14, one `make signoff` on a fresh
-clone of commit ed75dc8 from an empty build folder (record
-`runs/pallene-14.rst`), whose sign-off verdict is **SIGNOFF OPEN**
-(routing tool row, and the record before its renewal).
+Every layout figure is from run pallene-16, one `make signoff` on a fresh
+clone of commit c31c978 from an empty build folder (record
+`runs/pallene-16.rst`), whose sign-off verdict is **SIGNOFF OPEN** on the
+routing tool row alone.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at the slow corner with OCV | 10 ns | func +0.147 ns; typical +0.559 ns, fast +0.788 ns; shift mode 0.000 ns where the head latches borrow | pallene-14, ed75dc8 |
-| Hold at the slow and fast corners | met | func +0.290 ns slow, +0.081 ns fast; shift +0.190 ns slow, +0.063 ns fast | pallene-14, ed75dc8 |
-| Reference symbol processing | at most 30,000 cycles | 26,282 cycles (bench_prs_cycles) | pallene-14, ed75dc8 |
-| Carrier in to estimate out | at most 24 cycles | 16 cycles (bench_latency_cycles) | pallene-14, ed75dc8 |
-| Placed standard cells | about 32,000 | 32,763 at placement, ECHO_ENTRIES = 16 (37,298 on the final database) | pallene-14, ed75dc8 |
-| Utilization | 52% at freeze | 52.06% at placement (own check, 51.5 to 52.5%); 54.47% on the final database, of which tree buffers about 55,800 um2, balance cells about 9,800 um2, hold cells 19,211 um2 and spare cells 12,184 um2 | pallene-14, ed75dc8 |
-| Core aspect ratio | 1.0 to 1.2 | 1.132 (2,225.76 x 1,965.60 um) | pallene-14, ed75dc8 |
-| Die area | at most 8,425,000 um2 (goal at freeze) | 8,412,789 um2 (3,032.16 x 2,774.52 um), goal met | pallene-14, ed75dc8 |
-| Pads | 61 | 61 in the pad order of the final database | pallene-14, ed75dc8 |
-| Scan chains | 4, intact after reordering | 4 chains of 1,198 to 1,199 flops; shift simulation of the final netlist intact on all four (own check) | pallene-14, ed75dc8 |
-| Memory BIST on nine macros | passes on the final netlist | gatesim passed all 24 runs, bist included, on the synthesized and final netlists | pallene-14, ed75dc8 |
-| Four-state reset check | no control output unknown | 5 of 5 outputs known after reset (own check) | pallene-14, ed75dc8 |
-| Sign-off function checks | lock, design, bench, coverage, mutants pass | pass: bench 17 of 17 items, lines 98.5%, branches 97.7%, mutants 86.7% | pallene-14, ed75dc8 |
-| Clock-domain crossings | every crossing listed, every path bounded | crossings 13 of 13, constrained 19 of 19 | pallene-14, ed75dc8 |
-| Static IR drop | at most 1.6% at the peak workload | 0.55% (6.63 mV) in the tap-pass window at 110.93 mW; 0.56% (6.67 mV) in the transform window at 127.89 mW | pallene-14, ed75dc8 |
-| Current density | under 70% of the LEF's DC limit | worst 23.0% of the LEF's DC limit (32.9% of the 70% bar; VDD Metal1, both windows), own check | pallene-14, ed75dc8 |
-| Slew, capacitance, fanout | Liberty and SDC limits | electrical 19 of 19 items pass; the 21 pad pins that face the board are judged under the pad rules | pallene-14, ed75dc8 |
-| Clock-pin slew | at most 150 ps at typical | 79 ps worst | pallene-14, ed75dc8 |
-| Port registers at the clock's mean | within their window | every port register inside, worst clk port register 0.138 ns from the mean at the slow corner | pallene-14, ed75dc8 |
-| Decap | at least half of free row area | 55.1% (own check) | pallene-14, ed75dc8 |
-| Spare cells | about 2%, within 150 um | 1.81% of cell area in 85 groups; farthest cell 134.0 um from a spare cell (own check) | pallene-14, ed75dc8 |
-| Antenna | zero | sign-off's antenna check passes; the strict own check on the GDS finds **2 SRAM input gates over** (18 items), **open**, fix c31c978 not yet judged | pallene-14, ed75dc8 |
-| Routing | no violation | 0 router violations; sign-off's routing check has no marker but the ports on TopMetal2 (tool row) | pallene-14, ed75dc8 |
-| DRC | zero, no waivers | 0 (drc 3 of 3) | pallene-14, ed75dc8 |
-| LVS | clean, no waivers | 27 of 27 items pass | pallene-14, ed75dc8 |
-| Hand-off views | each read back | GDS, LEF, Liberty at three corners, netlists, SPEF and SDC all read back, 0 failed | pallene-14, ed75dc8 |
+| Core clock, setup at the slow corner with OCV | 10 ns | func +0.213 ns; typical +0.596 ns, fast +0.811 ns; shift mode 0.000 ns where the head latches borrow | pallene-16, c31c978 |
+| Hold at the slow and fast corners | met | func +0.229 ns slow, +0.070 ns fast; shift +0.144 ns slow, +0.034 ns fast | pallene-16, c31c978 |
+| Reference symbol processing | at most 30,000 cycles | 26,282 cycles (bench_prs_cycles) | pallene-16, c31c978 |
+| Carrier in to estimate out | at most 24 cycles | 16 cycles (bench_latency_cycles) | pallene-16, c31c978 |
+| Placed standard cells | about 32,000 | 32,763 at placement, ECHO_ENTRIES = 16 (38,280 on the final database) | pallene-16, c31c978 |
+| Utilization | 52% at freeze | 52.06% at placement (own check, 51.5 to 52.5%); 54.62% on the final database, of which tree buffers about 55,800 um2, balance cells about 9,800 um2, hold cells 21,161 um2 and spare cells 12,040 um2 | pallene-16, c31c978 |
+| Core aspect ratio | 1.0 to 1.2 | 1.132 (2,225.76 x 1,965.60 um) | pallene-16, c31c978 |
+| Die area | at most 8,425,000 um2 (goal at freeze) | 8,412,789 um2 (3,032.16 x 2,774.52 um), goal met | pallene-16, c31c978 |
+| Pads | 61 | 61 in the pad order of the final database | pallene-16, c31c978 |
+| Scan chains | 4, intact after reordering | 4 chains of 1,198 to 1,199 flops; shift simulation of the final netlist intact on all four (own check) | pallene-16, c31c978 |
+| Memory BIST on nine macros | passes on the final netlist | gatesim passed all 24 runs, bist included, on the synthesized and final netlists | pallene-16, c31c978 |
+| Four-state reset check | no control output unknown | 5 of 5 outputs known after reset (own check) | pallene-16, c31c978 |
+| Sign-off function checks | lock, design, bench, coverage, mutants pass | pass: bench 17 of 17 items, lines 98.5%, branches 97.7%, mutants 86.7% | pallene-16, c31c978 |
+| Clock-domain crossings | every crossing listed, every path bounded | crossings 13 of 13, constrained 19 of 19 | pallene-16, c31c978 |
+| Static IR drop | at most 1.6% at the peak workload | 0.55% (6.63 mV) in the tap-pass window at 111.01 mW; 0.56% (6.67 mV) in the transform window at 127.99 mW | pallene-16, c31c978 |
+| Current density | under 70% of the LEF's DC limit | worst 23.9% of the LEF's DC limit (34.2% of the 70% bar; VDD Metal1, tap-pass window), own check | pallene-16, c31c978 |
+| Slew, capacitance, fanout | Liberty and SDC limits | electrical 19 of 19 items pass; the 21 pad pins that face the board are judged under the pad rules | pallene-16, c31c978 |
+| Clock-pin slew | at most 150 ps at typical | 95 ps worst | pallene-16, c31c978 |
+| Port registers at the clock's mean | within their window | every port register inside, worst clk port register 0.139 ns from the mean at the slow corner | pallene-16, c31c978 |
+| Decap | at least half of free row area | 55.1% (own check) | pallene-16, c31c978 |
+| Spare cells | about 2%, within 150 um | 1.77% of cell area in 84 groups; farthest cell 134.0 um from a spare cell (own check) | pallene-16, c31c978 |
+| Antenna | zero | sign-off's antenna check passes, and the strict own check on the GDS finds 0 items (791 diodes at the SRAM inputs) | pallene-16, c31c978 |
+| Clock tree (the plan's tree figures) | clk mean under 2.5 ns at the slow corner; tree and balance cells at most 37,350 um2; at most 637 hold cells | **not met**: 3.41 ns; 65,625 um2; 1,453 hold cells (975 of them shift-mode delay cells); three attempts in `runs/tree-trials.rst` | pallene-16, c31c978 |
+| Routing | no violation | 0 router violations; sign-off's routing check has no marker but the ports on TopMetal2 (tool row) | pallene-16, c31c978 |
+| DRC | zero, no waivers | 0 (drc 3 of 3) | pallene-16, c31c978 |
+| LVS | clean, no waivers | 27 of 27 items pass | pallene-16, c31c978 |
+| Hand-off views | each read back | GDS, LEF, Liberty at three corners, netlists, SPEF and SDC all read back, 0 failed | pallene-16, c31c978 |
 
 ## Release 1.0
 
