@@ -124,3 +124,40 @@ buffers with balance cells take 78,950 um\ :sup:`2` at best against
 37,350 um\ :sup:`2`. The span comes from gates in series and from the
 trunk's depth to the lower band, so the next step is a tree whose gated
 groups are fed at matching depth rather than padded to the latest.
+
+4. The three attempts and the best figures
+==========================================
+
+Three different attempts were made on the plan's tree figures:
+
+1. The trunk, with buffers every 100 um (tree-a) and every 300 um (tree-b).
+   The 300 um trunk has fewer tree buffers and an earlier mean, and the
+   flow takes that setting.
+2. Gate clones, with each clock gate split where its registers span more
+   than 250 um and every gate placed at the centre of its loads (tree-c).
+   This trial gave the earliest clk mean, but it built more trees and a
+   wider span, so the flow does not take it.
+3. The tree builder's own balance with the clocks defined at the pads'
+   core-side pins while the tree is built, and the placement estimate's
+   wire RC fitted to sign-off's extraction (tree-d, tree-e). The flow
+   takes both from run pallene-12 on.
+
+None of the three met the figures. The table below gives the best figure
+of each attempt and that of clean run pallene-16, which uses the third
+attempt's tree.
+
+===========================================  ==========  ==============  ===========
+Figure                                       Plan        Best trial      pallene-16
+===========================================  ==========  ==============  ===========
+clk mean, slow corner, ns                    under 2.5   2.570 (tree-c)  3.406
+Gated group means, spread before balance     0.5 ns      0.53 (tree-d)   not read
+Tree buffers and balance cells, um2          37,350      62,755 (tree-e) 65,625
+Hold cells                                   637         not counted     1,453
+===========================================  ==========  ==============  ===========
+
+The trials did not count hold cells through routing and the ECO stage.
+Pallene-16's 1,453 hold cells include 975 delay cells from the ECO stage's
+shift-mode session. The causes are those of section 3: gates in series, the
+trunk's depth to the lower band, and a balance made by delay rather than
+by matching depth. Pallene-16's tree-stage figure is the mean after
+balance.
