@@ -38,7 +38,7 @@ endef
 # ----------------------------------------------------------------------------
 
 .PHONY: synth floorplan pdn place cts route final eco signoff early check clean cases bench ci \
-        check-scan check-xcheck check-floorplan check-final check-antenna check-cases views rc-correlation picture tree-report
+        check-scan check-xcheck check-floorplan check-final check-antenna check-cases views rc-correlation picture tree-report paths
 
 synth: $(BUILD)/synth.$(SYNTH_ID).done
 floorplan: $(BUILD)/floorplan.$(FLOORPLAN_ID).done
@@ -226,6 +226,14 @@ views:
 tree-report: $(BUILD)/eco.$(ECO_ID).done
 	openroad -python -exit flow/tree_report.py --build $(BUILD) > $(BUILD)/tree_report.txt
 	cat $(BUILD)/tree_report.txt
+
+# Worst setup and hold paths of each mode from the views' read-back, with
+# the clock arrival at launch and capture, for the run record
+paths:
+	@test -n "$(RUN)" || { echo "paths: name the run with RUN=NAME"; exit 1; }
+	mkdir -p runs/$(RUN)
+	python3 flow/worst_paths.py --views $(VIEWS) --run $(RUN) \
+	    --commit $$(git rev-parse --short HEAD) --out runs/$(RUN)/paths.txt
 
 # Picture of the final layout without filler cells, for the README
 picture: $(BUILD)/final.$(FINAL_ID).done

@@ -99,7 +99,8 @@ die's lower-left corner.
 ============
 
 The table of this section was written from the final database of run
-pallene-11 (commit 8cd5fc5, release 1.0).
+pallene-16 (commit c31c978, release 1.0.1). It equals the table of run
+pallene-11 (release 1.0).
 
 .. pad order begin
 
@@ -832,7 +833,7 @@ chains by location, so their order follows the layout, and their lengths
 differ by at most two flops. Lockup latches join a chain where it changes
 clock branch and add no shift cycle. The chains are listed in the table
 below, with their lengths from the placement stage's scan report of run
-pallene-11.
+pallene-16 (commit c31c978, release 1.0.1).
 
 =====  ============  =====================  =============  ==========
 Chain  Scan input    Head latch             Scan output    Flops
@@ -949,19 +950,25 @@ document, section 3).
 ==============
 
 This section lists what the sign-off record of the release run leaves
-open. Release 1.0 (commit 8cd5fc5, run pallene-11) is not signed off, and
-every item below stands in ``signoff/pending`` with its figure and cause.
+open. Release 1.0.1 (run pallene-16, commit c31c978) is not signed off:
+its sign-off verdict is ``SIGNOFF OPEN``, and the release run fails the
+one open row, since the release bars allow nothing open.
 
-* Shift-mode hold at the fast corner misses by 0.051 ns from ``spi_mosi``
-  to the SPI command register, so in test mode a change of ``spi_mosi`` at
-  a ``clk`` edge can reach that register within the edge's hold window.
-  Functional mode is not affected.
-* Two SRAM address pins (``u_est1`` A_BIST_ADDR[7], ``u_tbank1`` B_ADDR[0])
-  see a slew of up to 0.754 ns against the Liberty limit of 0.595 ns at the
-  slow corner, and one scan flop's output carries 303.8 fF against 300 fF.
-  Their setup and hold are met at every corner.
-* One 800 um window of the final GDS, at (1600, 1600) um, holds less than
-  25% Metal2 with its fill (rule M2Fil.h).
 * The sign-off command's routing check counts the 43 signal ports on the
   bond pads' TopMetal2 as wires above Metal5. No signal wire is routed
-  above Metal5.
+  above Metal5, and the project's floorplan check stands in for the item.
+  The row is open against the command itself (``signoff/pending``).
+* The reference model misses one of its own property checks: for a 20 dB
+  step of the SNR, the noise floor steps by 17.0 dB against a window of
+  20 +- 2 dB, since band-edge leakage holds the floor at high SNR
+  (``signoff/pending``). The chip bench, which compares the chip's outputs
+  with the model's vectors, passes.
+* The clock tree misses the plan's figures: ``clk`` arrives 3.41 ns after
+  its pad at the slow corner on the mean, against 2.5 ns, and tree and
+  balance cells take 65,625 um2 against 37,350 um2. Timing, clock-pin slew
+  and the port registers' windows are met with this tree.
+
+Release 1.0 (run pallene-11, commit 8cd5fc5) had the verdict
+``SIGNOFF FAIL``: shift-mode hold at the fast corner, two SRAM address
+pins' slew, one scan flop's load and one Metal2 density window missed.
+Each is closed in release 1.0.1.

@@ -84,6 +84,14 @@ except KeyError:
     out.append('GOAL NOT FOUND')
 out.append("61 (pad order of the final database)")
 a=item(r,'antenna','nets'); out.append(first(a['text']))
+# The strict antenna check of make check-antenna writes beside check-final
+al=Path(checks_dir).parent.joinpath('antenna','check.log').read_text().splitlines()
+counts=[re.match(r'(\d+) rules in the report, (\d+) items', x) for x in al]
+counts=[m for m in counts if m]
+verdict=[x for x in al if re.match(r'antenna_strict: \d+ passed, \d+ failed', x)]
+if len(counts)!=1 or len(verdict)!=1:
+    raise SystemExit('strict antenna log: no item count or summary line')
+out.append(f"{counts[0].group(2)} items in {counts[0].group(1)} rules of the edited deck" + (" (pass)" if verdict[0].endswith(' 0 failed') and counts[0].group(2)=='0' else " (missed)"))
 d=item(r,'drc','deck'); out.append(first(d['text'])[:160])
 out.append(fline('seal ring'))
 out.append(f"{r['figures']['drc_violations']:.0f} violations")

@@ -115,7 +115,7 @@ Record                                 Subject
                                        the record's renewal and the strict antenna finding
 ``pallene-16.rst``                     clean runs pallene-15 and pallene-16, the renewed
                                        record, the SRAM input diodes; SIGNOFF OPEN on the
-                                       tool row alone
+                                       tool row alone; release 1.0.1 and its release run
 =====================================  =========================================================
 
 The placed layouts of runs pallene-2 and pallene-3 are in ``pallene-2/`` and

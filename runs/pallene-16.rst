@@ -86,3 +86,39 @@ counts all 4,799 scan registers as port registers, the farthest lies
 0.70 ns from clk's mean arrival at the slow corner. The shift session's
 delay cells pad the scan paths across that spread. The three tree
 attempts are named in the record of the clock tree trials.
+
+4. Release 1.0.1
+================
+
+Release 1.0.1 ships pallene-16's layout. ``signoff run
+signoff/pallene.toml --release --out build/signoff/release`` ran on
+pallene-16's build, from a clone of commit 2947989, whose build inputs
+(RTL, constraints and every stage script) equal c31c978's: ``make -n
+final`` there found every stage's stamp in place. Its verdict was
+**SIGNOFF FAIL**, with 29 checks passed and routing failed (5 of 6 items)
+on ``top_layer``, the same 43 port nets on the bond pads' TopMetal2 as in
+the sign-off run (``pallene-16/release.txt``). The release bars allow
+nothing open, so the tool row fails there. Every other check passed, and
+the record passed 21 of 21. All 103 figures of its report equal those of
+pallene-16's sign-off run, except the RTL simulation's run time.
+
+These were regenerated from pallene-16's build for the release:
+
+- the checklist record (``flow/checklist.py`` on the sign-off run's
+  reports and the own checks' logs), which gains the row of the strict
+  antenna check;
+- the pad order table of the integration notes (``flow/pad_order.py`` on
+  the final database; it equals pallene-11's), their chain table and open
+  items;
+- the views' read-back (``pallene-16/readback.txt``, 65 items passed, 0
+  failed), IR drop (``pallene-16/ir.txt``) and current density
+  (``pallene-16/current_density.txt``) excerpts;
+- the worst setup path at the slow corner and the worst hold path at the
+  fast corner of each mode, with the clock arrival at launch and capture
+  (``pallene-16/paths.txt``, ``flow/worst_paths.py`` on the views'
+  read-back). Functional setup is +0.213 ns, from ``spi_mosi`` to the
+  SPI address register; the worst path between registers is +0.222 ns,
+  launched at 3.753 ns and captured at 3.289 ns after the next edge.
+  Shift setup is 0.000 ns where the head latches borrow. Hold is
+  +0.070 ns in functional mode and +0.034 ns in shift mode, on
+  ``scan_en`` to a flop whose clock arrives at 1.476 ns.

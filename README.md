@@ -84,42 +84,56 @@ routing tool row alone.
 | LVS | clean, no waivers | 27 of 27 items pass | pallene-16, c31c978 |
 | Hand-off views | each read back | GDS, LEF, Liberty at three corners, netlists, SPEF and SDC all read back, 0 failed | pallene-16, c31c978 |
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit 8cd5fc5. Run pallene-11 built it from a fresh
-clone with an empty build folder in one `make signoff`, which also built
-the hand-off views, and `signoff run signoff/pallene.toml --release` ran on
-the same build. The sign-off verdict was **SIGNOFF FAIL** (25 checks
-passed; drc, slack and electrical failed; routing and record open), and
-the release run's verdict was also SIGNOFF FAIL (routing, drc, slack,
-electrical and record), since the release bars allow nothing open. **The design is not signed off.**
+Release 1.0.1 (tag `release-1.0.1`) ships the layout of clean run
+pallene-16: one `make signoff` on a fresh clone of commit c31c978 from an
+empty build folder, which also built the hand-off views and read each of
+them back (0 failed). The tagged commit adds records, the checklist's
+strict antenna row and two report scripts; its build inputs (RTL,
+constraints and every stage script) equal c31c978's, so `make` from it
+rebuilds the same layout. `signoff run signoff/pallene.toml --release` ran
+on pallene-16's build (`runs/pallene-16/release.txt`).
 
-Closed at release 1.0: the outline at 52% utilization within the die-area
-goal, functional setup and hold at every corner, shift-mode setup and
-slow and typical hold, port budgets and every port register's window,
-clock-pin slew, antenna, LVS, IR drop in both windows, current density,
-decap, spare cells, scan chains, BIST and the four-state reset check on
-the final netlist, and every view read back.
+- Sign-off verdict of pallene-16: **SIGNOFF OPEN**, 29 checks passed, the
+  routing tool row open.
+- Release run: **SIGNOFF FAIL**, 29 checks passed and routing failed, on
+  the same 43 port nets, since the release bars allow nothing open. Its
+  103 figures equal the sign-off run's but the simulation's run time.
 
-Open, each listed in `signoff/pending` with its figure and cause (record
-of run pallene-11, section 5):
+**Nothing is signed off**: only SIGNOFF PASS is. Open at release 1.0.1:
 
-- shift-mode hold at the fast corner, -0.051 ns on the spi_mosi input,
-  where a clock fanout buffer of the ECO stage came after the input's
-  delay chain was sized;
-- the slew of two SRAM address pins and the load of one scan flop, on
-  nets that the routing stage buffered too weakly or that the ECO's
-  repair may not resize;
-- one Metal2 density window, since the stream stage's fill was set on the
-  previous outline;
 - the sign-off command's routing check, which counts the 43 signal ports
-  on the bond pads' TopMetal2 as wires (tool row);
-- the record check's areas, which the new outline moved by design.
+  on the bond pads' TopMetal2 as wires above Metal5 (tool row
+  `pallene:routing:top_layer` in `signoff/pending`; no signal wire is
+  routed above Metal5, and the floorplan check's routing item stands in);
+- the reference model's property check of the noise floor's step
+  (`model-snr_step_floor_follows`, 17.0 dB against 20 +- 2 dB);
+- the plan's clock-tree figures (clk mean 3.41 ns against 2.5 ns, tree
+  and balance cells 65,625 um2 against 37,350 um2, 1,453 hold cells
+  against 637).
 
-To rebuild, clone the repository, link `build/` to an empty folder and run
-`make signoff` (about 1 hour 40 minutes on 15 cores for run pallene-14,
-with the thread counts pinned in the flow), then `signoff run
-signoff/pallene.toml --release`. The views are in `build/pallene/views/`.
+The checklist record (`doc/checklist.rst`), the pad order and open items
+of the integration notes (`doc/integration.rst`), the report excerpts in
+`runs/pallene-16/` and the worst setup and hold paths of each mode with
+their clock arrivals (`runs/pallene-16/paths.txt`, `make paths`) come from
+pallene-16's build.
+
+To rebuild, clone the repository at the tag, link `build/` to an empty
+folder and run `make signoff` (about 1 hour 40 minutes on 15 cores, with
+the thread counts pinned in the flow), then `signoff run
+signoff/pallene.toml --release --out build/signoff/release`. The views are
+in `build/pallene/views/`.
+
+### Release 1.0
+
+Release 1.0 (tag `release-1.0`, commit 8cd5fc5) shipped run pallene-11.
+Its sign-off verdict was **SIGNOFF FAIL** (25 checks passed; drc, slack
+and electrical failed; routing and record open), and its release run's
+verdict was SIGNOFF FAIL on routing, drc, slack, electrical and record.
+It missed shift-mode hold at the fast corner by 0.051 ns, the slew of two
+SRAM address pins, the load of one scan flop and one Metal2 density
+window (record of run pallene-11, section 5); release 1.0.1 closes each.
 
 ## History and other open items
 
@@ -185,6 +199,7 @@ checks' bad inputs, the strict antenna check's plate case among them.
 | `make signoff` | everything from a clean checkout to GDS, `signoff run`, the own checks on the final layout and the hand-off views |
 | `make views` | GDS, LEF, Liberty, netlists, SPEF, SDC and pad order in `build/pallene/views/`, each read back, with the reports |
 | `make picture`, `make tree-report` | the final layout without filler cells, and the clock tree and hold cells by stage |
+| `make paths RUN=NAME` | the worst setup path at the slow corner and the worst hold path at the fast corner of each mode, with their clock arrivals, from the views' read-back, into `runs/NAME/paths.txt` |
 | `make rc-correlation RUN=NAME` | the estimates' wire RC against sign-off's extraction of the routed database |
 | `make bench` | sign-off lock, design and bench checks |
 | `make cases` | regenerate `tests/cases/` from the model |
