@@ -17,7 +17,7 @@ SYNTH_ID     := $(call stamp,,flow/synth.tcl $(RTL_FILES))
 FLOORPLAN_ID := $(call stamp,$(SYNTH_ID),flow/load.tcl flow/floorplan.tcl)
 PDN_ID       := $(call stamp,$(FLOORPLAN_ID),flow/pdn.tcl)
 PLACE_ID     := $(call stamp,$(PDN_ID),flow/place.tcl flow/scan.tcl flow/snapshot.py $(SDC_FILE))
-CTS_ID       := $(call stamp,$(PLACE_ID),flow/clock_edits.tcl flow/cts.tcl flow/cts_shift.tcl constraints/shift.sdc)
+CTS_ID       := $(call stamp,$(PLACE_ID),flow/clock_edits.tcl flow/clock_sizing.tcl flow/scan_order.tcl flow/cts.tcl flow/cts_shift.tcl constraints/shift.sdc)
 ROUTE_ID     := $(call stamp,$(CTS_ID),flow/spares.tcl flow/route.tcl flow/droute.tcl)
 ECO_ID       := $(call stamp,$(ROUTE_ID),flow/spares.tcl flow/electrical.tcl flow/trim.tcl flow/eco_shift.tcl flow/eco.tcl $(wildcard eco/timing.txt))
 FINAL_ID     := $(call stamp,$(ECO_ID),flow/finish.tcl flow/finish.py)
@@ -222,9 +222,18 @@ views:
 	    --checks $(CHECKS)/final || status=1; \
 	exit $$status
 
-# Clock tree cells by size and hold cells by stage, for the run record
-tree-report: $(BUILD)/eco.$(ECO_ID).done
-	openroad -python -exit flow/tree_report.py --build $(BUILD) > $(BUILD)/tree_report.txt
+# Clock tree cells by size and level, hold cells by stage and mode, the
+# clock nets' worst transition and the insertion delay of each clock in
+# both modes on sign-off's extraction, sign-off's clock power and the
+# scan chains by clock leaf, for the run record. Sign-off must have run.
+tree-report: $(BUILD)/final.$(FINAL_ID).done
+	for mode in func shift; do \
+	    VIEW_MODE=$$mode SIGNOFF_SPEF=$(SIGNOFF_DIR)/pallene/parasitics/slow_1p08V_125C.spef \
+	    CLOCK_REPORT=$(BUILD)/clock_report_$$mode.txt $(BACK_END) flow/clock_report.tcl \
+	        > $(BUILD)/logs/clock_report_$$mode.log 2>&1 || exit 1; \
+	done
+	openroad -python -exit flow/tree_report.py --build $(BUILD) --signoff $(SIGNOFF_DIR)/pallene/report.json \
+	    --clocks $(BUILD)/clock_report_func.txt $(BUILD)/clock_report_shift.txt > $(BUILD)/tree_report.txt
 	cat $(BUILD)/tree_report.txt
 
 # Worst setup and hold paths of each mode from the views' read-back, with
@@ -278,6 +287,7 @@ signoff: final
 	cat $(BUILD)/logs/check-antenna.log; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) tree-report > $(BUILD)/logs/tree-report.log 2>&1 || status=1; \
 	exit $$status
 
 clean:

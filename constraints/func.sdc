@@ -75,6 +75,12 @@ set_timing_derate -late  1.05 -net_delay
 
 set_max_fanout 8 [current_design]
 
+# Every clock net's transition is bounded, gate and pad outputs included,
+# and not only at the registers' clock pins: an edge this slow is where
+# on-chip variation and noise act most (0.82 ns at a clock gate's output on
+# run pallene-16, which no bound judged)
+set_max_transition 0.3 -clock_path [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Pads
 # ----------------------------------------------------------------------------

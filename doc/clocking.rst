@@ -161,13 +161,35 @@ and they are judged at sign-off with one corner loaded at a time.
 4. Scan
 =======
 
-In shift mode every register runs on clk, but the receive and SPI registers
-hang behind the test clock multiplexers, which form branches of their own.
-Where a scan chain passes from a register on one branch to a register on
-another, a lockup latch (sg13g2_dllrq_1 with RESET_B tied high) is placed
-in the chain. It is open while the launching clock is low, so that the bit
-is held for the later branch. The latches go in before the tree, so that
-each latch's clock pin becomes a sink of the launching branch. After the
+Placement stitches the four chains by location (physical design document,
+section 4), before any tree exists. Consecutive scan registers then sit on
+different leaves, gated groups and test-clock branches, and on run
+pallene-16 their arrivals in shift mode spread 0.70 ns around clk's mean at
+the slow corner, which the ECO stage's shift session padded with 975 delay
+cells. Once the tree and its balance cells are in place,
+``flow/scan_order.tcl`` orders the chains again by clock leaf:
+
+- each chain is walked from its head latch to find its registers, through
+  the buffers that repair put on the scan links, and the walk must find
+  every scan register of the design;
+- the leaf nets are visited in a depth-first walk of the tree from the clk
+  pad, as shift mode clocks it (through buffers, delay cells, clock gates
+  and the test-clock multiplexers), the children of each net nearest
+  first, and the registers of one leaf net follow one another, nearest
+  first;
+- a synchronizer's first stage is always followed by its second stage;
+- the order is cut into four chains whose lengths differ by at most one
+  register. Each chain keeps its scan input, head latch (moved beside its
+  new first register) and tail register, so the pads stay as they are.
+
+A lockup latch (sg13g2_dllrq_1 with RESET_B tied high), open while the
+launching clock is low, stands on each link that crosses to another clock
+branch, and on each link whose capturing register takes its clock more
+than 0.05 ns after the launching one at the fast corner. Its clock is the
+launching register's leaf net, or the first net above it with room under
+the fanout limit of 8; a net higher in the tree closes the latch earlier,
+which only adds to its hold margin. The stage writes the chains' lengths,
+leaves, hops between leaves and latches to ``5_scan_order.rpt``. After the
 tree the script walks every scan input again and stops with an error if a
 register still feeds a register on another branch directly.
 

@@ -828,10 +828,11 @@ clock while ``scan_en`` is 1.
 ----------
 
 Full scan uses four chains. Chain i takes its scan input on ``rx_data[i]``
-and ends at the register that drives ``tx_data[i]``. Placement stitches the
-chains by location, so their order follows the layout, and their lengths
-differ by at most two flops. Lockup latches join a chain where it changes
-clock branch and add no shift cycle. The chains are listed in the table
+and ends at the register that drives ``tx_data[i]``. The chains are
+ordered by clock leaf after the clock tree is built, so that registers on
+one leaf follow one another, and their lengths differ by at most one flop.
+Lockup latches join a chain where it changes clock branch or reaches a
+register clocked later, and add no shift cycle. The chains are listed in the table
 below, with their lengths from the placement stage's scan report of run
 pallene-16 (commit c31c978, release 1.0.1).
 

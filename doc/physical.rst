@@ -311,8 +311,10 @@ registers are split into four bands of the core by height, with equal
 counts, and each band is walked as a serpentine from west to east. A
 synchronizer's first stage is always followed by its own second stage, so
 no chain ends on a first stage and no first stage feeds another register.
-Lockup latches are added with the clock tree, where a chain changes clock
-branch.
+This order only serves placement and the tree: once the tree is built, the
+tree stage orders the chains again by clock leaf, with lockup latches
+where a chain changes clock branch or reaches a register clocked later
+(clock tree document, section 4).
 
 5. Flow and checks
 ==================

@@ -10,12 +10,12 @@ set_thread_count 4
 # Settings
 # ----------------------------------------------------------------------------
 
-set tree_buffers    {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set root_buffer     sg13g2_buf_16
+set tree_buffers    {sg13g2_buf_4 sg13g2_buf_8}
+set root_buffer     sg13g2_buf_8
+set leaf_buffer     sg13g2_buf_4
 set branch_buffer   sg13g2_buf_8
 set delay_cells     {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
 set pad_delay_cell  sg13g2_dlygate4sd3_1
-set lockup_cell     sg13g2_dllrq_1
 set cluster_size    8
 set cluster_span    60
 set buffer_distance 300
@@ -26,6 +26,9 @@ set forwarded_lead  1.5
 set port_window     0.5
 set hold_margin     0.1
 set clock_pin_names {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+
+source [file dirname [info script]]/scan_order.tcl
+source [file dirname [info script]]/clock_sizing.tcl
 
 # ----------------------------------------------------------------------------
 # Database
@@ -108,14 +111,14 @@ proc dbu_location {x y} {
 }
 
 # ----------------------------------------------------------------------------
-# Lockup latches
+# Clock branches
 # ----------------------------------------------------------------------------
 
 # In shift mode every register runs on clk, but the receive and SPI
-# registers hang behind the test clock multiplexers. Where a chain passes
-# from one branch to another, a latch that is open while the launching
-# clock is low holds the bit for the later branch. It goes in before the
-# tree, so that its clock pin becomes a sink of the launching branch.
+# registers hang behind the test clock multiplexers. A register's branch is
+# the multiplexer or pad that its clock comes through. Chains are ordered
+# by clock leaf once the tree is built (scan_order.tcl), and a lockup latch
+# stands wherever a chain passes from one branch to another.
 proc clock_branch {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -148,7 +151,6 @@ proc clock_branch {iterm} {
     return "unknown"
 }
 
-
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -157,46 +159,6 @@ proc driver_of {net} {
     }
     return ""
 }
-
-proc new_cell {name master_name location} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    $inst setLocation {*}$location
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-set lockups 0
-foreach inst [$block getInsts] {
-    set scan_in [$inst findITerm SCD]
-    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} continue
-    set scan_net [$scan_in getNet]
-    set driver [driver_of $scan_net]
-    if {$driver eq ""} continue
-    set source [$driver getInst]
-    set source_clock [$source findITerm CLK]
-    if {$source_clock eq "NULL"} continue
-    if {[clock_branch $source_clock] eq [clock_branch [$inst findITerm CLK]]} continue
-
-    set location [$source getLocation]
-    set latch [new_cell lockup_$lockups $lockup_cell $location]
-    set tie   [new_cell lockup_${lockups}_tie sg13g2_tiehi $location]
-    set held  [odb::dbNet_create $block lockup_${lockups}_q]
-    set high  [odb::dbNet_create $block lockup_${lockups}_high]
-    [$latch findITerm D] connect $scan_net
-    [$latch findITerm GATE_N] connect [$source_clock getNet]
-    [$tie findITerm L_HI] connect $high
-    [$latch findITerm RESET_B] connect $high
-    $scan_in disconnect
-    $scan_in connect $held
-    [$latch findITerm Q] connect $held
-    incr lockups
-}
-if {$lockups > 0} {
-    global_connect
-    legalize
-}
-puts "lockup latches: $lockups"
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
@@ -275,6 +237,7 @@ foreach clock {clk rx_clk spi_sck} {
 clock_tree_synthesis \
     -buf_list                     $tree_buffers \
     -root_buf                     $root_buffer \
+    -sink_clustering_buffer       $leaf_buffer \
     -sink_clustering_enable \
     -sink_clustering_size         $cluster_size \
     -sink_clustering_max_diameter $cluster_span \
@@ -320,6 +283,15 @@ branch_off $clock_root $test_inputs test_clock
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+
+# A buffer beside each clock gate and clock pad, and the tree sized for
+# its loads (clock_sizing.tcl)
+set source_buffers [buffer_clock_sources]
+puts "clock source buffers: $source_buffers"
+estimate_parasitics -placement
+lassign [size_clock_tree] sized sizes_before sizes_after raised heights
+puts "tree buffers sized: $sized over $heights heights, from $sizes_before to $sizes_after, $raised steps up after"
+legalize
 estimate_parasitics -placement
 
 foreach clock {clk rx_clk spi_sck} {
@@ -377,11 +349,77 @@ proc delay_to_targets {groups} {
     }
 }
 
+set balance_share 0.9
+set balance_share_groups 0.9
+# Gated groups first: the tree is sized after the builder balanced it, so
+# each clock gate's group of registers is brought, as a whole, to the
+# arrival that the share of the clock's registers reach, by delay cells at
+# the gate's clock input, one chain for the group. The leaves are then
+# trimmed below. On a sized trial tree without this step, the leaf balance
+# put two or three delay cells on each of some 800 leaf nets.
+proc gate_of {iterm} {
+    global gate_cache
+    set net [$iterm getNet]
+    set visited {}
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[dict exists $gate_cache [$net getName]]} {
+            set gate [dict get $gate_cache [$net getName]]
+            foreach name $visited { dict set gate_cache $name $gate }
+            return $gate
+        }
+        lappend visited [$net getName]
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_slgcp* $master]} {
+            foreach name $visited { dict set gate_cache $name $inst }
+            return $inst
+        }
+        if {![regexp {^sg13g2_(buf|dlygate|inv)} $master]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    foreach name $visited { dict set gate_cache $name "" }
+    return ""
+}
+
+set gate_cache [dict create]
+set gate_groups {}
+foreach clock {clk rx_clk spi_sck} {
+    set by_gate [dict create]
+    foreach pin [dict get $registers $clock] {
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        set gate [gate_of $iterm]
+        dict lappend by_gate [expr {$gate eq "" ? "" : [$gate getName]}] $iterm
+    }
+    # The share of the clock's registers, counted by group means
+    set means {}
+    dict for {gate pins} $by_gate {
+        set mean [pins_arrival $pins]
+        foreach pin $pins {
+            lappend means $mean
+        }
+    }
+    dict for {gate pins} $by_gate {
+        puts [format "  group %-48s %5d registers, mean %.3f ns" [expr {$gate eq "" ? "(no gate)" : $gate}] \
+            [llength $pins] [pins_arrival $pins]]
+    }
+    set means [lsort -real $means]
+    set group_target [lindex $means [expr {int($balance_share_groups * ([llength $means] - 1))}]]
+    dict for {gate pins} $by_gate {
+        if {$gate eq ""} continue
+        set inst [$block findInst $gate]
+        lappend gate_groups [list [string map {. _} $gate]_group_balance [list [$inst findITerm CLK]] \
+            $group_target $pins]
+    }
+    puts [format "%-8s gated groups %d, group target %.3f ns" $clock [expr {[dict size $by_gate] - 1}] $group_target]
+}
+delay_to_targets $gate_groups
+
 # The tree builder balances each gated branch on its own, so the register
 # groups behind the clock gates arrive anywhere from 1.6 to 3.8 ns. Every
 # leaf net whose registers arrive early gets delay cells up to a common
 # target, the arrival that most registers of the clock reach.
-set balance_share 0.9
 foreach clock {clk rx_clk spi_sck} {
     set pins [dict get $registers $clock]
     set late [lsort -real [lmap pin $pins {late_arrival $pin}]]
@@ -573,6 +611,15 @@ foreach entry $srams {
 delay_to_targets $sram_groups
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+set lockups [order_scan_chains $build/5_scan_order.rpt]
+puts "lockup latches: $lockups"
+legalize
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Port registers at their clock's mean
 # ----------------------------------------------------------------------------
 
@@ -738,6 +785,8 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "delay cells ahead of the transmit pads: $pad_cells"
 
+set slew_edits [repair_clock_slews]
+puts "clock nets repaired for transition: $slew_edits"
 global_connect
 
 # With both corners in one session the forwarded clock's latency mixes
@@ -859,6 +908,12 @@ line "%-34s %10.3f ns" "func hold worst slack" $hold
 line "%-34s %10.3f ns" "func hold total negative slack" $hold_total
 line "%-34s %10d" "scan hops across branches" [llength $missing_lockups]
 line "%-34s %10d" "far clock sink buffers" $far_buffers
+line "%-34s %10d" "clock source buffers" $source_buffers
+line "%-34s %10d" "lockup latches" $lockups
+line "%-34s %10d" "clock transition edits" $slew_edits
+foreach {clock slew pin} [worst_clock_slews] {
+    line "%-34s %10.3f ns at %s" "worst clock-net slew, $clock" $slew $pin
+}
 close $report
 
 report_clock_skew

@@ -44,10 +44,22 @@ write_db $build/6_2_droute.odb
 # The diodes went in from the global routes. What the routed wires still
 # break gets one more round, since each round reruns the router's first
 # passes (26 minutes in run pallene-3b); what is left after it is reported.
+# Nets that the tree stage keeps from repair are opened for the rounds and
+# closed again, as in route.tcl
+set kept_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch 0
+        lappend kept_nets $net
+    }
+}
 for {set round 0} {$round < $antenna_rounds} {incr round} {
     if {[check_antennas] == 0} break
     repair_antennas $diode_cell -iterations 5 -ratio_margin 30
     detailed_route {*}$route_arguments
+}
+foreach net $kept_nets {
+    $net setDoNotTouch 1
 }
 set antenna_nets [check_antennas -report_file $build/6_route_antennas.rpt]
 

@@ -347,7 +347,22 @@ check_placement -verbose
 # Diodes go in before detailed routing, from the global routes, so that the
 # wires are routed once. After detailed routing droute.tcl checks again and
 # allows one more round: each round reruns the router's first passes.
+# A diode goes on a net that the tree stage keeps from repair too, as in
+# the ECO stage: with the chains ordered by clock leaf, a transmit data
+# register's output also feeds a far scan input (core_tx_data[15] on a
+# trial, where repair_antennas stopped with ODB-0373). Such nets are opened
+# for the repair and closed again.
+set kept_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch 0
+        lappend kept_nets $net
+    }
+}
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+foreach net $kept_nets {
+    $net setDoNotTouch 1
+}
 legalize
 global_connect
 check_placement -verbose

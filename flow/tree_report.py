@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import json
 import re
 import sys
 from collections import Counter
@@ -44,9 +45,49 @@ def cells(block, pattern):
     return found
 
 
+CLOCK_INPUTS = {"A", "CLK", "A0", "A1"}
+
+
+def tree_levels(block):
+    """Tree and balance cells by depth below the clock pads, counted in
+    tree and balance cells, through clock gates and multiplexers"""
+    levels = Counter()
+    roots = []
+    for port in ("clk", "rx_clk", "spi_sck"):
+        pad = block.findInst(f"u_pad_{port}")
+        if pad is None or pad.findITerm("p2c").getNet() is None:
+            sys.exit(f"tree_report: FAIL no clock pad u_pad_{port}")
+        roots.append((pad.findITerm("p2c").getNet(), 0))
+    seen = set()
+    while roots:
+        net, depth = roots.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal() or iterm.getMTerm().getName() not in CLOCK_INPUTS:
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            if master.getType() != "CORE" or not re.match(r"sg13g2_(buf|inv|dlygate|slgcp|mux2)", master.getName()):
+                continue
+            if master.getName().startswith("sg13g2_slgcp") and iterm.getMTerm().getName() != "CLK":
+                continue
+            counted = bool(TREE.match(inst.getName()) or BALANCE.match(inst.getName()))
+            level = depth + 1 if counted else depth
+            if counted:
+                levels[(level, master.getName())] += 1
+            for out in inst.getITerms():
+                if out.isOutputSignal() and out.getNet() is not None:
+                    roots.append((out.getNet(), level))
+    return levels
+
+
 def main():
     parser = argparse.ArgumentParser(description="Clock tree cells by size and hold cells by stage")
     parser.add_argument("--build", required=True)
+    parser.add_argument("--signoff", required=True, help="sign-off's report.json of the run")
+    parser.add_argument("--clocks", nargs=2, required=True, help="clock_report.tcl's files, func and shift")
     args = parser.parse_args()
     build = Path(args.build)
     missing = [name for _, name in STAGES if not (build / name).is_file()]
@@ -70,16 +111,56 @@ def main():
     print(f"{'total':28s} {len(tree):6d} {len(balance):8d} {sum(area.values()):10.0f}")
 
     print()
-    print("Hold cells by stage")
+    print("Tree and balance cells of the ECO database by level below the clock pads")
+    levels = tree_levels(final)
+    masters = sorted({master for _, master in levels})
+    print(f"{'level':>5s} " + " ".join(f"{m.replace('sg13g2_', ''):>14s}" for m in masters))
+    for level in sorted({level for level, _ in levels}):
+        print(f"{level:5d} " + " ".join(f"{levels[(level, m)]:14d}" for m in masters))
+
+    print()
+    print("Hold cells by stage and mode")
     print(f"{'stage':28s} {'added':>6s} {'removed':>8s} {'held':>6s} {'area um2':>10s}")
     previous = {}
+    modes = Counter()
     for label, name in STAGES:
         held = cells(blocks[name], HOLD)
         added = [cell for cell in held if cell not in previous]
         removed = [cell for cell in previous if cell not in held]
         print(f"{label:28s} {len(added):6d} {len(removed):8d} {len(held):6d} "
               f"{sum(value for _, value in held.values()):10.0f}")
+        for cell in added:
+            shift = label == "tree, shift repair" or cell.startswith("eco_delay_")
+            modes["shift" if shift else "func"] += 1
         previous = held
+    kept = set(previous)
+    print(f"added in functional mode {modes['func']}, in shift mode {modes['shift']}; "
+          f"held at the end {len(kept)}, of them shift-mode delay cells of the ECO "
+          f"{sum(1 for cell in kept if cell.startswith('eco_delay_'))}")
+
+    print()
+    print("Clock nets and insertion delay at the slow corner, sign-off's extraction (clock_report.tcl)")
+    for path in args.clocks:
+        lines = Path(path).read_text().splitlines()
+        if not any(line.startswith("slew ") for line in lines) or not any(line.startswith("insertion ") for line in lines):
+            sys.exit(f"tree_report: FAIL {path} has no slew or insertion lines")
+        for line in lines:
+            print(line)
+
+    print()
+    report = json.loads(Path(args.signoff).read_text())
+    figures = report.get("figures", {})
+    if "clock_power_mw" not in figures or "power_mw" not in figures:
+        sys.exit("tree_report: FAIL no clock_power_mw or power_mw in the sign-off report")
+    print(f"Sign-off power, tap-pass window: total {figures['power_mw']:.2f} mW, "
+          f"clock {figures['clock_power_mw']:.2f} mW")
+
+    chains = build / "5_scan_order.rpt"
+    print()
+    print("Scan chains by clock leaf (tree stage)")
+    if not chains.is_file():
+        sys.exit(f"tree_report: FAIL missing {chains}")
+    print(chains.read_text().rstrip())
 
 
 if __name__ == "__main__":
