@@ -50,13 +50,25 @@ built with the settings in the table below.
 ===============================  ================================
 Setting                          Value
 ===============================  ================================
-Buffers                          sg13g2_buf_2, _4, _8, _16
-Root buffer                      sg13g2_buf_16
+Buffers                          sg13g2_buf_4, _8
+Root buffer                      sg13g2_buf_8
+Leaf (sink cluster) buffer       sg13g2_buf_4
 Sinks per leaf cluster           8 at most
 Leaf cluster diameter            60 um
 Distance between trunk buffers   300 um
 Non-default rule                 none
 ===============================  ================================
+
+The builder infers its leaf buffer, when none is named, as the buffer that
+can drive a wire as long as the core's longer side, and takes the largest
+buffer of its list as the buffer that it characterizes the wire segments
+with; the root buffer also serves every branching level near the root and
+the builder's own delay buffers. With sg13g2_buf_16 as root buffer and all
+four sizes in the list, 1,166 of pallene-16's 1,289 tree buffers were
+sg13g2_buf_16 (``CTS-0051 Sink buffer is sg13g2_buf_16`` in its tree log),
+although a leaf cluster of eight clock pins within 60 um is a load for a
+sg13g2_buf_4. The leaf, root and list buffers are therefore named, and the
+tree is then sized on the timer (section 1.3).
 
 Trunk buffers stand 300 um apart. Extracted clock wire has about
 0.44 ohm/um and 0.10 to 0.16 fF/um (the wire RC correlation record), so
@@ -82,6 +94,39 @@ tree trials, on placement parasitics).
 
 Every clock gate is an sg13g2_slgcp_1 with its test enable on scan_en, so
 that in shift mode every gated register receives the clock.
+
+1.3 Source buffers and sizing
+-----------------------------
+
+A clock gate (sg13g2_slgcp_1, the kit's only size) and a clock pad drove
+their group's tree over long wires: on pallene-16 the decision-directed
+update's gate drove 131 fF at 0.82 ns of transition at the slow corner,
+and the clk pad 249 fF at 0.69 ns. After the tree each clock gate and each
+of the three clock pads gets one buffer beside its output
+(``clkbuf_source_N``), which drives the tree, so that the gate or pad sees
+one input and a short wire (``flow/clock_sizing.tcl``).
+
+The tree's buffers are then sized on the timer with the placement
+estimate, a height at a time from the leaves up (a buffer's height is the
+number of tree buffers below it on its longest way to a sink). Each takes
+the smallest of sg13g2_buf_2, _4, _8 and _16 whose output transition at
+the slow corner stays within 0.12 ns where it drives clock pins, and
+within 0.20 ns where it drives the tree, and a final round steps up any buffer
+that its sized parent put over its bound. The parasitics are estimated
+again before each height, since a swap below a net drops that net's
+estimated wire. The builder's delay buffers (``delaybuf_*``) keep their
+size: sized with the rest, each slowed, and the ungated registers behind
+them came 0.3 ns after the gated groups on a trial. After the balance and
+lead delays, any clock net whose driver's transition exceeds 0.25 ns at
+the slow corner gets its buffer a size up, or a buffer beside a delay
+cell, gate or multiplexer that drives it.
+
+Both modes' constraints bound every clock net's transition at 0.3 ns
+(``set_max_transition 0.3 -clock_path [all_clocks]``), gate and pad
+outputs included, so that sign-off's electrical check judges the whole
+clock network and not only the registers' clock pins. The tree stage's
+report gives the worst clock-net transition of each clock, and ``make
+tree-report`` gives it in both modes on sign-off's extraction.
 
 2. SRAM clock lead
 ==================
@@ -205,6 +250,15 @@ brings the group means within 0.53 ns of each other (3.1 to 3.6 ns), and
 the hand balance below adds the rest. In shift mode scan_en and rst_n reach every register, so
 every register is a port register there and the span is judged against the
 0.5 ns window.
+
+Sizing the tree moves the groups apart again, so each clock gate's group
+of registers is first brought as a whole to the group target, the mean
+arrival that 90% of the clock's registers reach when each register is
+counted at its group's mean: delay cells go ahead of the gate's CLK pin,
+one chain for the group. On a sized trial tree without this step, the leaf
+balance below put two or three delay cells on each of some 800 leaf nets
+(1,189 delay cells of sg13g2_dlygate4sd1_1 and _sd3_1 on clk), and with it
+the balance cells fell from 23,845 to 18,304 um\ :sup:`2`.
 
 After the SRAM lead, every leaf net whose registers arrive early gets delay
 cells up to a common target, the arrival that 90% of the clock's registers

@@ -161,3 +161,72 @@ shift-mode session. The causes are those of section 3: gates in series, the
 trunk's depth to the lower band, and a balance made by delay rather than
 by matching depth. Pallene-16's tree-stage figure is the mean after
 balance.
+
+5. Trials on the tree's sizing
+==============================
+
+These trials ran the tree stage alone on pallene-16's placed database
+(and, for the trials with the clock-transition bound in the constraints,
+on the placement that those constraints gave, which the stage hashes
+moved), with the thread counts pinned. Figures are read from each trial's
+database after the tree stage's functional repair
+(``5_1_cts.odb``), with the placement estimate at the slow corner: tree
+and balance cells by name as in ``flow/tree_report.py``, clock power from
+``report_power`` at the slow corner with the tool's default activity
+(an estimate, for comparison only; sign-off's figure is in the run
+record), the clk mean as the tree stage's report gives it for clk's 4,220
+registers, and hold cells as the tree stage's two repairs inserted them.
+Pallene-16's own tree stage reads the same way.
+
+=====  =====================================================  ========  ========  ========  =======  ==========
+Trial  Change                                                 Tree um2  Bal. um2  clk mean  Clock    Hold cells
+                                                                                  slow ns   mW est.  func/shift
+=====  =====================================================  ========  ========  ========  =======  ==========
+p16    pallene-16's tree stage                                55,343    9,834     3.41      12.7     241 / 137
+s1     leaf buffer sg13g2_buf_4, tree buffer sg13g2_buf_8     42,533    17,220    3.77      11.0     not read
+s2     leaf buffer and list sg13g2_buf_4, _8 only             42,533    16,513    not read  10.9     not read
+s3     s2, root buffer sg13g2_buf_8                           26,541    16,709    3.90      8.5      305 / 235
+s3b    s3, chains by leaf                                     not read  not read  3.90      not read 318 / 92
+s4     s3, source buffers, sizing down to sg13g2_buf_2,       16,052    23,845    4.79      6.7      445 / 134
+       chains by leaf
+s5     s4, gated groups balanced at their gates               16,052    18,304    5.11      6.5      455 / 142
+s6     s5, sizing down to sg13g2_buf_4 only, branches at      not read  not read  4.96      not read 465 / 130
+       0.15 ns
+s7     builder list sg13g2_buf_4 alone, sizing down to        20,202    24,674    4.76      7.5      407 / 156
+       sg13g2_buf_4, no group balance
+s8     s5, builder's delay buffers kept at their size         16,068    18,705    4.46      6.9      98 / 142
+=====  =====================================================  ========  ========  ========  =======  ==========
+
+Findings:
+
+- The builder took sg13g2_buf_16 as its leaf buffer (``CTS-0051``), since
+  it infers the leaf buffer as one that drives a wire as long as the core's
+  longer side, and as its characterization buffer (``CTS-0049``), the
+  largest of the list. Naming the leaf buffer made the leaves
+  sg13g2_buf_4 (s1), but ``-tree_buf`` left the characterization at
+  sg13g2_buf_16. With the list cut to sg13g2_buf_4 and _8 (s2) the
+  characterization became sg13g2_buf_8, and 728 sg13g2_buf_16 remained:
+  the builder takes the root buffer at every branching level near each
+  root (``clkbuf_N_N__f_*``) and for its delay buffers. With the root
+  buffer at sg13g2_buf_8 (s3) the tree fell to 26,541 um2.
+- Sizing on the timer took the tree to 16,052 um2 (s4), but a first
+  version read the transitions after each swap without estimating the
+  parasitics again, and a swap below a net drops that net's estimated
+  wire: it chose sg13g2_buf_2 for nets of 110 fF that then read 0.35 ns.
+  The sizing now estimates again before each height.
+- Sized trees arrive later (4.5 to 5.1 ns against 3.41): the smaller
+  buffers are slower per stage, and the source buffers add two stages.
+  The later tree costs hold cells on the ports and on scan_en.
+- With the builder's delay buffers sized down too (s4 to s7), the
+  registers behind the delay chain at the top of clk's register tree came
+  last (4.96 ns against 4.66 for the FFT engine's group on s6), and the
+  balance padded every other group to them. Kept at their size (s8), the
+  functional hold cells of the tree stage fell from 455 to 98.
+- Ordering the chains by clock leaf (s3b) cut the shift-mode hold cells of
+  the tree stage from 235 to 92, with 9 lockup latches in place of 103.
+- Balancing the gated groups at their gates (s5) cut the leaf balance's
+  sg13g2_dlygate4sd3_1 from 439 to 49.
+
+The flow takes s8. The tree and balance cells of s8 are 34,773 um2 at the
+tree stage, against the plan's 37,350; routing and the ECO stage add to
+both, and the run record gives the final figures.
