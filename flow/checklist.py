@@ -15,7 +15,38 @@ parser.add_argument("--checks", required=True, help="the own checks' folder of c
 parser.add_argument("--run", required=True)
 parser.add_argument("--commit", required=True)
 parser.add_argument("--doc", default="doc/checklist.rst")
+parser.add_argument("--reset", action="store_true",
+                    help="first turn every row's measured, run and commit cells back into FIGURE-TBD")
 arguments = parser.parse_args()
+
+
+def reset_rows(path):
+    """Each row's three last cells (measured, run, commit) back to FIGURE-TBD"""
+    lines = open(path).read().split('\n')
+    out, i = [], 0
+    while i < len(lines):
+        line = lines[i]
+        if line.startswith('   * - ') and not line.startswith('   * - Item'):
+            out.append(line); i += 1
+            if not lines[i].startswith('     - '):
+                raise SystemExit(f"checklist: row {line.strip()} has no limit cell")
+            out.append(lines[i]); i += 1
+            while lines[i].startswith('       '):
+                out.append(lines[i]); i += 1
+            for _ in range(3):
+                if not lines[i].startswith('     - '):
+                    raise SystemExit(f"checklist: row {line.strip()} has fewer than five cells")
+                i += 1
+                while lines[i].startswith('       '):
+                    i += 1
+                out.append('     - FIGURE-TBD')
+            continue
+        out.append(line); i += 1
+    open(path, 'w').write('\n'.join(out))
+
+
+if arguments.reset:
+    reset_rows(arguments.doc)
 main_rep, fft_rep, checks_dir = arguments.signoff, arguments.transform, arguments.checks
 run, commit, doc = arguments.run, arguments.commit, arguments.doc
 r = json.load(open(main_rep)); f = json.load(open(fft_rep))
@@ -57,6 +88,17 @@ for prefix in ('slew/','capacitance/','fanout/'):
     if prefix=='slew/':
         out.append(("met in both modes at every corner" if not bad else "missed: " + "; ".join(i['name']+' '+first(i['text']) for i in bad)))
         ci=item(r,'clocks','slew/func/typ_1p20V_25C'); out.append(first(ci['text']) + (" (met)" if ci['status']=='pass' else " (missed)"))
+        # Clock-net transitions of make tree-report, both modes, slow corner
+        worst_net=None
+        for mode in ('func','shift'):
+            lines=Path(checks_dir).parent.parent.joinpath(f'clock_report_{mode}.txt').read_text().splitlines()
+            found=[re.match(r'slew (\S+)\s+(\S+)\s+worst ([0-9.]+) ns at (\S+), (\d+) drivers, (\d+) over', x) for x in lines]
+            found=[m for m in found if m]
+            if len(found)!=3:
+                raise SystemExit(f'clock_report_{mode}.txt: {len(found)} slew lines, not 3')
+            for m in found:
+                if worst_net is None or float(m.group(3))>float(worst_net.group(3)): worst_net=m
+        out.append(f"{float(worst_net.group(3)):.3f} ns worst, {worst_net.group(2)} at {worst_net.group(4)} ({worst_net.group(1)} mode)" + (" (met)" if float(worst_net.group(3))<=0.3 else " (missed)"))
     else:
         out.append(("met in both modes at every corner" if not bad else "missed: " + "; ".join(i['name']+' '+first(i['text']) for i in bad)))
 for rep,pw in ((r,r['figures']['power_mw']),(f,f['figures']['power_mw'])):
@@ -79,7 +121,8 @@ out.append(fline('decap')); out.append(fline('spare area')); out.append(fline('s
 out.append(fline('utilization')); out.append(fline('utilization of 6_final.odb'))
 out.append(fline('aspect ratio'))
 try:
-    g=item(r,'goals','die_area_um2'); out.append(first(g['text']) + (' (met)' if g['status']=='pass' else ' (missed)'))
+    g=item(r,'goals','die_area_um2')
+    out.append(f"{r['figures']['die_area_um2']:,.0f} um\\ :sup:`2`" + (' (met)' if g['status']=='pass' else ' (missed)'))
 except KeyError:
     out.append('GOAL NOT FOUND')
 out.append("61 (pad order of the final database)")
@@ -92,7 +135,9 @@ verdict=[x for x in al if re.match(r'antenna_strict: \d+ passed, \d+ failed', x)
 if len(counts)!=1 or len(verdict)!=1:
     raise SystemExit('strict antenna log: no item count or summary line')
 out.append(f"{counts[0].group(2)} items in {counts[0].group(1)} rules of the edited deck" + (" (pass)" if verdict[0].endswith(' 0 failed') and counts[0].group(2)=='0' else " (missed)"))
-d=item(r,'drc','deck'); out.append(first(d['text'])[:160])
+d=item(r,'drc','deck')
+rules=re.match(r'ran (\d+) KLayout rules', d['text'])
+out.append(f"met: the deck ran {rules.group(1)} rules, density among them, with no marker" if d['status']=='pass' and rules else "missed: " + first(d['text'])[:160])
 out.append(fline('seal ring'))
 out.append(f"{r['figures']['drc_violations']:.0f} violations")
 l=r['checks']['lvs']['items']; out.append(f"{sum(i['status']=='pass' for i in l)} of {len(l)} items pass")
@@ -103,7 +148,13 @@ fails=[x for x in sc if ': FAIL' in x]
 summary=[x for x in sc if re.match(r'scan_shift: \d+ passed', x)]
 out.append(f"{len(chains)} chains of " + ", ".join(m.group(2) for m in chains) + " flops, shift intact" + ("" if not fails else "; " + "; ".join(fails)) + (" (" + summary[-1].split(': ',1)[1] + ")" if summary else ""))
 b=item(r,'gatesim','final/test=bist'); out.append(first(b['text'])[:160] + (" (pass)" if b['status']=='pass' else " (fail)"))
-xp=Path(checks_dir,'xcheck.log'); x=xp.read_text().splitlines() if xp.exists() else ['xcheck: MISSING']; out.append(" / ".join(l for l in x if l.startswith('xcheck:'))[:200])
+xp=Path(checks_dir,'xcheck.log'); x=xp.read_text().splitlines() if xp.exists() else []
+known=[re.match(r'xcheck: pass (\S+) (\d+) samples', l) for l in x]; known=[m for m in known if m]
+total=[re.match(r'xcheck: (\d+) passed, (\d+) failed', l) for l in x]; total=[m for m in total if m]
+if not total:
+    raise SystemExit('xcheck.log: no summary line')
+out.append(f"{len(known)} of {int(total[-1].group(1))+int(total[-1].group(2))} control outputs known after reset ("
+           + ", ".join(m.group(1) for m in known) + f"), {known[0].group(2) if known else 0} samples each")
 for n,o in enumerate(out): print(n,o)
 print(len(out))
 if True:
