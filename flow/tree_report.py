@@ -22,8 +22,10 @@ STAGES = [
 TREE = re.compile(r"^(clkbuf|clkload|eco_leaf|eco_fanout|clock_far|forwarded_clock_buffer|test_clock_buffer|.*_clock_buffer$)")
 BALANCE = re.compile(r"^delaybuf_|.*(_balance\d*_delay\d+|_clock\d*_delay\d+|_test_balance_delay\d+)$")
 # Hold repair names its cells holdN; the ECO stage's shift-mode delay cells,
-# placed from the shift session's 'delay' lines, are eco_delay_N
-HOLD = re.compile(r"^(hold\d+|eco_delay_\d+)")
+# placed from the shift session's 'delay' lines, are eco_delay_N, and the
+# tree stage's delay cells ahead of the scan enable's distribution are
+# scan_enable_delayN
+HOLD = re.compile(r"^(hold\d+|eco_delay_\d+|scan_enable_delay\d+)")
 
 
 def read_block(path):
