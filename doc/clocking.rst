@@ -273,7 +273,8 @@ set:
   its registers reach the clk mean in shift mode. The delay from the
   multiplexer to the registers is taken from the functional input.
 * The functional input of the SPI clock multiplexer is delayed until
-  spi_sck reaches its registers 1.2 ns after the clk mean. The SPI inputs
+  spi_sck reaches its registers 2.4 ns after the clk mean (1.2 ns until
+  the tree was sized; section 1.3). The SPI inputs
   arrive 18 ns after the falling edge, which leaves them 2 ns and the
   branch's latency for setup, while in shift mode the same pads need a data
   path longer than the clk mean for hold. The delay cells that give that

@@ -498,9 +498,13 @@ puts [format "forwarded clock pin %.3f ns after %.3f ns of balance, %.3f ns ahea
 # registers then run on clk, and the delay cells that give it at the fast
 # corner take about 3.9 ns at the slow one. The functional input of the SPI
 # clock multiplexer is therefore delayed until spi_sck reaches its
-# registers 1.2 ns after the clk mean. Only spi_miso launches from this
-# branch, and it has 22 ns to the host.
-set spi_lag 1.2
+# registers 2.4 ns after the clk mean. Only spi_miso launches from this
+# branch, and it has 22 ns to the host. The lag was 1.2 ns with pallene-16's
+# tree; with the sized tree the clk mean at the fast corner came 0.34 ns
+# later, the shift-mode delay chains on the SPI inputs grew with it, and
+# run pallene-17's ECO stage read spi_mosi to the SPI command register at
+# -0.61 ns of setup.
+set spi_lag 2.4
 foreach iterm $test_inputs {
     set mux [$iterm getInst]
     if {![string match *spi* [$mux getName]]} continue
