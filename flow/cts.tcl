@@ -24,6 +24,11 @@ set lead_tolerance  0.08
 set pad_delay       0.6
 set forwarded_lead  1.5
 set port_window     0.5
+# The transmit registers stand this far ahead of clk's mean, not half the
+# window: on run pallene-17 one of them ended 0.502 ns ahead of the mean
+# that sign-off reads (0.10 ns later than the tree stage's), against the
+# 0.5 ns window, while the transmit outputs had 1.1 ns of setup to spare
+set tx_port_lead    0.1
 set hold_margin     0.1
 set clock_pin_names {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 
@@ -725,6 +730,9 @@ foreach {group clock ports direction} $port_groups {
         dict lappend by_net [[$iterm getNet] getName] $iterm
     }
     set port_target [expr {[mean_latency $clock] - $port_window / 2}]
+    if {$group eq "tx_outputs"} {
+        set port_target [expr {[mean_latency $clock] - $tx_port_lead}]
+    }
     set index 0
     dict for {net pins} $by_net {
         lappend aligned [list ${group}_clock$index $pins $port_target]
