@@ -363,6 +363,71 @@ foreach inst [$block getInsts] {
 }
 puts "decap cells removed beside changed cells: $decap_removed"
 
+# ----------------------------------------------------------------------------
+# Antenna diodes on the nets that this stage makes
+# ----------------------------------------------------------------------------
+
+# The routing stage put a diode beside each SRAM signal input, since the
+# router counts a driver's diffusion as protection on every layer and the
+# kit's deck, read strictly, counts it only from the layer that joins it
+# (strict antenna check). This stage's clock leaf buffers make new nets
+# to SRAM clock pins, and its delay cells new nets to their inputs: on run
+# pallene-17 the strict check found tbank1's clock pins behind the leaf
+# buffer eco_leaf_27 and one shift-mode delay cell's input over the limit
+# from Metal3 up. A diode goes beside each SRAM clock pin that has none
+# within diode_share_reach on its net, and beside the input of each delay
+# cell of this stage whose input net spans more than diode_span.
+set diode_share_reach 20.0
+set diode_span        100.0
+set eco_diodes 0
+proc pin_xy {iterm} {
+    set box [$iterm getBBox]
+    return [list [microns [$box xMin]] [microns [$box yMin]]]
+}
+proc has_diode_near {net x y} {
+    global diode_cell diode_share_reach
+    foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] ne $diode_cell} continue
+        lassign [pin_xy $other] ox oy
+        if {hypot($x - $ox, $y - $oy) <= $diode_share_reach} {
+            return 1
+        }
+    }
+    return 0
+}
+# A net that the tree stage keeps from repair is opened for the diode
+proc eco_diode {name net x y} {
+    global diode_cell
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [[new_instance $name $diode_cell $x $y] findITerm A] connect $net
+    $net setDoNotTouch $kept
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} || [$iterm getNet] eq "NULL"} continue
+        lassign [pin_xy $iterm] x y
+        if {[has_diode_near [$iterm getNet] $x $y]} continue
+        eco_diode [$inst getName]_clock_diode_$eco_diodes [$iterm getNet] $x $y
+        incr eco_diodes
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match eco_delay_* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    if {$net eq "NULL"} continue
+    set box [$net getTermBBox]
+    if {[microns [expr {[$box dx] + [$box dy]}]] <= $diode_span} continue
+    lassign [pin_xy $input] x y
+    if {[has_diode_near $net $x $y]} continue
+    eco_diode [$inst getName]_diode $net $x $y
+    incr eco_diodes
+}
+global_connect
+puts "antenna diodes of this stage: $eco_diodes"
+
 set unchanged {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
