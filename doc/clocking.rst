@@ -126,7 +126,15 @@ Both modes' constraints bound every clock net's transition at 0.3 ns
 outputs included, so that sign-off's electrical check judges the whole
 clock network and not only the registers' clock pins. The tree stage's
 report gives the worst clock-net transition of each clock, and ``make
-tree-report`` gives it in both modes on sign-off's extraction.
+tree-report`` gives it in both modes on sign-off's extraction. On run
+pallene-17 neither sign-off's electrical check nor OpenSTA's
+``report_check_types -max_slew`` on the final database reported a clock
+net against this bound, although the tree report read 0.654 ns on one
+(record of runs pallene-17 to pallene-21, section 2), so the tree
+report's lines are the check of the bound. That net, a sg13g2_buf_4 of
+the tree driving two buffers, carried 115 fF on the placement estimate
+and 360 fF on sign-off's extraction: sized on the estimate, the tree has
+no margin for a routed net three times heavier.
 
 2. SRAM clock lead
 ==================
