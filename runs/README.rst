@@ -75,6 +75,8 @@ pallene-15    1fd65d0      sign-off     0.000     0.000      +0.063     -       
 pallene-16    c31c978      route        -         -          -          0         0      -         -
 pallene-16    c31c978      eco          +0.297    0.000      +0.053     -         0      -         -
 pallene-16    c31c978      sign-off     0.000     0.000      +0.034     -         0      38,280    692,901
+pallene-17    b6715e7      eco          -0.612    -1.756     +0.037     -         0      -         -
+pallene-17    b6715e7      sign-off     -0.690    -          +0.041     -         0      -         661,363
 ============  ===========  ===========  ========  =========  =========  ========  =====  ========  =========================
 
 The runs up to pallene-2g were made on the integration working tree while
@@ -116,6 +118,8 @@ Record                                 Subject
 ``pallene-16.rst``                     clean runs pallene-15 and pallene-16, the renewed
                                        record, the SRAM input diodes; SIGNOFF OPEN on the
                                        tool row alone; release 1.0.1 and its release run
+``pallene-17.rst``                     runs pallene-17 to pallene-22 on the sized clock tree
+                                       and the chains by clock leaf, their misses and fixes
 =====================================  =========================================================
 
 The placed layouts of runs pallene-2 and pallene-3 are in ``pallene-2/`` and

@@ -1,5 +1,5 @@
 ===================================================
-Runs pallene-17 to pallene-21: the sized clock tree
+Runs pallene-17 to pallene-22: the sized clock tree
 ===================================================
 
 Each run is one ``make signoff`` on a fresh clone from an empty build
@@ -23,10 +23,17 @@ pallene-18   3cf4b4e  delay ahead of the scan enable's distribution     stopped 
 pallene-19   ccfa5b5  SPI clock branch 2.4 ns behind clk's mean         stopped in placement, since
                       (was 1.2)                                         pallene-17's sign-off showed
                                                                         the port window miss
-pallene-20   c1b8a8f  transmit registers 0.1 ns ahead of clk's mean     section 3
-                      (was 0.25)
-pallene-21   f634ac0  ECO-stage diodes at SRAM clock pins and at the    section 4
+pallene-20   c1b8a8f  transmit registers 0.1 ns ahead of clk's mean     stopped in the ECO stage, since
+                      (was 0.25)                                        pallene-17's strict antenna
+                                                                        check failed; its tree stage
+                                                                        read the transmit registers
+                                                                        as pallene-17's did
+pallene-21   f634ac0  ECO-stage diodes at SRAM clock pins and at the    section 3
                       inputs of far delay cells
+pallene-22   2dd3355  transmit registers brought to clk's mean: a       section 4
+                      0.1 ns lead left the early register where it
+                      was, its group being within the alignment's
+                      tolerance
 ===========  =======  ================================================  ==============================
 
 2. Pallene-17
