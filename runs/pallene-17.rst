@@ -23,17 +23,17 @@ pallene-18   3cf4b4e  delay ahead of the scan enable's distribution     stopped 
 pallene-19   ccfa5b5  SPI clock branch 2.4 ns behind clk's mean         stopped in placement, since
                       (was 1.2)                                         pallene-17's sign-off showed
                                                                         the port window miss
-pallene-20   c1b8a8f  transmit registers 0.1 ns ahead of clk's mean     stopped in the ECO stage, since
-                      (was 0.25)                                        pallene-17's strict antenna
-                                                                        check failed; its tree stage
-                                                                        read the transmit registers
-                                                                        as pallene-17's did
-pallene-21   f634ac0  ECO-stage diodes at SRAM clock pins and at the    section 3
+pallene-20   c1b8a8f  transmit registers 0.1 ns ahead of clk's mean     stopped in the ECO stage for
+                      (was 0.25)                                        pallene-21, once pallene-17's
+                                                                        strict antenna check failed
+pallene-21   f634ac0  ECO-stage diodes at SRAM clock pins and at the    section 3; the release run
                       inputs of far delay cells
-pallene-22   2dd3355  transmit registers brought to clk's mean: a       section 4
-                      0.1 ns lead left the early register where it
-                      was, its group being within the alignment's
-                      tolerance
+pallene-22   2dd3355  transmit registers brought to clk's mean          stopped after its tree stage:
+                                                                        the transmit registers stood
+                                                                        0.19 to 0.34 ns after the mean
+                                                                        of clk's 4,795 registers
+                                                                        there, so the target did not
+                                                                        bind; reverted (89cf2b4)
 ===========  =======  ================================================  ==============================
 
 2. Pallene-17
@@ -52,8 +52,16 @@ failed, and the routing tool row was open (``pallene-17/signoff.txt``).
   mean that sign-off reads (4.561 ns) at the slow corner, against the
   0.5 ns window. The tree stage aligns the transmit registers 0.25 ns
   ahead of its own mean (4.458 ns, 0.10 ns earlier than sign-off's), and
-  read them 0.198 ns off. Fix: c1b8a8f, 0.1 ns ahead, since the transmit
-  outputs kept 1.00 ns of setup.
+  read them 0.198 ns off. Change: c1b8a8f, 0.1 ns ahead, since the
+  transmit outputs kept 1.00 ns of setup. It does not bind: on
+  pallene-22's tree stage, which is pallene-17's with the SPI lag, the
+  placement estimate put all sixteen transmit data registers 0.19 to
+  0.34 ns after the mean of clk's 4,795 registers (``core_tx_data[11]``
+  at 4.568 ns), while sign-off read ``core_tx_data[11]`` at 4.059 ns on
+  pallene-17. That register's branch, buffers alone below the register
+  tree's root, came 0.5 ns earlier between the tree stage and sign-off,
+  and the mean did not. The miss is not fixed; pallene-21 shows whether
+  it recurs.
 - Record: the figures moved with the tree (cell area 661,363 um2 against
   6.862e+05 recorded, power 104.56 against 110.93 mW, wire length,
   excepted endpoints), and the setup miss.
