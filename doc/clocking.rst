@@ -176,9 +176,14 @@ tree clocks them about 0.8 ns ahead of the mean. After the SRAM lead is
 built, the script therefore groups the port registers of each clock by leaf
 net and inserts delay cells ahead of every group that arrives early, one
 round at a time, until the group lies within half the window (0.25 ns) of
-the mean. A group is never moved to the mean itself, because every delay on
-the transmit registers' clock comes off the setup margin of the transmit
-outputs. Registers that the tree clocks late are left as they are.
+the mean, and the transmit registers' groups within 0.1 ns of it. A group
+is never moved to the mean itself, because every delay on the transmit
+registers' clock comes off the setup margin of the transmit outputs.
+Registers that the tree clocks late are left as they are. With the sized
+tree the transmit registers' clocks move between the tree stage and
+sign-off: on run pallene-17 the tree stage read them after the mean and
+sign-off read ``core_tx_data[11]_reg`` 0.502 ns ahead of it at the slow
+corner (record of runs pallene-17 to pallene-22, section 2).
 
 The port groups are listed in the table below.
 
