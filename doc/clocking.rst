@@ -181,8 +181,9 @@ is never moved to the mean itself, because every delay on the transmit
 registers' clock comes off the setup margin of the transmit outputs.
 Registers that the tree clocks late are left as they are. With the sized
 tree the transmit registers' clocks move between the tree stage and
-sign-off: on run pallene-17 the tree stage read them after the mean and
-sign-off read ``core_tx_data[11]_reg`` 0.502 ns ahead of it at the slow
+sign-off: the tree stage of run pallene-22, whose tree is pallene-17's,
+read them 0.19 to 0.34 ns after the mean, and sign-off read
+``core_tx_data[11]_reg`` 0.502 ns ahead of it on pallene-17 at the slow
 corner (record of runs pallene-17 to pallene-22, section 2).
 
 The port groups are listed in the table below.
