@@ -46,6 +46,45 @@ are these:
   and 1,453 hold cells against 637, of which 975 are shift-mode delay
   cells. Three attempts are named in `runs/tree-trials.rst`.
 
+## Clock tree and scan work after release 1.0.1
+
+Release 1.0.1 is the current release. The clock tree sized for its loads
+and the scan chains ordered by clock leaf (tree trials record, section 5;
+clock tree document, sections 1.3 and 4) have run as clean runs
+pallene-17 and pallene-21, recorded in `runs/pallene-17.rst`. Neither is
+signed off or released: pallene-17 ended **SIGNOFF FAIL** on slack (SPI
+input setup, -0.690 ns), clocks (one transmit register 0.502 ns ahead of
+clk's mean against 0.5 ns) and record, and its strict antenna check
+failed on three gates. The figures of the release 1.1 work, measured on
+pallene-17 and set beside pallene-16's, are given in the table below.
+
+| Figure | pallene-16 | Target | pallene-17 (b6715e7) |
+|---|---|---|---|
+| Tree buffers and balance cells, um2 | 65,625 | at most 37,350 | 35,787 (met) |
+| Clock power, tap-pass window | 15.06 mW | at most 10.5 mW | 8.60 mW (met) |
+| Shift-mode delay cells | 975 | at most 250 | 695 (not met: 499 on scan enables, 5 on scan links) |
+| Hold cells, all stages | 1,453 | at most 637 | 1,376 (not met) |
+| Worst clock-net slew, slow corner | 0.82 ns | at most 0.30 ns | 0.654 ns (not met, 2 drivers) |
+| Cell area of the final database | 692,901 um2 | reported | 661,363 um2 |
+| clk mean insertion delay, slow corner | 3.41 ns | reported | 4.56 ns at sign-off, span 3.10 ns over all 4,795 registers |
+
+The causes and the next steps, from the records of these runs:
+
+- The tree is sized on the placement estimate, and one sized branch net
+  carried 115 fF there and 360 fF on sign-off's extraction (0.654 ns).
+  Neither sign-off's electrical check nor OpenSTA's slew check applies
+  the constraints' clock-path bound, so only the tree report shows it.
+  The next step is a clock-net transition repair in the ECO stage, on
+  sign-off's parasitics.
+- The scan links hold now (5 pins with delay cells, against 307), but
+  the scan enable's hold grows with the later sized tree. A delay once
+  ahead of the scan enable's distribution, judged at the tree stage on
+  the placement estimate, made it worse on pallene-21 (1,530 SCE pins) and
+  was taken out again; the next step judges it in the ECO stage's shift
+  session on sign-off's parasitics.
+- The transmit register's clock moved 0.5 ns between the tree stage and
+  sign-off; the port-window correction needs sign-off's parasitics too.
+
 ## Targets
 
 The targets are compared with the measured results in the table below.
