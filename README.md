@@ -196,7 +196,8 @@ counts the 43 signal ports as nets above Metal5, because they sit on the
 kit's bond pads on TopMetal2, although no signal wire is routed above
 Metal5. The floorplan check's routing item on the final database stands
 in for it (`signoff/pending`, row `pallene:routing:top_layer`). It was
-tried again with signoff 1.6d on pallene-6 to pallene-14.
+tried again with signoff 1.6d on pallene-6 to pallene-17 and on the release
+run of release 1.0.1.
 
 ## Repository
 
