@@ -108,3 +108,28 @@ Neither sign-off's electrical check nor OpenSTA's ``report_check_types
 list only the pads' board-facing outputs, so the constraints' bound on
 clock paths is read by no check that ran, and the tree report's clock-net
 lines (``flow/clock_report.tcl``) are the only place where it shows.
+
+3. Pallene-21
+=============
+
+Pallene-21 (f634ac0) carries pallene-17's tree with the SPI lag of
+2.4 ns, the transmit registers' 0.1 ns alignment, the tree stage's delay
+ahead of the scan enable's distribution and the ECO stage's diodes.
+
+- Tree stage: as pallene-17's, with the SPI registers at 6.45 ns on the
+  placement estimate (5.58 ns on pallene-17). The scan enable took three
+  delay cells at its pad (SCE hold -1.391 to +0.191 ns), and the shift
+  repair 94 hold cells. The transmit registers read 0.198 ns off the mean,
+  as on pallene-17.
+- ECO stage: setup +0.297 ns and hold +0.064 ns on its own extraction
+  (pallene-17: -0.612 and +0.037), so the SPI lag closes the SPI inputs'
+  setup there. Its shift session, however, put 1,644 delay cells on
+  1,012 pins, 1,530 of them SCE pins in five units, against 695 cells on
+  561 pins (499 SCE pins in two units) on pallene-17. The tree stage's
+  scan-enable delay, judged on the placement estimate, did not hold the
+  SCE pins by the ECO stage's 0.1 ns margin on sign-off's parasitics, and
+  the ECO stage then delays them pin by pin. The delay was taken out
+  again (eb4d550); the next step judges such a delay in the ECO stage's
+  shift session.
+- The ECO stage's diode pass put in 213 diodes (SRAM clock pins and far
+  delay-cell inputs).
