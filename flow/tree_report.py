@@ -25,7 +25,7 @@ BALANCE = re.compile(r"^delaybuf_|.*(_balance\d*_delay\d+|_clock\d*_delay\d+|_te
 # placed from the shift session's 'delay' lines, are eco_delay_N, and the
 # tree stage's delay cells ahead of the scan enable's distribution are
 # scan_enable_delayN
-HOLD = re.compile(r"^(hold\d+|eco_delay_\d+|scan_enable_delay\d+)")
+HOLD = re.compile(r"^(hold\d+|eco_delay_\d+|scan_enable_delay\d+)$")
 
 
 def read_block(path):

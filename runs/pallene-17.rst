@@ -133,3 +133,37 @@ ahead of the scan enable's distribution and the ECO stage's diodes.
   shift session.
 - The ECO stage's diode pass put in 213 diodes (SRAM clock pins and far
   delay-cell inputs).
+
+Sign-off of pallene-21: **SIGNOFF FAIL**, 28 checks passed; the record
+failed alone (power 104.56 against 110.93 mW recorded, wire length
+2.458e+06 against 2.371e+06 um, excepted endpoints 11,602 against
+11,584: the figures that the tree moved), and the routing tool row was
+open (``pallene-21/signoff.txt``). Slack passed 42 of 42: functional
+setup +0.077 ns at the slow corner (``dd_t0_rd_addr[3]`` to a clock
+gate's enable), hold +0.085 ns functional and +0.064 ns shift at the fast
+corner. Clocks passed 16 of 16, with ``core_tx_data[11]_reg`` 0.455 ns
+ahead of clk's mean (4.514 ns), inside the 0.5 ns window. Electrical,
+drc, lvs, antenna, IR in both windows, gatesim and the die goal passed,
+and the strict antenna check found 0 items (``pallene-21/antenna.txt``).
+The views and the own checks of ``check-final`` had not finished when
+this record was written.
+
+=============================================  ============  ============
+Figure (``pallene-21/tree.txt``, sign-off)     pallene-16    pallene-21
+=============================================  ============  ============
+Tree buffers and balance cells, um2            65,625        35,796
+Clock power, tap-pass window, mW               15.06         8.60
+Power, tap-pass / transform window, mW         111.01/127.99 104.56/122.48
+Shift-mode delay cells of the ECO stage        975           1,644
+Hold cells, all stages                         1,453         2,329
+Worst clock-net transition, slow, ns           0.821         0.617
+Cell area of the final database, um2           692,901       677,136
+clk mean at sign-off, slow, ns                 3.309         4.514
+Clock-pin slew, typical, ps                    94.9          84.4
+=============================================  ============  ============
+
+Pallene-21 is not released: the record must be renewed from a release
+run's build, and its shift-mode delay cells and hold cells went up,
+against the aim of the work, for the cause given above. The next clean
+run carries eb4d550 (scan-enable delay taken out) and needs the ECO-stage
+repairs named in the README.

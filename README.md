@@ -52,21 +52,28 @@ Release 1.0.1 is the current release. The clock tree sized for its loads
 and the scan chains ordered by clock leaf (tree trials record, section 5;
 clock tree document, sections 1.3 and 4) have run as clean runs
 pallene-17 and pallene-21, recorded in `runs/pallene-17.rst`. Neither is
-signed off or released: pallene-17 ended **SIGNOFF FAIL** on slack (SPI
+signed off or released. Pallene-17 ended **SIGNOFF FAIL** on slack (SPI
 input setup, -0.690 ns), clocks (one transmit register 0.502 ns ahead of
 clk's mean against 0.5 ns) and record, and its strict antenna check
-failed on three gates. The figures of the release 1.1 work, measured on
-pallene-17 and set beside pallene-16's, are given in the table below.
+failed on three gates. Pallene-21, with the SPI lag, the ECO stage's
+diodes and a scan-enable delay at the tree stage, ended **SIGNOFF FAIL**
+on the record alone, whose figures the tree moved, with slack, clocks,
+electrical, drc, lvs and the strict antenna check passing; its scan-enable
+delay raised the shift-mode delay cells, and it was taken out again
+(eb4d550). Release 1.1 needs a clean run of the current commit, the record
+renewed from its build, and the fixes below. The figures, set beside
+pallene-16's, are given in the table below.
 
-| Figure | pallene-16 | Target | pallene-17 (b6715e7) |
-|---|---|---|---|
-| Tree buffers and balance cells, um2 | 65,625 | at most 37,350 | 35,787 (met) |
-| Clock power, tap-pass window | 15.06 mW | at most 10.5 mW | 8.60 mW (met) |
-| Shift-mode delay cells | 975 | at most 250 | 695 (not met: 499 on scan enables, 5 on scan links) |
-| Hold cells, all stages | 1,453 | at most 637 | 1,376 (not met) |
-| Worst clock-net slew, slow corner | 0.82 ns | at most 0.30 ns | 0.654 ns (not met, 2 drivers) |
-| Cell area of the final database | 692,901 um2 | reported | 661,363 um2 |
-| clk mean insertion delay, slow corner | 3.41 ns | reported | 4.56 ns at sign-off, span 3.10 ns over all 4,795 registers |
+| Figure | pallene-16 | Target | pallene-17 (b6715e7) | pallene-21 (f634ac0) |
+|---|---|---|---|---|
+| Tree buffers and balance cells, um2 | 65,625 | at most 37,350 | 35,787 (met) | 35,796 (met) |
+| Clock power, tap-pass window | 15.06 mW | at most 10.5 mW | 8.60 mW (met) | 8.60 mW (met) |
+| Shift-mode delay cells | 975 | at most 250 | 695 (not met: 499 on scan enables, 5 on scan links) | 1,644 (not met: 1,530 SCE pins) |
+| Hold cells, all stages | 1,453 | at most 637 | 1,376 (not met) | 2,329 (not met) |
+| Worst clock-net slew, slow corner | 0.82 ns | at most 0.30 ns | 0.654 ns (not met, 2 drivers) | 0.617 ns (not met, 2 drivers) |
+| Cell area of the final database | 692,901 um2 | reported | 661,363 um2 | 677,136 um2 |
+| clk mean insertion delay, slow corner | 3.41 ns | reported | 4.56 ns at sign-off, span 3.10 ns over all 4,795 registers | 4.51 ns at sign-off, span 3.67 ns |
+| Sign-off verdict | OPEN (routing) | OPEN (routing) | FAIL: slack, clocks, record | FAIL: record alone (figures moved); routing open |
 
 The causes and the next steps, from the records of these runs:
 
