@@ -145,8 +145,10 @@ corner. Clocks passed 16 of 16, with ``core_tx_data[11]_reg`` 0.455 ns
 ahead of clk's mean (4.514 ns), inside the 0.5 ns window. Electrical,
 drc, lvs, antenna, IR in both windows, gatesim and the die goal passed,
 and the strict antenna check found 0 items (``pallene-21/antenna.txt``).
-The views and the own checks of ``check-final`` had not finished when
-this record was written.
+Every own check of ``check-final`` passed, the shift simulation of the
+final netlist among them (four chains intact, lengths 1,199, 1,199, 1,199
+and 1,198), and the views read back with 0 failed. ``make signoff``
+exited with status 1, for the record.
 
 =============================================  ============  ============
 Figure (``pallene-21/tree.txt``, sign-off)     pallene-16    pallene-21
