@@ -251,3 +251,68 @@ proc repair_clock_slews {} {
     }
     return $edits
 }
+
+# ----------------------------------------------------------------------------
+# Tree buffers sized again on sign-off's extraction (ECO stage)
+# ----------------------------------------------------------------------------
+
+# The tree stage sizes the tree on the placement estimate, which sees no
+# detour of the router. On pallene-21, clknet_1_0__leaf_core_clk ran about
+# 1,770 um west round the tap memory u_tap0 for 555 um between its pins,
+# and read 390 fF at sign-off against some 110 fF at the tree stage; its
+# buf_4, clkbuf_1_0__f_core_clk, drove it at 0.617 ns at the slow corner
+# against the constraints' 0.3 ns on clock paths. The ECO stage's shift
+# session reads sign-off's parasitics of the routed database, and there
+# each tree buffer whose output transition at the slow corner exceeds
+# eco_clock_slew takes the smallest larger size that brings it within
+# eco_clock_target, or the largest. The nets keep their routes, so their
+# extracted wire stays with them through the swap. A clock gate or pad
+# output over the bound has no other size and is listed.
+set eco_clock_slew   0.22
+set eco_clock_target 0.18
+
+# Returns the swaps as {size INST CELL}, in the order made
+proc size_slow_clock_drivers {} {
+    global clock_sizes eco_clock_slew eco_clock_target
+    set swaps {}
+    set listed [dict create]
+    # A larger buffer loads its parent more: a later pass takes a parent
+    # that an earlier one put over the bound
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set made 0
+        foreach net [clock_nets_below [clock_pad_nets]] {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set name [$inst getName]
+                set pin "$name/[[$iterm getMTerm] getName]"
+                set slew [get_property [get_pins $pin] slew_max]
+                if {$slew <= $eco_clock_slew} continue
+                set master [[$inst getMaster] getName]
+                set index [lsearch $clock_sizes $master]
+                if {$index < 0 || $index == [llength $clock_sizes] - 1 || [$inst isDoNotTouch]} {
+                    if {![dict exists $listed $pin]} {
+                        puts [format "clock driver %s (%s) at %.3f ns: not sized" $pin $master $slew]
+                        dict set listed $pin 1
+                    }
+                    continue
+                }
+                set chosen [lindex $clock_sizes end]
+                foreach size [lrange $clock_sizes [expr {$index + 1}] end] {
+                    replace_cell [get_cells $name] $size
+                    if {[get_property [get_pins $pin] slew_max] <= $eco_clock_target} {
+                        set chosen $size
+                        break
+                    }
+                }
+                replace_cell [get_cells $name] $chosen
+                puts [format "clock driver %s %s to %s: %.3f to %.3f ns" $pin $master $chosen \
+                    $slew [get_property [get_pins $pin] slew_max]]
+                lappend swaps [list size $name $chosen]
+                incr made
+            }
+        }
+        if {$made == 0} break
+    }
+    return $swaps
+}

@@ -414,7 +414,10 @@ foreach inst [$block getInsts] {
     }
 }
 foreach inst [$block getInsts] {
-    if {![string match eco_delay_* [$inst getName]]} continue
+    # Delay cells ahead of a pin, and those ahead of the scan enable's
+    # distribution, which the edit list puts in as buffers
+    if {![string match eco_delay_* [$inst getName]] && !([string match eco_buffer_* [$inst getName]]
+            && [string match sg13g2_dlygate* [[$inst getMaster] getName]])} continue
     set input [$inst findITerm A]
     set net [$input getNet]
     if {$net eq "NULL"} continue

@@ -74,8 +74,17 @@ foreach net [[ord::get_db_block] getNets] {
 # registers' clock arrivals, so they are made here too before timing
 source [file dirname [info script]]/clock_edits.tcl
 source [file dirname [info script]]/electrical.tcl
+source [file dirname [info script]]/scan_order.tcl
+source [file dirname [info script]]/clock_sizing.tcl
 lassign [buffer_clock_leaves] leaf_buffers fanout_buffers
 puts "clock leaf buffers: $leaf_buffers, clock fanout buffers: $fanout_buffers (not written)"
+
+# Tree buffers over the clock-net bound on sign-off's parasitics take a
+# larger size (clock_sizing.tcl), here before any hold is judged, since
+# they move the arrivals of every register below them. The swaps are
+# written first, and the ECO stage makes them ahead of its own repairs.
+set clock_swaps [size_slow_clock_drivers]
+puts "clock drivers sized up on sign-off's parasitics: [llength $clock_swaps]"
 
 # ----------------------------------------------------------------------------
 # Chain head latches of the core clock
@@ -312,6 +321,43 @@ set latch_moves [align_head_latches $routed_names]
 # its scan links faster, and the delay cells below are sized for it
 set electrical [repair_electrical $electrical_margin]
 
+# Scan enable: scan_en may change at the clk edge in shift mode (input
+# delay 0), while each register's clock arrives a tree's insertion later,
+# so its SCE pin holds only if the scan enable's distribution is slower
+# than that insertion at each corner. Repaired pin by pin, that took a
+# delay cell on each of 499 SCE pins on pallene-17. Delay cells go once
+# ahead of the whole distribution instead, at its pad, until every SCE
+# pin holds by the margin at every corner, a cell a round; its setup has
+# 30 ns to spare in shift mode (input delay 10 ns, period 40 ns). The tree
+# stage judged the same delay on placement estimates (pallene-21: 3 cells,
+# SCE hold +0.191 ns there), and sign-off's parasitics then read the clock
+# tree 0.5 ns slower, so that 1,530 SCE pins took a cell here after all.
+set scan_enable_cell  sg13g2_dlygate4sd3_1
+set scan_enable_edits {}
+proc scan_enable_hold {} {
+    return [tcl::mathfunc::min {*}[lmap pin [get_pins */SCE] {get_property $pin slack_min}]]
+}
+set scan_enable_net [[[ord::get_db_block] findITerm u_pad_scan_en/p2c] getNet]
+if {$scan_enable_net eq "NULL"} {
+    error "the scan_en pad drives no net"
+}
+set scan_enable_name [$scan_enable_net getName]
+set scan_enable_before [scan_enable_hold]
+for {set round 0} {$round < 8} {incr round} {
+    if {[scan_enable_hold] >= $margin} break
+    insert_buffer -buffer_cell $scan_enable_cell -net $scan_enable_name \
+        -buffer_name eco_scan_enable_$round
+    # The net keeps its name on the loads' side, so that each line puts
+    # its cell between the last one and the distribution, as here
+    set net [[ord::get_db_block] findNet $scan_enable_name]
+    if {$net eq "NULL" || ![string match eco_scan_enable_${round}* [[[$net getFirstOutput] getInst] getName]]} {
+        error "$scan_enable_name is no longer driven by the delay cell just inserted"
+    }
+    lappend scan_enable_edits [list buffer $scan_enable_name $scan_enable_cell]
+}
+puts [format "scan enable: %d delay cells at the pad, SCE hold %.3f ns before, %.3f ns after" \
+    [llength $scan_enable_edits] $scan_enable_before [scan_enable_hold]]
+
 # cells: load pin -> list of delay instances, nearest the pin last
 set chains [dict create]
 set skipped [dict create]
@@ -361,8 +407,15 @@ set channel [open $edits_file w]
 puts $channel "# Shift-mode hold edits written by flow/eco_shift.tcl (margin $margin ns)"
 puts $channel "# $before"
 puts $channel "# $after"
-# The clock moves come first, then the electrical edits in the order of
-# this session
+# The clock swaps and moves come first, then the electrical edits and the
+# scan enable's delay cells, in the order of this session
+foreach edit $clock_swaps {
+    if {[dict exists $routed_names "size [lindex $edit 1]"]} {
+        puts $channel [join $edit " "]
+    } else {
+        puts $channel "# [join $edit " "]: made on an object of this session, left to the ECO stage's own repair"
+    }
+}
 foreach edit $latch_moves {
     puts $channel [join $edit " "]
 }
@@ -372,6 +425,9 @@ foreach edit $electrical {
     } else {
         puts $channel "# [join $edit " "]: made on an object of this session, left to the ECO stage's own repair"
     }
+}
+foreach edit $scan_enable_edits {
+    puts $channel [join $edit " "]
 }
 dict for {name instances} $chains {
     foreach instance $instances {
