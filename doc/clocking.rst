@@ -134,7 +134,22 @@ net against this bound, although the tree report read 0.654 ns on one
 report's lines are the check of the bound. That net, a sg13g2_buf_4 of
 the tree driving two buffers, carried 115 fF on the placement estimate
 and 360 fF on sign-off's extraction: sized on the estimate, the tree has
-no margin for a routed net three times heavier.
+no margin for a routed net three times heavier. The routed net ran about
+1,770 um west round the tap memory u_tap0 for 555 um between its pins, a
+detour that no placement estimate sees.
+
+The ECO stage therefore sizes the tree once more on sign-off's parasitics
+of the routed database. Its shift-mode session, before it judges any
+hold, gives each tree buffer whose output transition at the slow corner
+exceeds 0.22 ns the smallest larger size that brings it within 0.18 ns,
+or sg13g2_buf_16, in up to three passes, since a larger buffer loads its
+parent more. The nets keep their routes, so each swap is read with its
+extracted wire. The swaps are written at the head of the session's edit
+list, and the ECO stage makes them before its own repairs, so that both
+modes' hold is repaired on the resized tree. On pallene-21's routed
+database this took ten buffers up, clkbuf_1_0__f_core_clk from
+sg13g2_buf_4 to sg13g2_buf_16 (0.627 to 0.094 ns). A clock gate or pad
+output over the bound has no other size, and the session lists it.
 
 2. SRAM clock lead
 ==================
@@ -317,6 +332,21 @@ shifts the old one, so the chain heads need no delay cells. Fed straight
 from the pads, they needed about 4.5 ns of delay cells at the slow corner,
 which the functional 10 ns bound on scan data, counting the 4.5 ns input
 delay, could not also take (run pallene-5).
+
+scan_en reaches every SCE pin through one distribution from its pad, and
+holds only if that distribution is slower than the tree's insertion at
+each corner. Repaired pin by pin, that took a delay cell on each of 499
+SCE pins on pallene-17. The ECO stage's shift session, on sign-off's
+parasitics, therefore puts sg13g2_dlygate4sd3_1 cells ahead of the whole
+distribution at the pad, one a round, until every SCE pin holds by the
+session's margin of 0.1 ns at every corner; in shift mode the path has
+30 ns to spare for setup (input delay 10 ns, period 40 ns). On
+pallene-21's routed database two cells took SCE hold from -0.449 to
++0.170 ns, and the session then needed 185 delay cells on 175 pins. The
+same delay judged at the tree stage on the placement estimate
+(pallene-21: three cells, SCE hold +0.191 ns there) did not hold once
+extracted, since sign-off's parasitics read the clock tree about 0.5 ns
+slower, and 1,530 SCE pins took a cell each in the ECO stage after all.
 
 The tree stage also puts a buffer beside each group of register clock pins
 that lies more than 150 um from its leaf driver, grouped in tiles of

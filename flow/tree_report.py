@@ -24,8 +24,16 @@ BALANCE = re.compile(r"^delaybuf_|.*(_balance\d*_delay\d+|_clock\d*_delay\d+|_te
 # Hold repair names its cells holdN; the ECO stage's shift-mode delay cells,
 # placed from the shift session's 'delay' lines, are eco_delay_N, and the
 # tree stage's delay cells ahead of the scan enable's distribution are
-# scan_enable_delayN
+# scan_enable_delayN. The ECO stage's delay cells ahead of the scan
+# enable's distribution come from the shift session's 'buffer' lines, as
+# eco_buffer_N of a delay cell's master (its electrical buffers are
+# sg13g2_buf_*).
 HOLD = re.compile(r"^(hold\d+|eco_delay_\d+|scan_enable_delay\d+)$")
+SCAN_ENABLE_DELAY = re.compile(r"^eco_buffer_\d+$")
+
+
+def is_hold(name, master):
+    return bool(HOLD.match(name) or (SCAN_ENABLE_DELAY.match(name) and master.startswith("sg13g2_dlygate")))
 
 
 def read_block(path):
@@ -41,8 +49,8 @@ def cells(block, pattern):
     micron = 1.0 / block.getDbUnitsPerMicron()
     found = {}
     for inst in block.getInsts():
-        if pattern.match(inst.getName()):
-            master = inst.getMaster()
+        master = inst.getMaster()
+        if (pattern(inst.getName(), master.getName()) if callable(pattern) else pattern.match(inst.getName())):
             found[inst.getName()] = (master.getName(), master.getWidth() * master.getHeight() * micron * micron)
     return found
 
@@ -126,19 +134,19 @@ def main():
     previous = {}
     modes = Counter()
     for label, name in STAGES:
-        held = cells(blocks[name], HOLD)
+        held = cells(blocks[name], is_hold)
         added = [cell for cell in held if cell not in previous]
         removed = [cell for cell in previous if cell not in held]
         print(f"{label:28s} {len(added):6d} {len(removed):8d} {len(held):6d} "
               f"{sum(value for _, value in held.values()):10.0f}")
         for cell in added:
-            shift = label == "tree, shift repair" or cell.startswith("eco_delay_")
+            shift = label == "tree, shift repair" or cell.startswith(("eco_delay_", "eco_buffer_"))
             modes["shift" if shift else "func"] += 1
         previous = held
     kept = set(previous)
     print(f"added in functional mode {modes['func']}, in shift mode {modes['shift']}; "
           f"held at the end {len(kept)}, of them shift-mode delay cells of the ECO "
-          f"{sum(1 for cell in kept if cell.startswith('eco_delay_'))}")
+          f"{sum(1 for cell in kept if cell.startswith(('eco_delay_', 'eco_buffer_')))}")
 
     print()
     print("Clock nets and insertion delay at the slow corner, sign-off's extraction (clock_report.tcl)")
