@@ -55,6 +55,53 @@ def cells(block, pattern):
     return found
 
 
+def hold_endpoint_classes(block):
+    """Each hold cell of the block counted once, by the kind of pin that
+    its chain of hold cells ends at: an SRAM input, a port register's D
+    pin (receive, SPI and transmit ports), another register's D pin, a
+    scan pin, or another cell's input. A chain that ends at pins of two
+    kinds counts under 'several'. Antenna diodes are not pins here."""
+    held = {inst.getName(): inst for inst in block.getInsts()
+            if is_hold(inst.getName(), inst.getMaster().getName())}
+
+    def ends(inst, seen):
+        found = []
+        for output in inst.getITerms():
+            if not output.isOutputSignal() or output.getNet() is None:
+                continue
+            for load in output.getNet().getITerms():
+                if not load.isInputSignal():
+                    continue
+                name = load.getInst().getName()
+                if name in held:
+                    if name not in seen:
+                        seen.add(name)
+                        found += ends(load.getInst(), seen)
+                elif load.getInst().getMaster().getName() != "sg13g2_antennanp":
+                    found.append(load)
+        return found
+
+    def kind(iterm):
+        inst = iterm.getInst()
+        master = inst.getMaster()
+        pin = iterm.getMTerm().getName()
+        if master.getType() == "BLOCK":
+            return "SRAM input"
+        if pin in ("SCD", "SCE"):
+            return "scan pin"
+        if pin == "D":
+            if re.search(r"\.u_(rx|spi|tx)_port\.|^core_(tx|spi)", inst.getName()):
+                return "port register D"
+            return "other register D"
+        return "other cell input"
+
+    classes = Counter()
+    for inst in held.values():
+        kinds = {kind(iterm) for iterm in ends(inst, {inst.getName()})}
+        classes["several" if len(kinds) > 1 else (kinds.pop() if kinds else "no load")] += 1
+    return classes
+
+
 CLOCK_INPUTS = {"A", "CLK", "A0", "A1"}
 
 
@@ -147,6 +194,9 @@ def main():
     print(f"added in functional mode {modes['func']}, in shift mode {modes['shift']}; "
           f"held at the end {len(kept)}, of them shift-mode delay cells of the ECO "
           f"{sum(1 for cell in kept if cell.startswith(('eco_delay_', 'eco_buffer_')))}")
+    classes = hold_endpoint_classes(final)
+    print("hold cells of the ECO database by the pin that their chain ends at: " +
+          ", ".join(f"{kind} {count}" for kind, count in classes.most_common()))
 
     print()
     print("Clock nets and insertion delay at the slow corner, sign-off's extraction (clock_report.tcl)")

@@ -48,9 +48,10 @@ def name_of(block, key):
 
 
 def clock_arrival(lines, register):
-    """Time at the register's clock or gate pin in one half of a path"""
+    """Time at the register's clock or gate pin, or an SRAM's clock pin,
+    in one half of a path"""
     for line in lines:
-        match = re.search(r"(-?[0-9]+\.[0-9]+)\s+[v^]\s+(\S+)/(CLK|GATE|GATE_N) \(", line)
+        match = re.search(r"(-?[0-9]+\.[0-9]+)\s+[v^]\s+(\S+)/(CLK|GATE|GATE_N|A_CLK|B_CLK) \(", line)
         if match and match.group(2) == register:
             return float(match.group(1))
     return None
