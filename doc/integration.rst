@@ -99,8 +99,8 @@ die's lower-left corner.
 ============
 
 The table of this section was written from the final database of run
-pallene-16 (commit c31c978, release 1.0.1). It equals the table of run
-pallene-11 (release 1.0).
+pallene-23 (commit f1b9443, release 1.1). It equals the tables of runs
+pallene-16 (release 1.0.1) and pallene-11 (release 1.0).
 
 .. pad order begin
 
@@ -833,16 +833,17 @@ ordered by clock leaf after the clock tree is built, so that registers on
 one leaf follow one another, and their lengths differ by at most one flop.
 Lockup latches join a chain where it changes clock branch or reaches a
 register clocked later, and add no shift cycle. The chains are listed in the table
-below, with their lengths from the placement stage's scan report of run
-pallene-16 (commit c31c978, release 1.0.1).
+below, with their lengths from the tree stage's chain report
+(``5_scan_order.rpt``) of run pallene-23 (commit f1b9443, release 1.1),
+whose 21 lockup latches are not counted as flops.
 
 =====  ============  =====================  =============  ==========
 Chain  Scan input    Head latch             Scan output    Flops
 =====  ============  =====================  =============  ==========
 0      rx_data[0]    ``scan_head_latch_0``  tx_data[0]     1,199
 1      rx_data[1]    ``scan_head_latch_1``  tx_data[1]     1,199
-2      rx_data[2]    ``scan_head_latch_2``  tx_data[2]     1,198
-3      rx_data[3]    ``scan_head_latch_3``  tx_data[3]     1,199
+2      rx_data[2]    ``scan_head_latch_2``  tx_data[2]     1,199
+3      rx_data[3]    ``scan_head_latch_3``  tx_data[3]     1,198
 =====  ============  =====================  =============  ==========
 
 A bit applied to ``rx_data[i]`` enters chain i at the next rising edge of
@@ -951,9 +952,11 @@ document, section 3).
 ==============
 
 This section lists what the sign-off record of the release run leaves
-open. Release 1.0.1 (run pallene-16, commit c31c978) is not signed off:
-its sign-off verdict is ``SIGNOFF OPEN``, and the release run fails the
-one open row, since the release bars allow nothing open.
+open. Release 1.1 (run pallene-23, commit f1b9443) is not signed off:
+the sign-off verdict on its build, with the record renewed from that
+build, is ``SIGNOFF OPEN``, and the release run fails the one open row,
+since the release bars allow nothing open. Release 1.0.1 (run pallene-16,
+commit c31c978) had the same verdicts.
 
 * The sign-off command's routing check counts the 43 signal ports on the
   bond pads' TopMetal2 as wires above Metal5. No signal wire is routed
@@ -964,10 +967,12 @@ one open row, since the release bars allow nothing open.
   20 +- 2 dB, since band-edge leakage holds the floor at high SNR
   (``signoff/pending``). The chip bench, which compares the chip's outputs
   with the model's vectors, passes.
-* The clock tree misses the plan's figures: ``clk`` arrives 3.41 ns after
-  its pad at the slow corner on the mean, against 2.5 ns, and tree and
-  balance cells take 65,625 um2 against 37,350 um2. Timing, clock-pin slew
-  and the port registers' windows are met with this tree.
+* The clock tree misses two of the plan's figures: ``clk`` arrives
+  4.23 ns after its pad at the slow corner on the mean, against 2.5 ns,
+  and the design holds 908 hold cells against 637. Tree and balance cells
+  take 35,987 um2 (at most 37,350), and timing, clock-pin slew, every
+  clock net's transition (0.217 ns worst, against 0.3 ns) and the port
+  registers' windows are met with this tree.
 
 Release 1.0 (run pallene-11, commit 8cd5fc5) had the verdict
 ``SIGNOFF FAIL``: shift-mode hold at the fast corner, two SRAM address

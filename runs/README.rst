@@ -77,6 +77,10 @@ pallene-16    c31c978      eco          +0.297    0.000      +0.053     -       
 pallene-16    c31c978      sign-off     0.000     0.000      +0.034     -         0      38,280    692,901
 pallene-17    b6715e7      eco          -0.612    -1.756     +0.037     -         0      -         -
 pallene-17    b6715e7      sign-off     -0.690    -          +0.041     -         0      -         661,363
+pallene-21    f634ac0      eco          +0.297    0.000      +0.064     -         0      -         -
+pallene-21    f634ac0      sign-off     +0.077    0.000      +0.064     -         0      -         677,136
+pallene-23    f1b9443      eco          +0.398    0.000      +0.034     -         0      -         -
+pallene-23    f1b9443      sign-off     +0.198    0.000      +0.017     -         0      38,723    654,819
 ============  ===========  ===========  ========  =========  =========  ========  =====  ========  =========================
 
 The runs up to pallene-2g were made on the integration working tree while
@@ -120,6 +124,9 @@ Record                                 Subject
                                        tool row alone; release 1.0.1 and its release run
 ``pallene-17.rst``                     runs pallene-17 to pallene-22 on the sized clock tree
                                        and the chains by clock leaf, their misses and fixes
+``pallene-23.rst``                     clean run pallene-23: the tree sized again and the scan
+                                       enable delayed on sign-off's parasitics in the ECO
+                                       stage; the record renewed; release 1.1
 =====================================  =========================================================
 
 The placed layouts of runs pallene-2 and pallene-3 are in ``pallene-2/`` and
@@ -128,8 +135,8 @@ runs pallene-4, pallene-5, pallene-7 and pallene-8 in ``pallene-4/``,
 ``pallene-5/``, ``pallene-7/`` and ``pallene-8/`` (rendered by ``flow/snapshot.py`` from the final DEF).
 The final layout of run pallene-11 without filler and decap cells, with
 report excerpts, is in ``pallene-11/`` (``make picture``), and those of runs
-pallene-13, pallene-14 and pallene-16 in ``pallene-13/``, ``pallene-14/``
-and ``pallene-16/``. The eco
+pallene-13, pallene-14, pallene-16 and pallene-23 in ``pallene-13/``,
+``pallene-14/``, ``pallene-16/`` and ``pallene-23/``. The eco
 row gives the stage's own slack on the platform's nominal extraction with
 both corners loaded; the sign-off row gives sign-off's slack, one corner at
 a time, and its DRC figure counts the Metal2 width and spacing markers,

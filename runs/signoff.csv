@@ -5,16 +5,16 @@ pallene,bench_latency_cycles,16
 pallene,bench_prs_cycles,26282
 pallene,bench_tap_end_ns,578005
 pallene,bench_tap_start_ns,558545
-pallene,cell_area_um2,686212
+pallene,cell_area_um2,654819
 pallene,core_area_um2,4.37495e+06
 pallene,die_area_um2,8.41279e+06
-pallene,excepted_endpoints,11584
+pallene,excepted_endpoints,11594
 pallene,exceptions,33
-pallene,hold_slack_ns,0.063052
+pallene,hold_slack_ns,0.01676
 pallene,max_delays_ns,18
 pallene,period_ns,10
-pallene,power_mw,110.929
+pallene,power_mw,104.574
 pallene,setup_slack_ns,0
 pallene,synth_cells,29569
-pallene,timed_endpoints,28048
-pallene,wire_length_um,2.37079e+06
+pallene,timed_endpoints,27889
+pallene,wire_length_um,2.44693e+06

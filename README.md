@@ -12,10 +12,11 @@ decision-directed path refines every carrier's estimate from each data
 symbol. The chip has a 61-pad ring, about 32,000 standard cells and nine
 SRAM macros.
 
-![Final layout of run pallene-16, without filler cells](runs/pallene-16/final.png)
+![Final layout of run pallene-23, without filler cells](runs/pallene-23/final.png)
 
-The picture shows the final layout of run pallene-16 (commit c31c978,
-`make picture`: the final database without its filler and decap cells).
+The picture shows the final layout of run pallene-23 (commit f1b9443,
+`make picture`: the final database without its filler and decap cells),
+which release 1.1 ships.
 The transform banks and twiddle table stand along the north edge, the
 tap-state banks in the middle and the estimate and previous-carrier banks
 along the south edge, with the upper logic band between the first two rows
@@ -25,15 +26,18 @@ and the 61 pads with their bond pads surround the core.
 
 ## Status
 
-The latest clean run, pallene-16 (one `make signoff` on a fresh clone of
-commit c31c978 from an empty build folder, record `runs/pallene-16.rst`),
-ends with **SIGNOFF OPEN**. 29 checks pass, and the one open item is the
-routing tool row. Every slack item (setup and hold, both modes, every
-corner), electrical, drc, lvs, antenna, clocks, IR, gatesim, the die-area
-goal and the record pass. So does every own check on the final layout,
-the strict antenna check among them, and `make signoff` exits with status
-0. Pallene-15 (commit 1fd65d0, without the SRAM input diodes) gave the
-same verdict, but failed the strict antenna check on two SRAM input gates.
+The latest clean run, pallene-23 (one `make signoff` on a fresh clone of
+commit f1b9443 from an empty build folder, record `runs/pallene-23.rst`),
+is release 1.1. Its own sign-off ended **SIGNOFF FAIL** on the record
+alone, whose figures the sized clock tree moved, with 28 checks passing
+and the routing tool row open. The record (`runs/signoff.csv`) was then
+renewed from pallene-23's build alone with `signoff run --record`, whose
+verdict on the same build is **SIGNOFF OPEN**: 28 checks pass, and the
+one open item is the routing tool row. Every slack item (setup and hold,
+both modes, every corner), electrical, drc, lvs, antenna, clocks, IR,
+gatesim and the die-area goal pass, and so does every own check on the
+final layout, the strict antenna check and the shift simulation of the
+final netlist among them.
 
 The design is **not signed off**: only SIGNOFF PASS is, and the open items
 are these:
@@ -41,113 +45,112 @@ are these:
 - the sign-off command's routing check, which counts the 43 signal ports
   on the bond pads' TopMetal2 as wires above Metal5 (tool row in
   `signoff/pending`; the floorplan check's routing item stands in);
-- the clock-tree figures of the plan: clk mean 3.41 ns at the slow corner
-  against 2.5 ns, tree and balance cells 65,625 um2 against 37,350 um2,
-  and 1,453 hold cells against 637, of which 975 are shift-mode delay
-  cells. Three attempts are named in `runs/tree-trials.rst`.
+- the reference model's property check of the noise floor's step
+  (`model-snr_step_floor_follows`);
+- two clock-tree figures: 908 hold cells against at most 637, and clk's
+  mean insertion delay of 4.23 ns at the slow corner against the plan's
+  2.5 ns.
 
-## Clock tree and scan work after release 1.0.1
+## Clock tree and scan work since release 1.0.1
 
-Release 1.0.1 is the current release. The clock tree sized for its loads
-and the scan chains ordered by clock leaf (tree trials record, section 5;
-clock tree document, sections 1.3 and 4) have run as clean runs
-pallene-17 and pallene-21, recorded in `runs/pallene-17.rst`. Neither is
-signed off or released. Pallene-17 ended **SIGNOFF FAIL** on slack (SPI
-input setup, -0.690 ns), clocks (one transmit register 0.502 ns ahead of
-clk's mean against 0.5 ns) and record, and its strict antenna check
-failed on three gates. Pallene-21, with the SPI lag, the ECO stage's
-diodes and a scan-enable delay at the tree stage, ended **SIGNOFF FAIL**
-on the record alone, whose figures the tree moved, with slack, clocks,
-electrical, drc, lvs and the strict antenna check passing; its scan-enable
-delay raised the shift-mode delay cells, and it was taken out again
-(eb4d550). Release 1.1 needs a clean run of the current commit, the record
-renewed from its build, and the fixes below. The figures, set beside
-pallene-16's, are given in the table below.
+The clock tree is sized for its loads, the chains are ordered by clock
+leaf after the tree (clock tree document, sections 1.3 and 4), and the
+ECO stage sizes the tree again and delays the scan enable at its pad on
+sign-off's parasitics of the routed database. Runs pallene-17 and
+pallene-21 are recorded in `runs/pallene-17.rst`, and pallene-23 in
+`runs/pallene-23.rst`. Each figure below was measured on the run's sign-off
+and `make tree-report`, and set beside pallene-16's.
 
-| Figure | pallene-16 | Target | pallene-17 (b6715e7) | pallene-21 (f634ac0) |
-|---|---|---|---|---|
-| Tree buffers and balance cells, um2 | 65,625 | at most 37,350 | 35,787 (met) | 35,796 (met) |
-| Clock power, tap-pass window | 15.06 mW | at most 10.5 mW | 8.60 mW (met) | 8.60 mW (met) |
-| Shift-mode delay cells | 975 | at most 250 | 695 (not met: 499 on scan enables, 5 on scan links) | 1,644 (not met: 1,530 SCE pins) |
-| Hold cells, all stages | 1,453 | at most 637 | 1,376 (not met) | 2,329 (not met) |
-| Worst clock-net slew, slow corner | 0.82 ns | at most 0.30 ns | 0.654 ns (not met, 2 drivers) | 0.617 ns (not met, 2 drivers) |
-| Cell area of the final database | 692,901 um2 | reported | 661,363 um2 | 677,136 um2 |
-| clk mean insertion delay, slow corner | 3.41 ns | reported | 4.56 ns at sign-off, span 3.10 ns over all 4,795 registers | 4.51 ns at sign-off, span 3.67 ns |
-| Sign-off verdict | OPEN (routing) | OPEN (routing) | FAIL: slack, clocks, record | FAIL: record alone (figures moved); routing open |
+| Figure | pallene-16 (c31c978) | Target | pallene-17 (b6715e7) | pallene-21 (f634ac0) | pallene-23 (f1b9443), release 1.1 |
+|---|---|---|---|---|---|
+| Tree buffers and balance cells, um2 | 65,625 | at most 37,350 | 35,787 | 35,796 | 35,987 (met) |
+| Clock power, tap-pass window | 15.06 mW of 111.01 | at most 10.5 mW | 8.60 mW | 8.60 mW | 8.60 mW of 104.57 (met) |
+| Shift-mode delay cells | 975 | at most 250 | 695 | 1,644 | 222 (met) |
+| Hold cells, all stages | 1,453 | at most 637 | 1,376 | 2,329 | 908 (**not met**) |
+| Worst clock-net slew, slow corner, gate and pad outputs included | 0.82 ns | at most 0.30 ns | 0.654 ns | 0.617 ns | 0.217 ns (met) |
+| Cell area of the final database | 692,901 um2 | reported | 661,363 um2 | 677,136 um2 | 654,819 um2 |
+| clk mean insertion delay and span, slow corner | 3.41 ns | reported | 4.56 ns, span 3.10 ns | 4.51 ns, span 3.67 ns | 4.23 ns, span 3.62 ns over 4,795 registers (0.999 ns in shift mode) |
+| Sign-off verdict | OPEN (routing) | OPEN (routing) | FAIL: slack, clocks, record | FAIL: record (figures moved) | FAIL: record (figures moved); OPEN (routing) once renewed |
 
-The causes and the next steps, from the records of these runs:
+The hold-cell target is missed after three attempts: the chains ordered by
+clock leaf (pallene-17, 1,376), the scan enable delayed at the tree stage
+(pallene-21, 2,329) and in the ECO stage (pallene-23, 908). On pallene-23,
+709 hold cells already stand before the ECO stage (391 from the tree
+stage's functional repair, 100 from its shift repair, 218 from routing),
+more than the target. By the pin that each cell's chain ends at, 348 end
+at other cells' inputs, 262 at register D pins, 144 at the port registers
+and 134 at SRAM inputs. The next step is to treat those functional holds
+at the tree stage, keeping every hold margin. The clk mean rose from
+3.41 ns to 4.23 ns with the smaller tree buffers and the balance behind
+them; the issue reports it, and the plan's 2.5 ns stays unmet.
 
-- The tree is sized on the placement estimate, and one sized branch net
-  carried 115 fF there and 360 fF on sign-off's extraction (0.654 ns).
-  Neither sign-off's electrical check nor OpenSTA's slew check applies
-  the constraints' clock-path bound, so only the tree report shows it.
-  The next step is a clock-net transition repair in the ECO stage, on
-  sign-off's parasitics.
-- The scan links hold now (5 pins with delay cells, against 307), but
-  the scan enable's hold grows with the later sized tree. A delay once
-  ahead of the scan enable's distribution, judged at the tree stage on
-  the placement estimate, made it worse on pallene-21 (1,530 SCE pins) and
-  was taken out again; the next step judges it in the ECO stage's shift
-  session on sign-off's parasitics.
-- The transmit register's clock moved 0.5 ns between the tree stage and
-  sign-off; the port-window correction needs sign-off's parasitics too.
+The fast-corner hold margin is thinner than pallene-16's: +0.017 ns in
+both modes at an SRAM data input, against +0.070 ns functional and
++0.034 ns shift.
 
 ## Targets
 
 The targets are compared with the measured results in the table below.
-Every layout figure is from run pallene-16, one `make signoff` on a fresh
-clone of commit c31c978 from an empty build folder (record
-`runs/pallene-16.rst`), whose sign-off verdict is **SIGNOFF OPEN** on the
-routing tool row alone.
+Every layout figure is from run pallene-23, one `make signoff` on a fresh
+clone of commit f1b9443 from an empty build folder (record
+`runs/pallene-23.rst`). Its sign-off verdict is **SIGNOFF FAIL** on the
+record alone, and **SIGNOFF OPEN** on the routing tool row once the
+record is renewed from its build.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at the slow corner with OCV | 10 ns | func +0.213 ns; typical +0.596 ns, fast +0.811 ns; shift mode 0.000 ns where the head latches borrow | pallene-16, c31c978 |
-| Hold at the slow and fast corners | met | func +0.229 ns slow, +0.070 ns fast; shift +0.144 ns slow, +0.034 ns fast | pallene-16, c31c978 |
-| Reference symbol processing | at most 30,000 cycles | 26,282 cycles (bench_prs_cycles) | pallene-16, c31c978 |
-| Carrier in to estimate out | at most 24 cycles | 16 cycles (bench_latency_cycles) | pallene-16, c31c978 |
-| Placed standard cells | about 32,000 | 32,763 at placement, ECHO_ENTRIES = 16 (38,280 on the final database) | pallene-16, c31c978 |
-| Utilization | 52% at freeze | 52.06% at placement (own check, 51.5 to 52.5%); 54.62% on the final database, of which tree buffers about 55,800 um2, balance cells about 9,800 um2, hold cells 21,161 um2 and spare cells 12,040 um2 | pallene-16, c31c978 |
-| Core aspect ratio | 1.0 to 1.2 | 1.132 (2,225.76 x 1,965.60 um) | pallene-16, c31c978 |
-| Die area | at most 8,425,000 um2 (goal at freeze) | 8,412,789 um2 (3,032.16 x 2,774.52 um), goal met | pallene-16, c31c978 |
-| Pads | 61 | 61 in the pad order of the final database | pallene-16, c31c978 |
-| Scan chains | 4, intact after reordering | 4 chains of 1,198 to 1,199 flops; shift simulation of the final netlist intact on all four (own check) | pallene-16, c31c978 |
-| Memory BIST on nine macros | passes on the final netlist | gatesim passed all 24 runs, bist included, on the synthesized and final netlists | pallene-16, c31c978 |
-| Four-state reset check | no control output unknown | 5 of 5 outputs known after reset (own check) | pallene-16, c31c978 |
-| Sign-off function checks | lock, design, bench, coverage, mutants pass | pass: bench 17 of 17 items, lines 98.5%, branches 97.7%, mutants 86.7% | pallene-16, c31c978 |
-| Clock-domain crossings | every crossing listed, every path bounded | crossings 13 of 13, constrained 19 of 19 | pallene-16, c31c978 |
-| Static IR drop | at most 1.6% at the peak workload | 0.55% (6.63 mV) in the tap-pass window at 111.01 mW; 0.56% (6.67 mV) in the transform window at 127.99 mW | pallene-16, c31c978 |
-| Current density | under 70% of the LEF's DC limit | worst 23.9% of the LEF's DC limit (34.2% of the 70% bar; VDD Metal1, tap-pass window), own check | pallene-16, c31c978 |
-| Slew, capacitance, fanout | Liberty and SDC limits | electrical 19 of 19 items pass; the 21 pad pins that face the board are judged under the pad rules | pallene-16, c31c978 |
-| Clock-pin slew | at most 150 ps at typical | 95 ps worst | pallene-16, c31c978 |
-| Port registers at the clock's mean | within their window | every port register inside, worst clk port register 0.139 ns from the mean at the slow corner | pallene-16, c31c978 |
-| Decap | at least half of free row area | 55.1% (own check) | pallene-16, c31c978 |
-| Spare cells | about 2%, within 150 um | 1.77% of cell area in 84 groups; farthest cell 134.0 um from a spare cell (own check) | pallene-16, c31c978 |
-| Antenna | zero | sign-off's antenna check passes, and the strict own check on the GDS finds 0 items (791 diodes at the SRAM inputs) | pallene-16, c31c978 |
-| Clock tree (the plan's tree figures) | clk mean under 2.5 ns at the slow corner; tree and balance cells at most 37,350 um2; at most 637 hold cells | **not met**: 3.41 ns; 65,625 um2; 1,453 hold cells (975 of them shift-mode delay cells); three attempts in `runs/tree-trials.rst` | pallene-16, c31c978 |
-| Routing | no violation | 0 router violations; sign-off's routing check has no marker but the ports on TopMetal2 (tool row) | pallene-16, c31c978 |
-| DRC | zero, no waivers | 0 (drc 3 of 3) | pallene-16, c31c978 |
-| LVS | clean, no waivers | 27 of 27 items pass | pallene-16, c31c978 |
-| Hand-off views | each read back | GDS, LEF, Liberty at three corners, netlists, SPEF and SDC all read back, 0 failed | pallene-16, c31c978 |
+| Core clock, setup at the slow corner with OCV | 10 ns | func +0.198 ns; typical +0.714 ns, fast +0.907 ns; shift mode 0.000 ns where the head latches borrow | pallene-23, f1b9443 |
+| Hold at the slow and fast corners | met | func +0.159 ns slow, +0.017 ns fast; shift +0.159 ns slow, +0.017 ns fast | pallene-23, f1b9443 |
+| Reference symbol processing | at most 30,000 cycles | 26,282 cycles (bench_prs_cycles) | pallene-23, f1b9443 |
+| Carrier in to estimate out | at most 24 cycles | 16 cycles (bench_latency_cycles) | pallene-23, f1b9443 |
+| Placed standard cells | about 32,000 | 32,763 at placement, ECHO_ENTRIES = 16 (38,723 on the final database) | pallene-23, f1b9443 |
+| Utilization | 52% at freeze | 52.06% at placement (own check, 51.5 to 52.5%); 53.75% on the final database, of which tree buffers 17,230 um2, balance cells 18,757 um2, hold cells 11,231 um2 and spare cells 12,757 um2 | pallene-23, f1b9443 |
+| Core aspect ratio | 1.0 to 1.2 | 1.132 (2,225.76 x 1,965.60 um) | pallene-23, f1b9443 |
+| Die area | at most 8,425,000 um2 (goal at freeze) | 8,412,789 um2 (3,032.16 x 2,774.52 um), goal met | pallene-23, f1b9443 |
+| Pads | 61 | 61 in the pad order of the final database | pallene-23, f1b9443 |
+| Scan chains | 4, intact after reordering | 4 chains of 1,198 to 1,199 flops, ordered by clock leaf with 21 lockup latches; shift simulation of the final netlist intact on all four (own check) | pallene-23, f1b9443 |
+| Memory BIST on nine macros | passes on the final netlist | gatesim passed all 24 runs, bist included, on the synthesized and final netlists | pallene-23, f1b9443 |
+| Four-state reset check | no control output unknown | 5 of 5 outputs known after reset (own check) | pallene-23, f1b9443 |
+| Sign-off function checks | lock, design, bench, coverage, mutants pass | pass: bench 17 of 17 items, lines 98.5%, branches 97.7%, mutants 86.7% | pallene-23, f1b9443 |
+| Clock-domain crossings | every crossing listed, every path bounded | crossings 13 of 13, constrained 19 of 19 | pallene-23, f1b9443 |
+| Static IR drop | at most 1.6% at the peak workload | 0.49% (5.92 mV) in the tap-pass window at 104.57 mW; 0.53% (6.34 mV) in the transform window at 122.50 mW | pallene-23, f1b9443 |
+| Current density | under 70% of the LEF's DC limit | worst 18.3% of the LEF's DC limit (26.2% of the 70% bar; VSS Metal1, tap-pass window), own check | pallene-23, f1b9443 |
+| Slew, capacitance, fanout | Liberty and SDC limits | electrical 19 of 19 items pass; the 21 pad pins that face the board are judged under the pad rules | pallene-23, f1b9443 |
+| Clock-pin slew | at most 150 ps at typical | 93.9 ps worst | pallene-23, f1b9443 |
+| Clock-net transition | at most 0.3 ns (constraints, clock paths) | 0.217 ns worst at the slow corner on sign-off's extraction, both modes (tree report; no sign-off check reads this bound) | pallene-23, f1b9443 |
+| Port registers at the clock's mean | within their window | every port register inside, worst clk port register 0.125 ns from the mean at the slow corner | pallene-23, f1b9443 |
+| Decap | at least half of free row area | 57.3% (own check) | pallene-23, f1b9443 |
+| Spare cells | about 2%, within 150 um | 1.99% of cell area in 91 groups; farthest cell 133.6 um from a spare cell (own check) | pallene-23, f1b9443 |
+| Antenna | zero | sign-off's antenna check passes, and the strict own check on the GDS finds 0 items | pallene-23, f1b9443 |
+| Clock tree (the plan's tree figures) | clk mean under 2.5 ns at the slow corner; tree and balance cells at most 37,350 um2; at most 637 hold cells | tree and balance cells 35,987 um2 (met); **not met**: clk mean 4.23 ns, 908 hold cells (section above) | pallene-23, f1b9443 |
+| Routing | no violation | 0 router violations; sign-off's routing check has no marker but the ports on TopMetal2 (tool row) | pallene-23, f1b9443 |
+| DRC | zero, no waivers | 0 (drc 3 of 3) | pallene-23, f1b9443 |
+| LVS | clean, no waivers | 27 of 27 items pass | pallene-23, f1b9443 |
+| Hand-off views | each read back | GDS, LEF, Liberty at three corners, netlists, SPEF and SDC all read back, 0 failed | pallene-23, f1b9443 |
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 (tag `release-1.0.1`) ships the layout of clean run
-pallene-16: one `make signoff` on a fresh clone of commit c31c978 from an
-empty build folder, which also built the hand-off views and read each of
-them back (0 failed). The tagged commit adds records, the checklist's
-strict antenna row and two report scripts; its build inputs (RTL,
-constraints and every stage script) equal c31c978's, so `make` from it
-rebuilds the same layout. `signoff run signoff/pallene.toml --release` ran
-on pallene-16's build (`runs/pallene-16/release.txt`).
+Release 1.1 (tag `release-1.1`) ships the layout of clean run pallene-23:
+one `make signoff` on a fresh clone of commit f1b9443 from an empty build
+folder, which also built the hand-off views and read each of them back
+(0 failed). The tagged commit adds the run's records and report-script
+changes (the tree report's count of the scan enable's delay cells and its
+hold cells by end pin, the worst-path excerpt's SRAM clock pins); its
+build inputs (RTL, constraints and every stage script) equal f1b9443's,
+so `make` from it rebuilds the same layout.
 
-- Sign-off verdict of pallene-16: **SIGNOFF OPEN**, 29 checks passed, the
-  routing tool row open.
-- Release run: **SIGNOFF FAIL**, 29 checks passed and routing failed, on
-  the same 43 port nets, since the release bars allow nothing open. Its
-  103 figures equal the sign-off run's but the simulation's run time.
+- Sign-off of pallene-23 in `make signoff`: **SIGNOFF FAIL**, 28 checks
+  passed, the record failed on the figures that the tree moved, routing
+  open (`runs/pallene-23/signoff.txt`).
+- Record renewed from pallene-23's build alone (`signoff run --record`):
+  **SIGNOFF OPEN**, 28 passed, routing open (`runs/pallene-23/record.txt`).
+- Release run (`signoff run signoff/pallene.toml --release`) on the same
+  build: **SIGNOFF FAIL**, 29 checks passed (the record among them, 21 of
+  21 against the renewed record) and routing failed on the same 43 port
+  nets, since the release bars allow nothing open
+  (`runs/pallene-23/release.txt`).
 
-**Nothing is signed off**: only SIGNOFF PASS is. Open at release 1.0.1:
+**Nothing is signed off**: only SIGNOFF PASS is. Open at release 1.1:
 
 - the sign-off command's routing check, which counts the 43 signal ports
   on the bond pads' TopMetal2 as wires above Metal5 (tool row
@@ -155,21 +158,29 @@ on pallene-16's build (`runs/pallene-16/release.txt`).
   routed above Metal5, and the floorplan check's routing item stands in);
 - the reference model's property check of the noise floor's step
   (`model-snr_step_floor_follows`, 17.0 dB against 20 +- 2 dB);
-- the plan's clock-tree figures (clk mean 3.41 ns against 2.5 ns, tree
-  and balance cells 65,625 um2 against 37,350 um2, 1,453 hold cells
-  against 637).
+- the tree figures not met: 908 hold cells against 637, and clk's mean of
+  4.23 ns against the plan's 2.5 ns.
 
-The checklist record (`doc/checklist.rst`), the pad order and open items
-of the integration notes (`doc/integration.rst`), the report excerpts in
-`runs/pallene-16/` and the worst setup and hold paths of each mode with
-their clock arrivals (`runs/pallene-16/paths.txt`, `make paths`) come from
-pallene-16's build.
+The checklist record (`doc/checklist.rst`), the pad order, chain table and
+open items of the integration notes (`doc/integration.rst`), the report
+excerpts in `runs/pallene-23/` and the worst setup and hold paths of each
+mode with their clock arrivals (`runs/pallene-23/paths.txt`, `make paths`)
+come from pallene-23's build.
 
 To rebuild, clone the repository at the tag, link `build/` to an empty
 folder and run `make signoff` (about 1 hour 40 minutes on 15 cores, with
 the thread counts pinned in the flow), then `signoff run
 signoff/pallene.toml --release --out build/signoff/release`. The views are
 in `build/pallene/views/`.
+
+### Release 1.0.1
+
+Release 1.0.1 (tag `release-1.0.1`) shipped clean run pallene-16 (commit
+c31c978, record `runs/pallene-16.rst`), whose sign-off verdict was
+**SIGNOFF OPEN** with 29 checks passed and the routing tool row open; its
+release run ended **SIGNOFF FAIL** on that row alone. Its clock tree took
+65,625 um2 of tree and balance cells, 15.06 mW of clock power and 1,453
+hold cells.
 
 ### Release 1.0
 
@@ -203,8 +214,8 @@ counts the 43 signal ports as nets above Metal5, because they sit on the
 kit's bond pads on TopMetal2, although no signal wire is routed above
 Metal5. The floorplan check's routing item on the final database stands
 in for it (`signoff/pending`, row `pallene:routing:top_layer`). It was
-tried again with signoff 1.6d on pallene-6 to pallene-17 and on the release
-run of release 1.0.1.
+tried again with signoff 1.6d on pallene-6 to pallene-23 and on the release
+runs of releases 1.0.1 and 1.1.
 
 ## Repository
 
