@@ -173,9 +173,14 @@ set_clock_latency, so the lead is built in four steps:
    0.08 ns of the target.
 
 The lead at both corners is listed for every macro in
-``build/pallene/5_cts.rpt``. Since every delay of the tree scales with the
-corner, the lead at the fast corner is about half of that at the slow one,
-which matches the smaller hold time there.
+``build/pallene/5_cts.rpt``. The lead at the fast corner is about a third
+of that at the slow one: 0.159 to 0.252 ns on run pallene-23, against
+0.548 to 0.685 ns. That is less than the macros' hold time there (0.19 to
+0.39 ns at the pins' data edges) with the 0.05 ns hold uncertainty and the
+0.1 ns repair margin on top, so hold repair puts a delay cell ahead of each
+SRAM input that a register's clock to output does not cover: about half
+of the functional hold cells of the tree and routing stages (record of
+the hold cells of the sized tree, sections 1 and 2).
 
 3. Ports
 ========

@@ -969,7 +969,10 @@ commit c31c978) had the same verdicts.
   with the model's vectors, passes.
 * The clock tree misses two of the plan's figures: ``clk`` arrives
   4.23 ns after its pad at the slow corner on the mean, against 2.5 ns,
-  and the design holds 908 hold cells against 637. Tree and balance cells
+  and the design holds 908 hold cells against 637. About half of the
+  functional ones stand ahead of SRAM inputs, which the macros' early
+  clock, about 0.2 ns at the fast corner, does not cover (record of the
+  hold cells of the sized tree). Tree and balance cells
   take 35,987 um2 (at most 37,350), and timing, clock-pin slew, every
   clock net's transition (0.217 ns worst, against 0.3 ns) and the port
   registers' windows are met with this tree.

@@ -81,6 +81,8 @@ pallene-21    f634ac0      eco          +0.297    0.000      +0.064     -       
 pallene-21    f634ac0      sign-off     +0.077    0.000      +0.064     -         0      -         677,136
 pallene-23    f1b9443      eco          +0.398    0.000      +0.034     -         0      -         -
 pallene-23    f1b9443      sign-off     +0.198    0.000      +0.017     -         0      38,723    654,819
+pallene-24    8c7cc58      eco          +0.094    0.000      -0.018     -         0      -         -
+pallene-24    8c7cc58      sign-off     -0.007    -0.007     +0.002     -         0      -         651,540
 ============  ===========  ===========  ========  =========  =========  ========  =====  ========  =========================
 
 The runs up to pallene-2g were made on the integration working tree while
@@ -127,6 +129,9 @@ Record                                 Subject
 ``pallene-23.rst``                     clean run pallene-23: the tree sized again and the scan
                                        enable delayed on sign-off's parasitics in the ECO
                                        stage; the record renewed; release 1.1
+``hold-cells.rst``                     where pallene-23's hold cells go, the SRAM lead at the
+                                       fast corner, and trials of slow edges and a longer
+                                       lead, run pallene-24 among them (not adopted)
 =====================================  =========================================================
 
 The placed layouts of runs pallene-2 and pallene-3 are in ``pallene-2/`` and

@@ -47,8 +47,10 @@ are these:
   `signoff/pending`; the floorplan check's routing item stands in);
 - the reference model's property check of the noise floor's step
   (`model-snr_step_floor_follows`);
-- two clock-tree figures: 908 hold cells against at most 637, and clk's
-  mean insertion delay of 4.23 ns at the slow corner against the plan's
+- two clock-tree figures: 908 hold cells against at most 637, about half
+  of the functional ones at SRAM inputs that the plan's lead does not
+  cover at the fast corner (`runs/hold-cells.rst`), and clk's mean
+  insertion delay of 4.23 ns at the slow corner against the plan's
   2.5 ns.
 
 ## Clock tree and scan work since release 1.0.1
@@ -79,10 +81,23 @@ clock leaf (pallene-17, 1,376), the scan enable delayed at the tree stage
 stage's functional repair, 100 from its shift repair, 218 from routing),
 more than the target. By the pin that each cell's chain ends at, 348 end
 at other cells' inputs, 262 at register D pins, 144 at the port registers
-and 134 at SRAM inputs. The next step is to treat those functional holds
-at the tree stage, keeping every hold margin. The clk mean rose from
+and 134 at SRAM inputs.
+
+A probe of pallene-23's databases (`runs/hold-cells.rst`) finds the cause
+of the functional ones: at least 209 of the tree stage's 391 cells and 100
+of the routing stage's 218 hold an SRAM input, directly or through the
+gate ahead of it. The plan's SRAM lead of about 0.6 ns at the slow corner
+is 0.159 to 0.252 ns at the fast corner, less than the macros' hold time
+there (0.19 to 0.39 ns at the pins) with the 0.05 ns uncertainty and the
+0.1 ns margin on top. Two trials, neither taken into the flow, measured
+what changes at that cause would save: slow edges at the SRAM inputs, at
+most 22 cells at the tree stage; and a 0.9 ns lead, run through the whole
+flow as trial run pallene-24 (branch `trial-sram-lead`, commit 8c7cc58),
+712 cells in all, still over the target, with a sign-off that failed on
+setup (-0.007 ns), one SRAM pin's slew and the strict antenna check. The
+lead is the plan's, and stays at about 0.6 ns. The clk mean rose from
 3.41 ns to 4.23 ns with the smaller tree buffers and the balance behind
-them; the issue reports it, and the plan's 2.5 ns stays unmet.
+them, and the plan's 2.5 ns stays unmet.
 
 The fast-corner hold margin is thinner than pallene-16's: +0.017 ns in
 both modes at an SRAM data input, against +0.070 ns functional and
@@ -214,8 +229,10 @@ counts the 43 signal ports as nets above Metal5, because they sit on the
 kit's bond pads on TopMetal2, although no signal wire is routed above
 Metal5. The floorplan check's routing item on the final database stands
 in for it (`signoff/pending`, row `pallene:routing:top_layer`). It was
-tried again with signoff 1.6d on pallene-6 to pallene-23 and on the release
-runs of releases 1.0.1 and 1.1.
+tried again with signoff 1.6d on pallene-6 to pallene-24 and on the release
+runs of releases 1.0.1 and 1.1, and once more with `--only routing` on
+pallene-23's build after the command's guide was revised: the same 43
+nets each time.
 
 ## Repository
 
