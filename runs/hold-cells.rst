@@ -174,15 +174,16 @@ back with 0 failed, and every own check of ``check-final`` passed.
 - The functional hold cells of the sized tree follow from the plan's SRAM
   lead: the lead of about 0.6 ns at the slow corner is about 0.2 ns at
   the fast corner, less than the macros' hold time there with the
-  uncertainty and the margin on top, so some 300 SRAM inputs take a delay
-  cell each in the tree and routing stages. The specification's reason
-  for the lead counts the slow corner's address hold (0.85 ns) against a
-  register's clock to output; the fast corner's 0.34 ns, which the lead
-  does not cover there, is left to hold repair.
+  uncertainty and the margin on top, so that 309 hold cells of the tree
+  and routing stages hold an SRAM input. The specification sets
+  the lead from the address hold times at both corners (0.85 and
+  0.34 ns) against a register's clock to output, but a lead set at the
+  slow corner shrinks to about a third at the fast one, and the rest
+  falls to hold repair.
 - Neither trial meets the target of 637. Slow edges at the SRAM inputs
   save at most 22 cells. A 0.9 ns lead saves 196 cells, to 712, and its
-  first run fails sign-off on setup, a macro pin's slew and the strict
-  antenna check; a 1.2 ns lead saves 257 cells at the tree stage alone
+  first run fails sign-off on setup and a macro pin's slew, and the
+  strict antenna check; a 1.2 ns lead saves 257 cells at the tree stage alone
   and was not run further. Every margin stayed as it is in both trials.
 - Nothing of either trial is taken into the flow. The hold-cell target
   stays missed with pallene-23's 908 cells. A longer lead is a change of

@@ -93,9 +93,9 @@ there (0.19 to 0.39 ns at the pins) with the 0.05 ns uncertainty and the
 what changes at that cause would save: slow edges at the SRAM inputs, at
 most 22 cells at the tree stage; and a 0.9 ns lead, run through the whole
 flow as trial run pallene-24 (branch `trial-sram-lead`, commit 8c7cc58),
-712 cells in all, still over the target, with a sign-off that failed on
-setup (-0.007 ns), one SRAM pin's slew and the strict antenna check. The
-lead is the plan's, and stays at about 0.6 ns. The clk mean rose from
+712 cells in all, still over the target; its sign-off failed on setup
+(-0.007 ns) and one SRAM pin's slew, and the strict antenna check found 20
+items. The lead is the plan's, and stays at about 0.6 ns. The clk mean rose from
 3.41 ns to 4.23 ns with the smaller tree buffers and the balance behind
 them, and the plan's 2.5 ns stays unmet.
 
