@@ -33,6 +33,17 @@ define run_stage
 	@touch $@
 endef
 
+# The same, in another build folder
+define run_stage_in
+	@mkdir -p $(1)/logs
+	@start=$$(date +%s); \
+	( $(3) ) > $(1)/logs/$(2).log 2>&1; status=$$?; \
+	echo "$(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(1)/logs/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(1)/logs/$(2).log; exit $$status; fi
+	@rm -f $(1)/$(2).*.done
+	@touch $@
+endef
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -90,6 +101,34 @@ $(BUILD)/final.$(FINAL_ID).done: $(BUILD)/eco.$(ECO_ID).done
 	    PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
 	    klayout -zz -n sg13g2 -r flow/finish.py)
 
+
+# ----------------------------------------------------------------------------
+# Metal-only change eco1 (release 1.2)
+# ----------------------------------------------------------------------------
+
+# The change is a patch to a copy of the RTL and bench, in the ECO's own
+# build folder, so that the frozen sources keep rebuilding release 1.1.
+# The copy is synthesized for the equivalence check.
+ECO1_BUILD ?= build/pallene-eco1
+ECO1_SRC   := $(ECO1_BUILD)/src
+ECO1_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/eco1/design.json"))["files"]))')
+
+ECO1_SRC_ID   := $(call stamp,,eco/eco1/eco1.patch $(sort $(wildcard rtl/*.sv tb/*.sv)))
+ECO1_SYNTH_ID := $(call stamp,$(ECO1_SRC_ID),flow/synth.tcl)
+
+.PHONY: eco1-src eco1-synth
+
+eco1-src: $(ECO1_BUILD)/src.$(ECO1_SRC_ID).done
+eco1-synth: $(ECO1_BUILD)/synth.$(ECO1_SYNTH_ID).done
+
+$(ECO1_BUILD)/src.$(ECO1_SRC_ID).done:
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC) && cp -r rtl tb $(ECO1_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < eco/eco1/eco1.patch
+	rm -f $(ECO1_BUILD)/src.*.done && touch $@
+
+$(ECO1_BUILD)/synth.$(ECO1_SYNTH_ID).done: $(ECO1_BUILD)/src.$(ECO1_SRC_ID).done
+	$(call run_stage_in,$(ECO1_BUILD),synth,BUILD=$(ECO1_BUILD) RTL_FILES="$(ECO1_RTL)" \
+	    $(YOSYS) -l $(ECO1_BUILD)/logs/synth.yosys.log -c flow/synth.tcl)
 
 # ----------------------------------------------------------------------------
 # Checks
