@@ -116,7 +116,7 @@ ECO1_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("ec
 ECO1_SRC_ID   := $(call stamp,,eco/eco1/eco1.patch $(sort $(wildcard rtl/*.sv tb/*.sv)))
 ECO1_SYNTH_ID := $(call stamp,$(ECO1_SRC_ID),flow/synth.tcl)
 
-.PHONY: eco1-src eco1-synth
+.PHONY: eco1-src eco1-synth eco1
 
 eco1-src: $(ECO1_BUILD)/src.$(ECO1_SRC_ID).done
 eco1-synth: $(ECO1_BUILD)/synth.$(ECO1_SYNTH_ID).done
@@ -129,6 +129,30 @@ $(ECO1_BUILD)/src.$(ECO1_SRC_ID).done:
 $(ECO1_BUILD)/synth.$(ECO1_SYNTH_ID).done: $(ECO1_BUILD)/src.$(ECO1_SRC_ID).done
 	$(call run_stage_in,$(ECO1_BUILD),synth,BUILD=$(ECO1_BUILD) RTL_FILES="$(ECO1_RTL)" \
 	    $(YOSYS) -l $(ECO1_BUILD)/logs/synth.yosys.log -c flow/synth.tcl)
+
+# The ECO stage edits release 1.1's final database with spare cells alone,
+# routes the new and changed nets on Metal2 to Metal4 in a scratch session
+# in which every other net is fixed special wiring, and splices their wires
+# into the edited database. The final views are written as release 1.1's.
+ECO1_ID := $(call stamp,$(FINAL_ID) $(ECO1_SYNTH_ID),eco/eco1/connections.txt flow/eco_edit.py flow/eco_route.py \
+               flow/eco_splice.py flow/finish.tcl flow/finish.py)
+
+eco1: $(ECO1_BUILD)/eco1.$(ECO1_ID).done
+
+$(ECO1_BUILD)/eco1.$(ECO1_ID).done: $(BUILD)/final.$(FINAL_ID).done $(ECO1_BUILD)/synth.$(ECO1_SYNTH_ID).done
+	$(call run_stage_in,$(ECO1_BUILD),eco1,rm -rf $(ECO1_BUILD)/route && mkdir -p $(ECO1_BUILD)/route && \
+	    openroad -python -exit flow/eco_edit.py --base $(BUILD)/6_final.odb \
+	        --connections eco/eco1/connections.txt --out $(ECO1_BUILD)/7_edit.odb \
+	        --changed $(ECO1_BUILD)/7_changed_nets.txt && \
+	    openroad -python -threads 8 -exit flow/eco_route.py --edit $(ECO1_BUILD)/7_edit.odb \
+	        --changed $(ECO1_BUILD)/7_changed_nets.txt --out $(ECO1_BUILD)/7_scratch.odb \
+	        --work $(ECO1_BUILD)/route --threads 8 && \
+	    openroad -python -exit flow/eco_splice.py --edit $(ECO1_BUILD)/7_edit.odb \
+	        --scratch $(ECO1_BUILD)/7_scratch.odb --changed $(ECO1_BUILD)/7_changed_nets.txt \
+	        --out $(ECO1_BUILD)/7_eco1.odb && \
+	    BUILD=$(ECO1_BUILD) FINAL_SOURCE=$(ECO1_BUILD)/7_eco1.odb $(BACK_END) flow/finish.tcl && \
+	    BUILD=$(ECO1_BUILD) PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	    klayout -zz -n sg13g2 -r flow/finish.py)
 
 # ----------------------------------------------------------------------------
 # Checks
