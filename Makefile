@@ -116,7 +116,7 @@ ECO1_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("ec
 ECO1_SRC_ID   := $(call stamp,,eco/eco1/eco1.patch $(sort $(wildcard rtl/*.sv tb/*.sv)))
 ECO1_SYNTH_ID := $(call stamp,$(ECO1_SRC_ID),flow/synth.tcl)
 
-.PHONY: eco1-src eco1-synth eco1
+.PHONY: eco1-src eco1-synth eco1 eco1-signoff eco1-timing
 
 eco1-src: $(ECO1_BUILD)/src.$(ECO1_SRC_ID).done
 eco1-synth: $(ECO1_BUILD)/synth.$(ECO1_SYNTH_ID).done
@@ -148,7 +148,7 @@ $(ECO1_BUILD)/eco1.$(ECO1_ID).done: $(BUILD)/final.$(FINAL_ID).done $(ECO1_BUILD
 	        --changed $(ECO1_BUILD)/7_changed_nets.txt --out $(ECO1_BUILD)/7_scratch.odb \
 	        --work $(ECO1_BUILD)/route --threads 8 && \
 	    openroad -python -exit flow/eco_splice.py --edit $(ECO1_BUILD)/7_edit.odb \
-	        --scratch $(ECO1_BUILD)/7_scratch.odb --changed $(ECO1_BUILD)/7_changed_nets.txt \
+	        --scratch-def $(ECO1_BUILD)/route/scratch.def --changed $(ECO1_BUILD)/7_changed_nets.txt \
 	        --out $(ECO1_BUILD)/7_eco1.odb && \
 	    BUILD=$(ECO1_BUILD) FINAL_SOURCE=$(ECO1_BUILD)/7_eco1.odb $(BACK_END) flow/finish.tcl && \
 	    BUILD=$(ECO1_BUILD) PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
@@ -171,6 +171,13 @@ check: place
 CHECKS      ?= $(BUILD)/checks
 SIGNOFF_DIR ?= build/signoff
 
+# Release 1.2's layout takes the same checks with its own sign-off folder,
+# release 1.1's placed database, its patched RTL and its scan exceptions
+SIGNOFF_NAME ?= pallene
+PLACED       ?= $(BUILD)/4_place.odb
+XCHECK_RTL   ?=
+SCAN_ARGS    ?=
+
 check-scan: place
 	python3 signoff/checks/scan_shift.py --odb $(BUILD)/4_place.odb --build $(CHECKS)/scan_shift
 
@@ -187,18 +194,18 @@ check-floorplan: place
 check-final:
 	@rm -rf $(CHECKS)/final && mkdir -p $(CHECKS)/final
 	status=0; \
-	python3 signoff/checks/scan_shift.py --netlist $(BUILD)/6_final.v --build $(CHECKS)/scan_final \
+	python3 signoff/checks/scan_shift.py --netlist $(BUILD)/6_final.v --build $(CHECKS)/scan_final $(SCAN_ARGS) \
 	    > $(CHECKS)/final/scan_shift.log 2>&1 || status=1; \
 	cat $(CHECKS)/final/scan_shift.log; \
-	openroad -python -exit signoff/checks/floorplan.py --odb $(BUILD)/6_final.odb --placed $(BUILD)/4_place.odb --gds $(BUILD)/6_final.gds \
+	openroad -python -exit signoff/checks/floorplan.py --odb $(BUILD)/6_final.odb --placed $(PLACED) --gds $(BUILD)/6_final.gds \
 	    > $(CHECKS)/final/floorplan.log 2>&1 || status=1; \
 	cat $(CHECKS)/final/floorplan.log; \
-	for window in pallene pallene-fft; do \
+	for window in $(SIGNOFF_NAME) $(SIGNOFF_NAME)-fft; do \
 	    openroad -python -exit signoff/checks/current_density.py --odb $(BUILD)/6_final.odb \
 	        --ir $(SIGNOFF_DIR)/$$window/ir > $(CHECKS)/final/current_density_$$window.log 2>&1 || status=1; \
 	    cat $(CHECKS)/final/current_density_$$window.log; \
 	done; \
-	python3 signoff/checks/xcheck.py --build $(CHECKS)/xcheck $(XCHECK_ARGS) \
+	python3 signoff/checks/xcheck.py --build $(CHECKS)/xcheck $(if $(XCHECK_RTL),--rtl-dir $(XCHECK_RTL)) $(XCHECK_ARGS) \
 	    > $(CHECKS)/final/xcheck.log 2>&1 || status=1; \
 	cat $(CHECKS)/final/xcheck.log; \
 	echo "check-final: exit $$status" > $(CHECKS)/final/status.txt; \
@@ -220,6 +227,12 @@ check-cases:
 	if python3 signoff/checks/scan_shift.py --netlist tests/cases/checks_scan_broken.v \
 	    --build $(CHECKS)/case_scan > $(CHECKS)/case_scan.log 2>&1; then exit 1; fi
 	grep -q "FAIL shift 2" $(CHECKS)/case_scan.log
+	if python3 signoff/checks/scan_shift.py --netlist tests/cases/checks_scan_broken.v \
+	    --exceptions tests/cases/checks_scan_exceptions.txt --build $(CHECKS)/case_scan_exceptions \
+	    > $(CHECKS)/case_scan_exceptions.log 2>&1; then exit 1; fi
+	grep -q "FAIL exception u_f00: the flop is on a chain" $(CHECKS)/case_scan_exceptions.log
+	grep -q "FAIL exception u_nothing: no such flop in the netlist" $(CHECKS)/case_scan_exceptions.log
+	grep -q "FAIL exception u_f01: no reason given" $(CHECKS)/case_scan_exceptions.log
 	if openroad -python -exit signoff/checks/current_density.py \
 	    --def tests/cases/checks_current_density/grid.def \
 	    --ir tests/cases/checks_current_density > $(CHECKS)/case_em.log 2>&1; then exit 1; fi
@@ -262,7 +275,7 @@ views:
 	cp $(BUILD)/6_final.gds $(VIEWS)/pallene_chip.gds || status=1; \
 	cp $(BUILD)/6_final.v $(VIEWS)/pallene_chip.v || status=1; \
 	for corner in $(CORNERS); do \
-	    cp $(SIGNOFF_DIR)/pallene/parasitics/$$corner.spef $(VIEWS)/spef/ || status=1; \
+	    cp $(SIGNOFF_DIR)/$(SIGNOFF_NAME)/parasitics/$$corner.spef $(VIEWS)/spef/ || status=1; \
 	done; \
 	VIEWS=$(VIEWS) $(BACK_END) flow/views.tcl > $(VIEWS)/logs/views.log 2>&1 || status=1; \
 	for corner in slow typ fast; do \
@@ -282,7 +295,7 @@ views:
 	    done; \
 	done; \
 	python3 flow/views_report.py --views $(VIEWS) --build $(BUILD) --signoff $(SIGNOFF_DIR) \
-	    --checks $(CHECKS)/final || status=1; \
+	    --name $(SIGNOFF_NAME) --checks $(CHECKS)/final || status=1; \
 	exit $$status
 
 # Clock tree cells by size and level, hold cells by stage and mode, the
@@ -351,6 +364,54 @@ signoff: final
 	$(MAKE) check-final || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) tree-report > $(BUILD)/logs/tree-report.log 2>&1 || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
+	exit $$status
+
+# Release 1.2: sign-off of the metal-only change on the rebuilt layout, in
+# both power windows, with the strict antenna check of its GDS, the mask
+# and spare reports against release 1.1, the own checks on the layout and
+# its hand-off views
+ECO1_CHECKS = BUILD=$(ECO1_BUILD) CHECKS=$(ECO1_BUILD)/checks SIGNOFF_NAME=pallene-eco1 \
+              PLACED=$(BUILD)/4_place.odb XCHECK_RTL=$(ECO1_SRC)/rtl \
+              SCAN_ARGS="--exceptions eco/eco1/scan_exceptions.txt"
+
+# Endpoint slacks of both layouts on their sign-off extractions, in both
+# modes at the slow and fast corners, and the paths through the new cells
+ECO1_CELLS := $(shell awk '!/^\#/ && NF == 3 && $$1 ~ /^spare/ {print $$1}' eco/eco1/connections.txt | sort -u)
+
+eco1-timing:
+	rm -rf $(ECO1_BUILD)/slacks && mkdir -p $(ECO1_BUILD)/slacks/base $(ECO1_BUILD)/slacks/eco1
+	status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        BUILD=$(BUILD) SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_SPEF=$(SIGNOFF_DIR)/pallene/parasitics \
+	            SLACK_OUT=$(ECO1_BUILD)/slacks/base/$${mode}_$$corner.txt $(BACK_END) flow/eco_slacks.tcl \
+	            > $(ECO1_BUILD)/slacks/base/$${mode}_$$corner.log 2>&1 & base=$$!; \
+	        BUILD=$(ECO1_BUILD) SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_SPEF=$(SIGNOFF_DIR)/pallene-eco1/parasitics \
+	            SLACK_OUT=$(ECO1_BUILD)/slacks/eco1/$${mode}_$$corner.txt SLACK_THROUGH="$(ECO1_CELLS)" \
+	            SLACK_NETS=$(ECO1_BUILD)/7_changed_nets.txt \
+	            $(BACK_END) flow/eco_slacks.tcl > $(ECO1_BUILD)/slacks/eco1/$${mode}_$$corner.log 2>&1 || status=1; \
+	        wait $$base || status=1; \
+	    done; \
+	done; \
+	python3 flow/eco_compare.py --base $(ECO1_BUILD)/slacks/base --eco $(ECO1_BUILD)/slacks/eco1 \
+	    --out $(ECO1_BUILD)/slacks/compare.txt || status=1; \
+	exit $$status
+
+eco1-signoff: eco1
+	status=0; \
+	signoff run signoff/pallene-eco1.toml -D window=fft --only power,ir --out build/signoff/pallene-eco1-fft \
+	    > $(ECO1_BUILD)/logs/signoff-fft.log 2>&1 & transform=$$!; \
+	$(MAKE) check-antenna $(ECO1_CHECKS) > $(ECO1_BUILD)/logs/check-antenna.log 2>&1 & antenna=$$!; \
+	signoff run signoff/pallene-eco1.toml || status=1; \
+	wait $$transform || status=1; \
+	cat $(ECO1_BUILD)/logs/signoff-fft.log; \
+	wait $$antenna || status=1; \
+	cat $(ECO1_BUILD)/logs/check-antenna.log; \
+	$(MAKE) check-eco1 || status=1; \
+	$(MAKE) eco1-timing || status=1; \
+	$(MAKE) check-final $(ECO1_CHECKS) || status=1; \
+	$(MAKE) views $(ECO1_CHECKS) VIEWS=$(ECO1_BUILD)/views || status=1; \
 	exit $$status
 
 clean:

@@ -95,3 +95,4 @@ unrouted = [name for name in routed
 if unrouted:
     sys.exit(f"eco_route: nets left unrouted: {' '.join(sorted(unrouted))}")
 design.writeDb(args.out)
+design.evalTclString(f"write_def {args.work}/scratch.def")

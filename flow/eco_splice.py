@@ -4,140 +4,122 @@
 # ============================================================================
 
 import argparse
+import re
 import sys
+import tempfile
+from pathlib import Path
 
 import odb
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--edit", required=True)
-parser.add_argument("--scratch", required=True)
+parser.add_argument("--scratch-def", required=True)
 parser.add_argument("--changed", required=True)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
-main_db = odb.dbDatabase.create()
-odb.read_db(main_db, args.edit)
-main = main_db.getChip().getBlock()
-main_tech = main_db.getTech()
+db = odb.dbDatabase.create()
+odb.read_db(db, args.edit)
+block = db.getChip().getBlock()
+tech = db.getTech()
 
-scratch_db = odb.dbDatabase.create()
-odb.read_db(scratch_db, args.scratch)
-scratch = scratch_db.getChip().getBlock()
+changed = [line.split()[0] for line in open(args.changed) if line.strip()]
 
 # ----------------------------------------------------------------------------
-# Vias that the router made
+# Routing statements of the scratch DEF's regular nets
 # ----------------------------------------------------------------------------
 
-def block_via(via):
-    found = main.findVia(via.getName())
-    if found is not None:
-        return found
-    copy = odb.dbVia_create(main, via.getName())
-    if via.hasParams():
-        copy.setViaParams(via.getViaParams())
-    else:
-        for box in via.getBoxes():
-            odb.dbBox_create(copy, main_tech.findLayer(box.getTechLayer().getName()),
-                             box.xMin(), box.yMin(), box.xMax(), box.yMax())
-    return copy
+# The Python binding cannot read a patch's offsets from a wire, so the wires
+# are taken from the DEF that the scratch session wrote, whose NETS section
+# holds only the changed nets.
+def net_routing(path):
+    routing = {}
+    inside = False
+    name, text = None, []
+    for line in open(path):
+        if line.startswith("NETS "):
+            inside = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        if not inside:
+            continue
+        stripped = line.strip()
+        if stripped.startswith("- "):
+            name, text = stripped.split()[1], []
+        text.append(stripped)
+        if stripped.endswith(";") and name is not None:
+            body = " ".join(text)
+            routing[name.replace("\\", "")] = body.split("+ ROUTED", 1)[1].rsplit(";", 1)[0] \
+                if "+ ROUTED" in body else ""
+            name = None
+    return routing
 
-# ----------------------------------------------------------------------------
-# Wire copy, opcode by opcode
-# ----------------------------------------------------------------------------
+scratch = net_routing(args.scratch_def)
 
-def copy_wire(name, source, target):
-    decoder = odb.dbWireDecoder()
-    decoder.begin(source.getWire())
-    wire = target.getWire()
-    if wire is not None:
-        sys.exit(f"eco_splice: {name} already has a wire in the edited database")
-    wire = odb.dbWire_create(target)
+TOKEN = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+(-?\d+))?\s*\)|RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)|(\S+)")
+
+def encode(net, text):
+    wire = odb.dbWire_create(net)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
-    junctions = {}
-    layer = None
-    last = None
-    while True:
-        opcode = decoder.next()
-        if opcode == odb.dbWireDecoder.END_DECODE:
-            break
-        if opcode == odb.dbWireDecoder.PATH:
-            layer = main_tech.findLayer(decoder.getLayer().getName())
-            encoder.newPath(layer, decoder.getWireType())
-        elif opcode == odb.dbWireDecoder.JUNCTION:
-            layer = main_tech.findLayer(decoder.getLayer().getName())
-            encoder.newPath(junctions[decoder.getJunctionValue()], decoder.getWireType())
-        elif opcode == odb.dbWireDecoder.SHORT:
-            layer = main_tech.findLayer(decoder.getLayer().getName())
-            encoder.newPathShort(junctions[decoder.getJunctionValue()], layer, decoder.getWireType())
-        elif opcode == odb.dbWireDecoder.VWIRE:
-            layer = main_tech.findLayer(decoder.getLayer().getName())
-            encoder.newPathVirtualWire(junctions[decoder.getJunctionValue()], layer, decoder.getWireType())
-        elif opcode == odb.dbWireDecoder.POINT:
-            x, y = decoder.getPoint()
-            last = (x, y)
-            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
-        elif opcode == odb.dbWireDecoder.POINT_EXT:
-            x, y, ext = decoder.getPoint_ext()
-            last = (x, y)
-            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, ext)
-        elif opcode == odb.dbWireDecoder.TECH_VIA:
-            via = main_tech.findVia(decoder.getTechVia().getName())
-            junctions[decoder.getJunctionId()] = encoder.addTechVia(via)
-        elif opcode == odb.dbWireDecoder.VIA:
-            junctions[decoder.getJunctionId()] = encoder.addVia(block_via(decoder.getVia()))
-        elif opcode == odb.dbWireDecoder.RECT:
-            # A patch is stored relative to the last point; the decoder's
-            # offsets are not reachable from Python, so the absolute shape
-            # is read instead
-            shape = odb.dbShape()
-            source.getWire().getShape(decoder.getJunctionId(), shape)
-            encoder.addRect(shape.xMin() - last[0], shape.yMin() - last[1],
-                            shape.xMax() - last[0], shape.yMax() - last[1])
-        elif opcode == odb.dbWireDecoder.ITERM:
-            iterm = decoder.getITerm()
-            inst = main.findInst(iterm.getInst().getName())
-            encoder.addITerm(inst.findITerm(iterm.getMTerm().getName()))
-        elif opcode == odb.dbWireDecoder.BTERM:
-            encoder.addBTerm(main.findBTerm(decoder.getBTerm().getName()))
-        elif opcode == odb.dbWireDecoder.RULE:
-            sys.exit(f"eco_splice: {name} uses a non-default rule")
-        else:
-            sys.exit(f"eco_splice: {name}: opcode {opcode} not handled")
+    for segment in text.split(" NEW "):
+        tokens = TOKEN.findall(segment.strip())
+        layer = tech.findLayer(tokens[0][7])
+        if layer is None:
+            sys.exit(f"eco_splice: {net.getName()}: unknown layer {tokens[0][7]}")
+        encoder.newPath(layer, "ROUTED")
+        x = y = None
+        for px, py, ext, r1, r2, r3, r4, word in tokens[1:]:
+            if px:
+                x = x if px == "*" else int(px)
+                y = y if py == "*" else int(py)
+                if ext:
+                    encoder.addPoint(x, y, int(ext))
+                else:
+                    encoder.addPoint(x, y)
+            elif r1:
+                encoder.addRect(int(r1), int(r2), int(r3), int(r4))
+            else:
+                via = tech.findVia(word)
+                if via is not None:
+                    encoder.addTechVia(via)
+                elif block.findVia(word) is not None:
+                    encoder.addVia(block.findVia(word))
+                else:
+                    sys.exit(f"eco_splice: {net.getName()}: unknown token {word}")
     encoder.end()
-    return wire
 
-def shapes(wire):
-    result = []
-    itr = odb.dbWirePathItr()
-    itr.begin(wire)
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    while itr.getNextPath(path):
-        while itr.getNextShape(path_shape):
-            shape = path_shape.shape
-            via = shape.getTechVia() or shape.getVia()
-            kind = via.getName() if shape.isVia() else shape.getTechLayer().getName()
-            result.append((kind, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-    return result
+# ----------------------------------------------------------------------------
+# Splice
+# ----------------------------------------------------------------------------
 
 copied = 0
-for line in open(args.changed):
-    if not line.strip():
-        continue
-    name = line.split()[0]
-    source = scratch.findNet(name)
-    target = main.findNet(name)
-    if source is None or target is None:
+for name in changed:
+    net = block.findNet(name)
+    if net is None:
         sys.exit(f"eco_splice: net {name} missing")
-    if source.getWire() is None:
-        if len(target.getITerms()) + len(target.getBTerms()) > 1:
+    if net.getWire() is not None:
+        sys.exit(f"eco_splice: {name} already has a wire in the edited database")
+    text = scratch.get(name.replace("\\", ""))
+    if text is None:
+        sys.exit(f"eco_splice: {name} not in the scratch DEF's nets")
+    if not text.strip():
+        if len(net.getITerms()) + len(net.getBTerms()) > 1:
             sys.exit(f"eco_splice: {name} has no wire in the scratch routing")
         continue
-    copy_wire(name, source, target)
-    if shapes(target.getWire()) != shapes(source.getWire()):
-        sys.exit(f"eco_splice: {name}: copied shapes differ")
+    encode(net, text)
     copied += 1
-print(f"eco_splice: {copied} wires copied")
 
-odb.write_db(main_db, args.out)
+# Each spliced net must write back exactly as the scratch session wrote it
+with tempfile.TemporaryDirectory() as folder:
+    check = Path(folder) / "splice.def"
+    odb.write_def(block, str(check))
+    written = net_routing(check)
+differ = [name for name in changed if written.get(name.replace("\\", ""), "").split() !=
+          scratch[name.replace("\\", "")].split()]
+if differ:
+    sys.exit(f"eco_splice: wires differ from the scratch DEF: {' '.join(differ)}")
+print(f"eco_splice: {copied} wires copied, each equal to the scratch DEF's")
+
+odb.write_db(db, args.out)

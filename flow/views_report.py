@@ -15,7 +15,8 @@ NAME = "views"
 
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 MODES   = ["func", "shift"]
-WINDOWS = ["pallene", "pallene-fft"]
+NAME = "pallene"
+WINDOWS = [NAME, f"{NAME}-fft"]
 RAILS   = ["VDD", "VSS"]
 SHARE   = 0.70
 
@@ -125,7 +126,7 @@ def manifest(views, build, signoff, summary):
         sources[f"liberty/pallene_chip_{corner}.lib"] = (
             f"write_timing_model, functional mode, {corner} alone in its session, with its SPEF")
         sources[f"spef/{corner}.spef"] = (
-            f"copy of sign-off's extraction {signoff}/pallene/parasitics/{corner}.spef of the same database")
+            f"copy of sign-off's extraction {signoff}/{NAME}/parasitics/{corner}.spef of the same database")
     for mode in MODES:
         sources[f"sdc/pallene_chip_{mode}.sdc"] = (
             f"write_sdc after constraints/{mode}.sdc with propagated clocks, slow corner session")
@@ -150,7 +151,7 @@ def manifest(views, build, signoff, summary):
 
     # The copied parasitics belong to this database only if sign-off
     # extracted them from the same bytes
-    exported = signoff / "pallene" / "layout" / "final.odb"
+    exported = signoff / NAME / "layout" / "final.odb"
     if exported.is_file() and final.is_file():
         same = sha256(exported) == sha256(final)
         summary.item(same, "spef source", f"sign-off's {exported} {'equals' if same else 'differs from'} {final}")
@@ -168,7 +169,7 @@ def manifest(views, build, signoff, summary):
 
 def timing_reports(views, signoff, slacks, summary):
     figures = {}
-    report = signoff / "pallene" / "report.json"
+    report = signoff / NAME / "report.json"
     if report.is_file():
         figures = json.loads(report.read_text()).get("figures", {})
     else:
@@ -179,7 +180,7 @@ def timing_reports(views, signoff, slacks, summary):
         for corner in CORNERS:
             target = views / "reports" / "timing" / f"{mode}_{corner}"
             target.mkdir(parents=True, exist_ok=True)
-            source = signoff / "pallene" / "timing" / mode / corner
+            source = signoff / NAME / "timing" / mode / corner
             copied = []
             for name in ("setup.rpt", "hold.rpt", "sta.tsv"):
                 if (source / name).is_file():
@@ -293,12 +294,16 @@ def check_reports(views, build, checks, summary):
 # ----------------------------------------------------------------------------
 
 def main():
+    global NAME, WINDOWS
     parser = argparse.ArgumentParser(description="Hand-off manifest, read-back summary and reports")
     parser.add_argument("--views", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--signoff", required=True, help="sign-off output folder holding pallene and pallene-fft")
     parser.add_argument("--checks", required=True, help="check-final's output folder")
+    parser.add_argument("--name", default=NAME, help="the sign-off run's name, whose window runs end in -fft")
     args = parser.parse_args()
+    NAME = args.name
+    WINDOWS = [NAME, f"{NAME}-fft"]
     views, build, signoff, checks = (Path(path) for path in (args.views, args.build, args.signoff, args.checks))
 
     summary = Summary()

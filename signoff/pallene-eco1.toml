@@ -28,11 +28,14 @@ gds   = "$build/6_final.gds"
 # The start is release 1.1's final database as make rebuilds it. Base
 # layers, placement, ports, pins and outline stay, and so do the masks from
 # Metal5 up: the change is routed on Metal1 to Metal4.
+# The clock tree is kept too, apart from the BIST_INJECT flop added to the
+# leaf clknet_5_26__leaf_core_clk_regs, which had five sinks.
 [frozen]
 start  = "$base/6_final.odb"
-keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
+keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.2 is release 1.1's layout with a change in the Metal1 to Metal4 and Via1 to Via3 masks alone"
+except = ["spare_eco5_sg13g2_dfrbpq_1"]
+reason = "release 1.2 is release 1.1's layout with a change in the Metal1 to Metal4 and Via1 to Via3 masks alone, and the spare flop that holds BIST_INJECT is the one sink added to the clock tree"
 
 # ----------------------------------------------------------------------------
 # Corners, with the pad ring's Liberty

@@ -23,7 +23,7 @@ spare_eco5_sg13g2_mux2_1   S        eco1_accept_n
 spare_eco5_sg13g2_mux2_1   X        eco1_bist_inject_next
 spare_eco5_sg13g2_dfrbpq_1 D        eco1_bist_inject_next
 spare_eco5_sg13g2_dfrbpq_1 CLK      clknet_5_26__leaf_core_clk_regs
-spare_eco5_sg13g2_dfrbpq_1 RESET_B  net6803
+spare_eco5_sg13g2_dfrbpq_1 RESET_B  net6820
 spare_eco5_sg13g2_dfrbpq_1 Q        eco1_bist_inject
 
 # Inverted compare

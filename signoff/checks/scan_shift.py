@@ -320,6 +320,8 @@ def main():
     parser.add_argument("--simulator", choices=["icarus", "verilator"], default="icarus")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--exceptions", help="file of flops that are off the chains by design, "
+                                              "a flop and its reason on each line")
     args = parser.parse_args()
     verdict = Verdict()
 
@@ -406,8 +408,31 @@ def main():
                  f"lengths {', '.join(map(str, lengths))}, spread "
                  + (f"{spread}, limit {BALANCE_FLOPS}" if spread is not None else "unknown, since a chain is broken"))
     off = flops - chained
+
+    # An exception must name a flop that exists and is off every chain, so
+    # that it cannot hide a chain fault
+    excepted = set()
+    entries = []
+    if args.exceptions:
+        for line in Path(args.exceptions).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                name, _, reason = line.strip().partition(" ")
+                entries.append((name, reason))
+    for name, reason in entries:
+        if not reason.strip():
+            verdict.item(f"exception {name}", False, "no reason given")
+        elif name not in flops:
+            verdict.item(f"exception {name}", False, "no such flop in the netlist")
+        elif name not in off:
+            verdict.item(f"exception {name}", False, "the flop is on a chain")
+        else:
+            excepted.add(name)
+            verdict.item(f"exception {name}", True, f"off the chains by design: {reason.strip()}")
+    off -= excepted
     verdict.item("coverage", not off and bool(flops),
                  f"{len(chained & flops)} of {len(flops)} flops on a chain"
+                 + (f", {len(excepted)} named exception{'s' if len(excepted) != 1 else ''} off the chains"
+                    if excepted else "")
                  + (f"; off every chain: {some(off, 5)}" if off else ""))
 
     # Shift a full load of the longest chain in and out again
