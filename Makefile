@@ -49,7 +49,8 @@ endef
 # ----------------------------------------------------------------------------
 
 .PHONY: synth floorplan pdn place cts route final eco signoff early check clean cases bench ci \
-        check-scan check-xcheck check-floorplan check-final check-antenna check-cases views rc-correlation picture tree-report paths
+        check-scan check-xcheck check-floorplan check-final check-eco1 check-antenna check-cases views rc-correlation \
+        picture tree-report paths
 
 synth: $(BUILD)/synth.$(SYNTH_ID).done
 floorplan: $(BUILD)/floorplan.$(FLOORPLAN_ID).done
@@ -204,6 +205,27 @@ check-final:
 	echo "check-final: exit $$status" > $(CHECKS)/final/status.txt; \
 	exit $$status
 
+# eco1 against release 1.1: the GDS layer by layer, with every layer but
+# Metal1 to Metal4 and their vias frozen, and the spare cells used and the
+# reach of those left. The changed layers are the hand-off's mask list.
+ECO1_CHECKS     ?= $(ECO1_BUILD)/checks
+ECO1_CHANGEABLE  = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
+ECO1_FROZEN      = Activ GatPoly Cont nSD pSD NWell PWell ThickGateOx SalBlock Substrate SRAM DigiBnd Recog \
+                   EXTBlock TEXT Metal5 Via4 TopVia1 TopMetal1 TopVia2 TopMetal2 Passiv dfpad EdgeSeal
+ECO1_MASKS       = --frozen $(ECO1_FROZEN) --changeable $(ECO1_CHANGEABLE)
+
+check-eco1:
+	@rm -rf $(ECO1_CHECKS) && mkdir -p $(ECO1_CHECKS)
+	status=0; \
+	$(PYTHON_EXE) signoff/checks/masks.py --base $(BUILD)/6_final.gds --changed $(ECO1_BUILD)/6_final.gds \
+	    $(ECO1_MASKS) --out $(ECO1_CHECKS)/mask_list.csv --threads 4 > $(ECO1_CHECKS)/masks.log 2>&1 || status=1; \
+	cat $(ECO1_CHECKS)/masks.log; \
+	openroad -python -exit signoff/checks/spares.py --base $(BUILD)/6_final.odb --changed $(ECO1_BUILD)/6_final.odb \
+	    --out $(ECO1_CHECKS)/spares.txt > $(ECO1_CHECKS)/spares.log 2>&1 || status=1; \
+	cat $(ECO1_CHECKS)/spares.log; \
+	echo "check-eco1: exit $$status" > $(ECO1_CHECKS)/status.txt; \
+	exit $$status
+
 # Antenna ratios of the final GDS with a diode counted only where the
 # layers built so far join it (signoff/checks/antenna_strict.py). The kit's
 # deck takes half an hour or more on the whole die, so sign-off runs it
@@ -241,6 +263,23 @@ check-cases:
 	grep -q "^FAIL Ant.b_Metal1: 2 items" $(CHECKS)/case_antenna.log
 	python3 signoff/checks/antenna_strict.py --gds $(CHECKS)/case_antenna/antenna_good.gds --topcell TOP \
 	    --work $(CHECKS)/case_antenna/good --threads 2 >> $(CHECKS)/case_antenna.log 2>&1
+	$(PYTHON_EXE) tests/cases/masks_case.py $(CHECKS)/case_masks > $(CHECKS)/case_masks.log 2>&1
+	if $(PYTHON_EXE) signoff/checks/masks.py --base $(CHECKS)/case_masks/base.gds --changed $(CHECKS)/case_masks/bad.gds \
+	    --top TOP $(ECO1_MASKS) --threads 2 >> $(CHECKS)/case_masks.log 2>&1; then exit 1; fi
+	grep -q "^FAIL Metal5.drawing: 1 changed polygons" $(CHECKS)/case_masks.log
+	if $(PYTHON_EXE) signoff/checks/masks.py --base $(CHECKS)/case_masks/base.gds --changed $(CHECKS)/case_masks/unmapped.gds \
+	    --top TOP $(ECO1_MASKS) --threads 2 >> $(CHECKS)/case_masks.log 2>&1; then exit 1; fi
+	grep -q "^FAIL masks: cannot run: GDS layers 250/0 have no name" $(CHECKS)/case_masks.log
+	$(PYTHON_EXE) signoff/checks/masks.py --base $(CHECKS)/case_masks/base.gds --changed $(CHECKS)/case_masks/good.gds \
+	    --top TOP $(ECO1_MASKS) --threads 2 >> $(CHECKS)/case_masks.log 2>&1
+	rm -rf $(CHECKS)/case_spares
+	openroad -python -exit tests/cases/spares_case.py $(CHECKS)/case_spares > $(CHECKS)/case_spares.log 2>&1
+	if openroad -python -exit signoff/checks/spares.py --base $(CHECKS)/case_spares/base.odb \
+	    --changed $(CHECKS)/case_spares/bad.odb >> $(CHECKS)/case_spares.log 2>&1; then exit 1; fi
+	grep -q "^FAIL reach: 4 of 7 cells beyond 150 um" $(CHECKS)/case_spares.log
+	grep -q "^b  *2  *1  *2  *0  spare_b_sg13g2_inv_2 spare_b_sg13g2_nand2_2" $(CHECKS)/case_spares.log
+	openroad -python -exit signoff/checks/spares.py --base $(CHECKS)/case_spares/base.odb \
+	    --changed $(CHECKS)/case_spares/good.odb >> $(CHECKS)/case_spares.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -5,7 +5,8 @@ Pallene-CE project checks
 The sign-off command does not trace scan chains, simulate the control outputs
 in four states, or measure utilization, the keep-out square, decap, spare
 cells, the seal ring and supply current density, and it does not run the
-kit's antenna deck on the GDS. Five short scripts in
+kit's antenna deck on the GDS or compare the layouts of a metal-only change.
+Seven short scripts in
 ``signoff/checks`` measure these targets of the specification. Each prints one
 line for every item it judges and ends with the line
 ``NAME: N passed, M failed``. It exits with a non-zero status when an item
@@ -22,13 +23,16 @@ xcheck.py              python3                  RTL, ``tb/xcheck_tb.sv``
 floorplan.py           openroad -python         database, final GDS
 current_density.py     openroad -python         database, sign-off ir files
 antenna_strict.py      python3, klayout         final GDS
+masks.py               python3, klayout         two final GDS files
+spares.py              openroad -python         two final databases
 =====================  =======================  ==============================
 
 Kit models, Liberty and the technology LEF are read at run time from
 ``$PDK_ROOT/ihp-sg13g2`` and ``$FLOW_HOME/platforms/ihp-sg13g2``. The two
 simulation scripts write their benches, models and logs to the folder given
 with ``--build``. ``antenna_strict.py`` writes its deck, log and report to
-the folder given with ``--work``. The other two write nothing.
+the folder given with ``--work``. ``masks.py`` and ``spares.py`` write a
+copy of their table with ``--out``. The other two write nothing.
 
 1. Scan shift
 =============
@@ -232,7 +236,77 @@ alone pass the edited deck. The routing stage now puts a diode beside each
 SRAM input (physical design notes, section 5), and on the GDS of run
 pallene-16 the check found no item.
 
-6. Bad inputs
+6. Mask comparison
+==================
+
+``masks.py`` compares a changed GDS with its base, layer by layer, for a
+metal-only change (``make check-eco1``). Every GDS layer and datatype present
+in either file is named from the kit's layer properties
+(``libs.tech/klayout/tech/sg13g2.lyp``), read at run time, for example
+``Metal2.filler`` for 10/22. The top cell of each file is flattened, and the
+merged regions of each layer are joined by XOR in tiles of 250 um on four
+threads. The XOR result is merged again after the tiles, so a polygon cut by
+a tile boundary counts once. Texts carry no area, so they are compared by
+string and position, and each text found in one file only counts as one
+changed polygon. For each layer the script prints the flat shape count of
+both files, the changed polygons and the XOR area.
+
+Each layer name (the part before the dot) is given either with
+``--frozen`` or with ``--changeable``, and the choice holds for all of its
+datatypes, fill included. The items are listed in the table below.
+
+=============  ==============================================================
+Item           Passes when
+=============  ==============================================================
+frozen layer   no changed polygon on any datatype of the layer
+=============  ==============================================================
+
+A layer in the files that is named in neither list fails, as does a GDS
+layer that the kit does not name, a name in the lists that is no kit layer,
+a file that cannot be read and a missing top cell. ``--out`` writes the
+changed layers with their counts as a CSV table, which is the mask list of
+the hand-off. For eco1 the changeable layers are Metal1 to Metal4 and Via1
+to Via3. Every other layer in the files is frozen: the base layers, Metal5
+and the layers above it, the passivation and bond pad layers, the seal ring
+and the marker layers.
+
+On release 1.1's GDS against an eco1 trial layout, ten layers changed:
+the drawn Metal1 to Metal4 and Via1 to Via3, and the fill of Metal2 to
+Metal4, which the stream fills again around the new wires. The run took
+612 s of wall time.
+
+7. Spare cells of a change
+==========================
+
+``spares.py`` reads a base database and a changed one and reports the spare
+cells that the change used and those left. A spare cell is recognized as in
+``floorplan.py`` (its functions are reused). Its group is the part of the
+instance name between ``spare_`` and the cell name, as in
+``spare_eco5_sg13g2_nand2_2``, with the tie cells ``spare_eco5_tie0`` and so on
+of the same group. A cell is used when it is a spare cell in the base and is
+no spare cell in the change. For each group the script prints its spare
+cells, tie cells, the cells used by name and the cells left. A cell that has
+open outputs in the change only, such as a tie cell whose loads were all cut,
+is listed and counted neither as a spare cell left nor as a cell to reach.
+
+The items are listed in the table below.
+
+=============  ==============================================================
+Item           Passes when
+=============  ==============================================================
+reach          every other standard cell's centre lies within 150 um
+               (``--limit``) of a spare cell left; otherwise the farthest
+               twenty cells are printed with their place
+missing        reported as a failure only, when a spare cell of the base is
+               not in the change
+=============  ==============================================================
+
+On release 1.1's database against the same eco1 trial, the change used 12
+spare cells, four of group 12 and eight of group eco5, and left 789 in 89
+groups. The farthest of the 37,932 other cells lies 133.6 um from a spare
+cell left.
+
+8. Bad inputs
 =============
 
 Each script was run once on a bad input and failed. The inputs and the items
@@ -267,6 +341,18 @@ that failed are listed in the table below.
        40 x 40 um Metal1 plate on its input (``make check-cases``)
      - Ant.b from Metal1 to TopMetal2, 2 items each (the inverter's two
        gate stripes); the inverter alone passes
+   * - masks.py
+     - ``tests/cases/masks_case.py`` writes a base layout and three changes:
+       a Metal2 wire and a Via1 (good), the same and a Metal5 wire (bad),
+       the same and a shape on 250/0 (unmapped) (``make check-cases``)
+     - Metal5.drawing (1 changed polygon) on the bad change; the unmapped
+       change stops the check; the good change passes
+   * - spares.py
+     - ``tests/cases/spares_case.py`` writes a row of four inverters and two
+       spare groups, 200 um apart; the bad change uses all of one group,
+       the good change one cell of it (``make check-cases``)
+     - reach (4 of 7 cells beyond 150 um, the farthest 269.3 um away); the
+       good change passes
 
 The damaged copy for ``xcheck.py`` is made and checked with these commands:
 
