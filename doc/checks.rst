@@ -56,12 +56,17 @@ Item           Passes when
 =============  ==============================================================
 chain 0 to 3   the chain reaches from its pad to its ``tx_data`` register
 balance        the four lengths differ by at most two flops
-coverage       every flip-flop of the netlist is on a chain, spare flops aside
+coverage       every flip-flop of the netlist is on a chain, spare flops and named
+               exceptions aside
 =============  ==============================================================
 
 A spare flop has every input tied to a constant and holds no state until an
 ECO connects it, so it is left out of the coverage item and counted in a
-note.
+note. A flop that an ECO connects off the chains is named with its reason
+in a list given with ``--exceptions``. Each named flop must exist and be
+off every chain, and is then left out of the coverage item. On release 1.2
+the list is ``eco/eco1/scan_exceptions.txt``, which names the BIST_INJECT
+flop alone.
 
 1.2 Shift simulation
 --------------------

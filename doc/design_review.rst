@@ -5,8 +5,10 @@ Pallene-CE design review record
 The architecture plan was reviewed before design work by reviewers who had
 no part in it and saw only the requirements and the plan. Each pass worked
 concrete cases through the plan and reported only faults it could show. A
-second review of the plan added cases 2.1 to 2.5. Every fix below is in the
-specification, and no requirement was eased.
+second review of the plan added cases 2.1 to 2.5. The metal-only change of
+release 1.2 was reviewed in the same way and added findings E1 to E7. Every
+fix below is in the specification or in the ECO's own files, and no
+requirement was eased.
 
 1. First review
 ===============
@@ -246,3 +248,93 @@ held for the plan.
      - IR drop and current density are measured in a transform window with
        carriers streaming as well, with the idle tap banks' power added.
      - ``workload`` run figures, sign-off ir (first full pass)
+
+3. Metal-only change
+====================
+
+The findings on the metal-only change eco1 of release 1.2 are listed in the
+table below. The change is a patch to a copy of the RTL and testbench and a
+script on release 1.1's rebuilt final database, with the sign-off
+configuration pallene-eco1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - CONTROL = 0x0004 soon after reset, then IRQ_ENABLE = 0x003F while
+       the run waits for the twiddle table. A flop loaded when the run
+       starts takes bit 3 of the last write and injects the plain run, and
+       0x000C followed by a write with bit 3 clear (0x0010) passes. A flop loaded at every
+       write is changed mid-run by a BIST_START that core control ignores.
+     - serious
+     - ``bist_inject`` is loaded from ``req_wdata[3]`` only in the cycle in
+       which core control accepts the BIST_START (``bist_start_cmd`` with
+       ``hold_restart``), on the free-running clock, and keeps its value
+       otherwise. ``rst_n`` clears it.
+     - patched ``bist`` and ``registers`` runs (a register write between
+       BIST_START and the run in both directions, a BIST_START ignored
+       during an injected run, ``rst_n`` during an injected run) on the RTL
+       and in gate simulation of the ECO's final netlist, sign-off equiv
+       and rtl of pallene-eco1
+   * - E2
+     - A spare dfrbpq has no scan input, and a spare multiplexer ahead of it
+       is no scan cell to the chain trace, so a chain through it breaks.
+       Off every chain the flop fails the scan coverage item.
+     - serious
+     - The flop spare_eco5_sg13g2_dfrbpq_1 stays off the chains and is
+       named with its reason in ``eco/eco1/scan_exceptions.txt``. The
+       chains and their balance are those of release 1.1.
+     - scan check (``signoff/checks/scan_shift.py``) on the ECO's final
+       netlist with that flop as its one exception, four chains intact and
+       shifting
+   * - E3
+     - Incremental global and detailed routing on the routed database
+       moves Metal5 wires of nets that the change does not touch, and a
+       lower top routing layer stops at the old guides.
+     - serious
+     - The changed nets are routed on Metal2 to Metal4 in a scratch session
+       in which every other net is held as special wiring
+       (``flow/eco_route.py``), and their wires are spliced into the edited
+       database (``flow/eco_splice.py``). Fill and decap cells stay.
+     - [frozen] check of pallene-eco1 (base_layers, placement,
+       clock_tree, and layers Metal5, Via4, TopVia1, TopMetal1, TopVia2 and
+       TopMetal2), per-layer GDS comparison (``signoff/checks/masks.py``)
+   * - E4
+     - A spare input moved from its tie net to a net of 200 to 400 um
+       exceeds the antenna ratio, and the flow's repair adds diode cells,
+       which changes the base layers.
+     - serious
+     - The ECO stage runs no antenna repair, so no diode cell is added.
+     - sign-off antenna of pallene-eco1, strict antenna check on its GDS
+   * - E5
+     - The nearest clock leaf can be a datapath gate closed during BIST, a
+       leaf already at its fanout of eight, or a branch whose arrival makes
+       hold misses that no spare cell can pad.
+     - serious
+     - The flop is clocked from clknet_5_26__leaf_core_clk_regs, the leaf
+       of BIST_START's register, which had five sinks. The added sink is
+       the one exception of clock_tree under [frozen].
+     - [frozen] clock_tree with that exception, sign-off slack in both
+       modes at the fast corner, sign-off electrical
+   * - E6
+     - ``eco/`` is an input folder of release 1.1's ECO stage
+       (``eco/timing.txt``), so the change's files there could alter the
+       rebuild of release 1.1.
+     - minor
+     - The patch and the other files of the change are in ``eco/eco1/``.
+     - release run of release 1.2, in which the sign-off of pallene must
+       pass its record check against the record of pallene-23
+   * - E7
+     - The rtl check reads the unpatched sources and the unpatched
+       testbench, which expects 0x10 to read 0.
+     - minor
+     - The ECO reads its own design file, ``eco/eco1/design.json``, which
+       lists the patched RTL and testbench, and the patched testbench
+       leaves 0x10 out of its unlisted-address reads.
+     - sign-off rtl and equiv of pallene-eco1

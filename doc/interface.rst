@@ -123,15 +123,18 @@ A write takes effect when its 24th bit has been clocked, even if
 ============
 
 Registers are 16 bits wide. Reserved bits read as 0 and ignore writes. A
-read of an unlisted address returns 0. The registers are listed in the table
-below.
+read of an unlisted address returns 0. The unlisted addresses are 0x10 to
+0x7F on release 1.1 and 0x11 to 0x7F on release 1.2, which adds REVISION.
+The registers are listed in the table below.
 
 =======  ================  ======  =======  ===============================================
 Address  Name              Access  Reset    Fields
 =======  ================  ======  =======  ===============================================
 0x00     ID                RO      0x50CE   device identifier
 0x01     CONTROL           WO      0        bit 0 RX_FLUSH, bit 1 CORE_FLUSH,
-                                            bit 2 BIST_START; each a command, reads 0
+                                            bit 2 BIST_START, each a command, and
+                                            bit 3 BIST_INJECT (release 1.2), see 3.3;
+                                            reads 0
 0x02     STATUS            RO      n/a      live state, see 3.1
 0x03     EVENTS            RW1C    0        sticky events, see 3.2
 0x04     IRQ_ENABLE        RW      0        one enable for each EVENTS bit
@@ -149,6 +152,8 @@ Address  Name              Access  Reset    Fields
 0x0E     ECHO_COUNT        RO      0        number of valid entries
 0x0F     BIST_FAIL         RO      0        one bit per macro: T0 T1 TW S0 S1 E0 E1 P0 P1
                                             from bit 0
+0x10     REVISION          RO      0x0001   bits 3:0 metal revision, bits 7:4 base-layer
+                                            revision, release 1.2 only (see 3.3)
 =======  ================  ======  =======  ===============================================
 
 The echo list keeps each entry's long-term filtered power to its eight
@@ -191,6 +196,39 @@ Bit  Name              Set when
 4    BIST_DONE         memory BIST has ended
 5    MERGE_DONE        a merge symbol has passed its last bin
 ===  ================  =====================================================
+
+3.3 CONTROL bit 3 and REVISION
+------------------------------
+
+Release 1.2 is the layout of release 1.1 with a metal-only change, which
+adds the two items listed in the table below.
+
+===================  =========================  ==============================
+Item                 Release 1.1                Release 1.2
+===================  =========================  ==============================
+CONTROL bit 3        reserved, does nothing     BIST_INJECT
+0x10                 unlisted, reads 0x0000     REVISION, reads 0x0001
+===================  =========================  ==============================
+
+BIST_INJECT acts only with BIST_START set in the same write, and selects an
+injected BIST run. An injected run compares every read with the inverse of
+the data background, so every macro fails. At its end BIST_FAIL reads
+0x01FF, BIST_PASS is low and BIST_DONE is set as after a plain run. The
+held flush, the length of the run and the release sequence are those of a
+plain run. A write of BIST_INJECT without BIST_START does nothing. On
+release 1.1 a write of 0x000C starts a plain run.
+
+The choice between a plain and an injected run is taken in the cycle in
+which core control accepts the BIST_START, from the write data still held
+then. BIST_START is accepted while the datapath runs or holds a core flush,
+and is ignored while a BIST run waits for the twiddle table or runs. The
+next accepted BIST_START replaces the choice, an ignored BIST_START leaves
+it unchanged, and ``rst_n`` clears it.
+
+REVISION holds the metal revision in bits 3:0 and the base-layer revision
+in bits 7:4, and its other bits read 0. Release 1.2 reads 0x0001 (base
+layers 0, metal 1), and release 1.1 reads 0 at the same address, so this
+read tells the two layouts apart.
 
 4. Resets and flushes
 =====================
@@ -252,5 +290,40 @@ write of CORE_FLUSH during a symbol                   the symbol is dropped from
 write of BIST_START                                   holds a core flush and drops receive beats for
                                                       the whole run, then runs the flush release
                                                       sequence; the outcome is in STATUS and BIST_FAIL
+register write after a BIST_START, before its run     the run keeps the choice of its BIST_START,
+starts (release 1.2)                                  whatever bit 3 of the later write holds
+BIST_START while a BIST run waits or runs, with or    ignored, and the run keeps its choice
+without BIST_INJECT
+``rst_n`` during an injected run (release 1.2)        the run stops, and every register and the
+                                                      choice take their reset values
 event and clearing write in the same cycle            the event stays set
 ====================================================  =====================================================
+
+6. Memory BIST test sequence
+============================
+
+A test program checks the memory BIST with the steps listed in the table
+below. After each write of CONTROL it polls EVENTS until BIST_DONE (bit 4)
+is set, or waits for ``irq`` with IRQ_ENABLE bit 4 set, and it clears
+BIST_DONE by writing 0x0010 to EVENTS before the next run. A run waits for
+a twiddle computation in progress and then takes 10,245 core cycles, and
+the release at the end of each run starts such a computation. Steps 3 and
+4 apply to release 1.2 only, which step 1 identifies.
+
+====  ==============================  =========================================
+Step  Write or read                   Expected
+====  ==============================  =========================================
+1     read REVISION (0x10)            0x0000 on release 1.1, 0x0001 on release
+                                      1.2
+2     write CONTROL = 0x0004, wait    BIST_FAIL = 0x0000, STATUS BIST_PASS high
+      for BIST_DONE                   and BIST_BUSY low
+3     write CONTROL = 0x000C, wait    BIST_FAIL = 0x01FF, STATUS BIST_PASS low
+      for BIST_DONE                   and BIST_BUSY low
+4     write CONTROL = 0x0004, wait    BIST_FAIL = 0x0000, STATUS BIST_PASS high
+      for BIST_DONE                   and BIST_BUSY low
+====  ==============================  =========================================
+
+Step 3 is the injected run. It shows that every fail bit can be set and
+read back and that BIST_PASS can be low, and step 4 shows that the next
+plain run passes again. Every run ends with the flush release sequence, so
+carriers sent after it carry zero estimates until the next merge (2.2).

@@ -186,3 +186,54 @@ fixed at 52% utilization of the placed cells and the macros, 4,637 sites by
 
 From the freeze on, an RTL change needs a reason from a report, a review
 or a failing test, and the reason is given with the change.
+
+6. Release 1.2
+==============
+
+Release 1.2 is the layout of release 1.1 with a metal-only change, eco1,
+made with spare cells. Base layers, every cell and its place, decap and fill
+cells, the pads and the outline are those of release 1.1, and so are the
+masks from Metal5 up (Metal5, Via4, TopVia1, TopMetal1, TopVia2 and
+TopMetal2). The change closes a test gap of the memory BIST. On release 1.1
+a run can only be seen to pass, because no failing macro can be made from
+the pins, so the fail bits and BIST_PASS low are never read on the
+testbench or on a tester. It also lets software tell the two layouts apart.
+
+The registers that differ between the releases are listed in the table
+below. The register map is in the interface specification, section 3.
+
+====================  ==========================  ===========================
+Register              Release 1.1                 Release 1.2
+====================  ==========================  ===========================
+CONTROL (0x01) bit 3  reserved, does nothing      BIST_INJECT
+REVISION (0x10)       unlisted address, reads 0   RO, reads 0x0001 (bits 3:0
+                                                  metal revision, bits 7:4
+                                                  base-layer revision)
+====================  ==========================  ===========================
+
+A BIST_START written with BIST_INJECT starts an injected run, which
+compares every read with the inverse of the data background. Every macro
+then fails, so BIST_FAIL reads 0x01FF and BIST_PASS is low, while BIST_DONE,
+the length of the run and the release sequence are those of a plain run.
+BIST_INJECT without BIST_START does nothing. The choice is taken when core
+control accepts the BIST_START and is kept until the next accepted one, as
+the interface specification, section 3.3, states.
+
+The RTL change is a patch (``eco/eco1/eco1.patch``) to a copy of the RTL
+and testbench, which make applies in the ECO's build folder. The frozen
+sources in ``rtl/`` and ``tb/`` still build release 1.1. In the patched RTL
+the inject state is the register ``bist_inject`` in core control (3.11.3),
+and the memory BIST compares against ``check_bit[1] ^ inject`` (3.10.4).
+
+In the layout the register is the spare flip-flop
+spare_eco5_sg13g2_dfrbpq_1, clocked from the leaf
+clknet_5_26__leaf_core_clk_regs, which drives the register of BIST_START
+and had five sinks before the change. A spare flop has no scan input, so
+this one stays off the four scan chains and is the one named exception of
+the scan coverage check. The load decode, the inverted compare and the
+REVISION decode use spare cells of the groups spare_eco5 and spare_12, and
+``eco/eco1/connections.txt`` lists every connection. The new and changed
+nets are routed on Metal2 to Metal4 with no antenna diode added. Release
+1.2 has its own sign-off configuration, pallene-eco1, with the same locked
+limits and a frozen table whose start is release 1.1's final database as
+make rebuilds it.

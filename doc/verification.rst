@@ -112,10 +112,11 @@ play several scenarios reset the chip between them.
    * - ``registers``
      - First frame at once after ``rst_n``. Reset values. CORE_FLUSH while
        the twiddle table is computed, TW_READY still within 5,677 cycles of
-       ``rst_n``. STATUS at rest, unlisted addresses 0x10 to 0x7F read 0, writable bits and reserved
-       bits of every RW register, writes to read-only and unlisted
-       addresses ignored, a write cut after 23 bits ignored, bits after the
-       24th ignored. Writes with chip select rising 20 ns and 1 ns after the
+       ``rst_n``. STATUS at rest, unlisted addresses 0x10 to 0x7F read 0
+       (0x11 to 0x7F in the patched testbench of release 1.2), writable
+       bits and reserved bits of every RW register, writes to read-only
+       and unlisted addresses ignored, a write cut after 23 bits ignored,
+       bits after the 24th ignored. Writes with chip select rising 20 ns and 1 ns after the
        24th edge at four ``clk`` phases. RX_PROTOCOL from a lone I beat,
        RW1C and ``irq``. CORE_FLUSH with chip select rising after the last
        bit at three phases, STATUS in the next frame, table recomputed once,
@@ -468,7 +469,11 @@ The cases below are not checked by the testbench.
 * An event in the same cycle as the write that clears it cannot be placed
   from the pins.
 * Test mode and scan shift are left to the scan shift simulation.
-* BIST is seen to pass only. A failing macro cannot be made from the pins.
+* On release 1.1 BIST is seen to pass only, since a failing macro cannot
+  be made from the pins. Release 1.2's injected run (interface
+  specification, section 3.3) makes every macro fail at once. It exercises
+  the fail bits and BIST_PASS low, but a fail bit that reports another
+  macro's compare is still not caught.
 * The vector set holds no scenario with cut symbols, so the carriers of a
   cut symbol and the decided bins after it are checked against the
   specification's stated outcome only, not against the model.

@@ -12,40 +12,44 @@ The ports of ``core_ctrl`` are listed in the table below. All are in the
 core clock domain. Pulses are one cycle long, and every output except
 ``capture_enable`` and ``ref_busy`` comes straight from a flip-flop.
 
-==============  =====  ====  ==================================================
-Port            Dir    Bits  Function
-==============  =====  ====  ==================================================
-rx_flush_cmd    in     1     pulse, CONTROL bit RX_FLUSH written
-core_flush_cmd  in     1     pulse, CONTROL bit CORE_FLUSH written
-bist_start_cmd  in     1     pulse, CONTROL bit BIST_START written
-flush           out    1     level to every core unit, synchronous clear
-drop            out    1     level to the receive port
-car_fire        in     1     a carrier is accepted
-car_first       in     1     with ``car_fire``: bin 0 of a symbol
-car_prs         in     1     with ``car_fire``: a reference symbol
-tw_start        out    1     pulse, compute the twiddle table
-tw_done         in     1     pulse, the table is complete
-tw_ready        out    1     TW belongs to the transform engine when high
-capture_enable  out    1     the phase-reference unit may capture now
-prs_start       in     1     pulse, a reference symbol is being captured
-prs_done        in     1     pulse, the captured symbol passed bin 2,047
-fft_start       out    1     pulse, start a transform
-fft_inverse     out    1     high during the IFFT, sampled with ``fft_start``
-fft_done        in     1     pulse, the transform has ended
-tap_start       out    1     pulse, start the tap tracker pass
-tap_load        out    1     the pass loads the filters
-tap_done        in     1     pulse, the pass has ended
-t_owner         out    2     transform bank owner, see 3.11.2
-merge_pending   out    1     a smoothed estimate waits in the transform banks
-merge_start     in     1     pulse, a merge symbol began (not used)
-merge_done      in     1     pulse, the merge symbol passed bin 2,047
-est_valid       out    1     a merge has completed since reset or flush
-bist_go         out    1     pulse, start the memory BIST
-bist_done       in     1     pulse, the memory BIST has ended
-ref_busy        out    1     STATUS REF_BUSY
-prs_missed      out    1     pulse, EVENTS PRS_MISSED
-ref_done        out    1     pulse, EVENTS REF_DONE
-==============  =====  ====  ==================================================
+===============  =====  ====  ==================================================
+Port             Dir    Bits  Function
+===============  =====  ====  ==================================================
+rx_flush_cmd     in     1     pulse, CONTROL bit RX_FLUSH written
+core_flush_cmd   in     1     pulse, CONTROL bit CORE_FLUSH written
+bist_start_cmd   in     1     pulse, CONTROL bit BIST_START written
+bist_inject_cmd  in     1     CONTROL bit 3 of the held write data (release
+                              1.2)
+flush            out    1     level to every core unit, synchronous clear
+drop             out    1     level to the receive port
+car_fire         in     1     a carrier is accepted
+car_first        in     1     with ``car_fire``: bin 0 of a symbol
+car_prs          in     1     with ``car_fire``: a reference symbol
+tw_start         out    1     pulse, compute the twiddle table
+tw_done          in     1     pulse, the table is complete
+tw_ready         out    1     TW belongs to the transform engine when high
+capture_enable   out    1     the phase-reference unit may capture now
+prs_start        in     1     pulse, a reference symbol is being captured
+prs_done         in     1     pulse, the captured symbol passed bin 2,047
+fft_start        out    1     pulse, start a transform
+fft_inverse      out    1     high during the IFFT, sampled with ``fft_start``
+fft_done         in     1     pulse, the transform has ended
+tap_start        out    1     pulse, start the tap tracker pass
+tap_load         out    1     the pass loads the filters
+tap_done         in     1     pulse, the pass has ended
+t_owner          out    2     transform bank owner, see 3.11.2
+merge_pending    out    1     a smoothed estimate waits in the transform banks
+merge_start      in     1     pulse, a merge symbol began (not used)
+merge_done       in     1     pulse, the merge symbol passed bin 2,047
+est_valid        out    1     a merge has completed since reset or flush
+bist_go          out    1     pulse, start the memory BIST
+bist_inject      out    1     level, the memory BIST compares with the
+                              inverted background (release 1.2)
+bist_done        in     1     pulse, the memory BIST has ended
+ref_busy         out    1     STATUS REF_BUSY
+prs_missed       out    1     pulse, EVENTS PRS_MISSED
+ref_done         out    1     pulse, EVENTS REF_DONE
+===============  =====  ====  ==================================================
 
 ``capture_enable`` is high while the reference path is idle and ``flush``
 is low. The phase-reference unit samples it with the reference symbol's
@@ -92,6 +96,7 @@ mode                run, flush hold (16 cycles), BIST wait for the twiddle
 reference path      idle, capture, twiddle wait, IFFT, tap pass, FFT
 twiddle             request pending, computation running, table ready
 merge and estimate  MERGE_PENDING, EST_VALID, filters loaded
+BIST inject         plain or injected run (release 1.2)
 ==================  ================================================================
 
 A table computation is requested after ``rst_n`` and at every release. The
@@ -101,3 +106,12 @@ release then starts a new computation.
 
 The hold, receive drop and capture abandon counters sit behind the unit's
 clock gate, enabled while one of them runs or a command arrives.
+
+On release 1.2 the inject state is the register ``bist_inject`` on the
+ungated ``clk`` with the core reset. It is loaded from
+``bist_inject_cmd`` in the cycle of ``bist_start_cmd && hold_restart``,
+which is the cycle in which a BIST_START is accepted in mode run or flush
+hold, and it keeps its value otherwise. The SPI port holds its write data
+until the next access, so the load sees the write that carried the
+BIST_START. In the layout the register is a spare flip-flop off the scan
+chains (specification, section 6).

@@ -14,6 +14,8 @@ The ports are listed in the table below. All are in the core clock domain.
 Port        Dir    Bits  Function
 ==========  =====  ====  ====================================================
 start       in     1     pulse, begins a run
+inject      in     1     compare with the inverse of the background
+                         (release 1.2)
 busy        out    1     a run is in progress
 done        out    1     pulse, the run has ended and ``fail`` is final
 fail        out    9     T0 T1 TW S0 S1 E0 E1 P0 P1 from bit 0
@@ -66,3 +68,13 @@ register. A mismatch on any bit sets the macro's fail bit. ``done`` is high
 in cycle 10,245 with ``fail`` final, and ``busy`` is high in cycles 1 to
 10,244. ``start`` clears ``fail``. The run leaves every word at 0, so the
 release sequence recomputes the twiddle table and unloads the filters.
+
+3.10.4 Injected run
+~~~~~~~~~~~~~~~~~~~
+
+On release 1.2 read data is compared with ``check_bit[1] ^ inject``, where
+``check_bit[1]`` is the data background of the read, delayed to its compare
+cycle. With ``inject`` high every read of a working macro mismatches, so
+every fail bit is set and BIST_PASS stays low. The operations, the cycles
+and ``done`` are those of a plain run. Core control holds ``inject``
+(3.11.3), so it is steady for the whole run.

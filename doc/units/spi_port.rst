@@ -25,7 +25,7 @@ scan_en     in     1     core      clock gate test enable
 req_valid   out    1     core      pulse, one register access
 req_write   out    1     core      the access is a write
 req_addr    out    7     core      register address
-req_wdata   out    16    core      write data
+req_wdata   out    16    core      write data, held until the next access
 rsp_rdata   in     16    core      read data, valid in the cycle after
                                    ``req_valid``
 ==========  =====  ====  ========  ==========================================
@@ -86,6 +86,10 @@ The register file decodes one access a cycle. A write updates its register
 at the end of the ``req_valid`` cycle, and a read returns its data in the
 next cycle. The command bits of CONTROL are one-cycle pulses in the cycle
 after the write. DD_CONFIG keeps bits 2:0 and reads the others as 0.
+
+On release 1.2 CONTROL bit 3 (BIST_INJECT) is not a pulse. Core control
+takes it from ``req_wdata`` with the BIST_START pulse (3.11.3). The read
+decode returns the constant 0x0001 at REVISION (0x10).
 
 An EVENTS bit is set by its event pulse and cleared by a write of 1. A pulse
 in the cycle of the clearing write sets the bit again, so it stays set.
