@@ -136,7 +136,7 @@ $(ECO1_BUILD)/synth.$(ECO1_SYNTH_ID).done: $(ECO1_BUILD)/src.$(ECO1_SRC_ID).done
 # in which every other net is fixed special wiring, and splices their wires
 # into the edited database. The final views are written as release 1.1's.
 ECO1_ID := $(call stamp,$(FINAL_ID) $(ECO1_SYNTH_ID),eco/eco1/connections.txt flow/eco_edit.py flow/eco_route.py \
-               flow/eco_splice.py flow/finish.tcl flow/finish.py)
+               flow/eco_splice.py flow/wires.py flow/finish.tcl flow/finish.py)
 
 eco1: $(ECO1_BUILD)/eco1.$(ECO1_ID).done
 
@@ -215,7 +215,7 @@ check-final:
 # eco1 against release 1.1: the GDS layer by layer, with every layer but
 # Metal1 to Metal4 and their vias frozen, and the spare cells used and the
 # reach of those left. The changed layers are the hand-off's mask list.
-ECO1_CHECKS     ?= $(ECO1_BUILD)/checks
+ECO1_CHECKS     ?= $(ECO1_BUILD)/checks/eco1
 ECO1_CHANGEABLE  = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
 ECO1_FROZEN      = Activ GatPoly Cont nSD pSD NWell PWell ThickGateOx SalBlock Substrate SRAM DigiBnd Recog \
                    EXTBlock TEXT Metal5 Via4 TopVia1 TopMetal1 TopVia2 TopMetal2 Passiv dfpad EdgeSeal
@@ -410,7 +410,7 @@ signoff: final
 # both power windows, with the strict antenna check of its GDS, the mask
 # and spare reports against release 1.1, the own checks on the layout and
 # its hand-off views
-ECO1_CHECKS = BUILD=$(ECO1_BUILD) CHECKS=$(ECO1_BUILD)/checks SIGNOFF_NAME=pallene-eco1 \
+ECO1_SETTINGS = BUILD=$(ECO1_BUILD) CHECKS=$(ECO1_BUILD)/checks SIGNOFF_NAME=pallene-eco1 \
               PLACED=$(BUILD)/4_place.odb XCHECK_RTL=$(ECO1_SRC)/rtl \
               SCAN_ARGS="--exceptions eco/eco1/scan_exceptions.txt"
 
@@ -441,7 +441,7 @@ eco1-signoff: eco1
 	status=0; \
 	signoff run signoff/pallene-eco1.toml -D window=fft --only power,ir --out build/signoff/pallene-eco1-fft \
 	    > $(ECO1_BUILD)/logs/signoff-fft.log 2>&1 & transform=$$!; \
-	$(MAKE) check-antenna $(ECO1_CHECKS) > $(ECO1_BUILD)/logs/check-antenna.log 2>&1 & antenna=$$!; \
+	$(MAKE) check-antenna $(ECO1_SETTINGS) > $(ECO1_BUILD)/logs/check-antenna.log 2>&1 & antenna=$$!; \
 	signoff run signoff/pallene-eco1.toml || status=1; \
 	wait $$transform || status=1; \
 	cat $(ECO1_BUILD)/logs/signoff-fft.log; \
@@ -449,8 +449,8 @@ eco1-signoff: eco1
 	cat $(ECO1_BUILD)/logs/check-antenna.log; \
 	$(MAKE) check-eco1 || status=1; \
 	$(MAKE) eco1-timing || status=1; \
-	$(MAKE) check-final $(ECO1_CHECKS) || status=1; \
-	$(MAKE) views $(ECO1_CHECKS) VIEWS=$(ECO1_BUILD)/views || status=1; \
+	$(MAKE) check-final $(ECO1_SETTINGS) || status=1; \
+	$(MAKE) views $(ECO1_SETTINGS) VIEWS=$(ECO1_BUILD)/views || status=1; \
 	exit $$status
 
 clean:

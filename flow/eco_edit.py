@@ -5,8 +5,12 @@
 
 import argparse
 import sys
+from pathlib import Path
 
 import odb
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from wires import wire_shapes  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--base", required=True)
@@ -93,14 +97,7 @@ for name, net in sorted(changed.items()):
         sys.exit(f"eco_edit: changed net {name} has special wiring")
     wire = net.getWire()
     if wire is not None:
-        layers = set()
-        itr = odb.dbWirePathItr()
-        itr.begin(wire)
-        path = odb.dbWirePath()
-        shape = odb.dbWirePathShape()
-        while itr.getNextPath(path):
-            while itr.getNextShape(shape):
-                layers.add(shape.layer.getName())
+        layers = {piece.layer.getName() for piece in wire_shapes(wire)}
         above = sorted(layer for layer in layers if layer not in ("Metal1", "Metal2", "Metal3", "Metal4"))
         if above:
             sys.exit(f"eco_edit: changed net {name} has wires on {' '.join(above)}")

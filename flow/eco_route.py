@@ -5,9 +5,13 @@
 
 import argparse
 import sys
+from pathlib import Path
 
 import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from wires import wire_shapes  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--edit", required=True)
@@ -40,20 +44,15 @@ for net in block.getNets():
     if wire is None:
         continue
     swire = odb.dbSWire_create(net, "FIXED")
-    itr = odb.dbWirePathItr()
-    itr.begin(wire)
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    while itr.getNextPath(path):
-        while itr.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                x, y = shape.getViaXY()
-                via = shape.getTechVia() or shape.getVia()
-                odb.dbSBox_create(swire, via, x, y, "NONE")
-            else:
-                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                  shape.xMax(), shape.yMax(), "NONE")
+    for piece in wire_shapes(wire):
+        shape = piece.shape
+        if shape.isVia():
+            x, y = shape.getViaXY()
+            via = shape.getTechVia() or shape.getVia()
+            odb.dbSBox_create(swire, via, x, y, "NONE")
+        else:
+            odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                              shape.xMax(), shape.yMax(), "NONE")
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
