@@ -11,7 +11,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from wires import wire_shapes  # noqa: E402
+from wires import def_routing, patches, wire_shapes  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--edit", required=True)
@@ -35,7 +35,12 @@ routed = {line.split()[0] for line in open(args.changed) if line.strip()}
 # The router moves the wires of any regular net around a new one, so each
 # other net's wire becomes fixed special wiring of that net, shape by shape,
 # and only the changed nets are left to route.
-held = 0
+# Patches are not in the wire walk, so they come from a DEF of the edit
+design.evalTclString(f"write_def {args.work}/edit.def")
+routing = def_routing(f"{args.work}/edit.def")
+tech_layers = {layer.getName(): layer for layer in design.getDb().getTech().getLayers()}
+
+held, patched = 0, 0
 for net in block.getNets():
     net.clearGuides()
     if net.getName() in routed:
@@ -53,10 +58,13 @@ for net in block.getNets():
         else:
             odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
                               shape.xMax(), shape.yMax(), "NONE")
+    for layer, x1, y1, x2, y2 in patches(routing.get(net.getName().replace("\\", ""), "")):
+        odb.dbSBox_create(swire, tech_layers[layer], min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2), "NONE")
+        patched += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
-print(f"eco_route: {held} nets held as special wiring, {len(routed)} to route")
+print(f"eco_route: {held} nets held as special wiring with {patched} patches, {len(routed)} to route")
 
 # Pin access of the routed database is computed again
 master_patterns = 16

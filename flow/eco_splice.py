@@ -4,12 +4,14 @@
 # ============================================================================
 
 import argparse
-import re
 import sys
 import tempfile
 from pathlib import Path
 
 import odb
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from wires import def_routing, statements  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--edit", required=True)
@@ -25,52 +27,20 @@ tech = db.getTech()
 
 changed = [line.split()[0] for line in open(args.changed) if line.strip()]
 
-# ----------------------------------------------------------------------------
-# Routing statements of the scratch DEF's regular nets
-# ----------------------------------------------------------------------------
+scratch = def_routing(args.scratch_def)
 
-# The Python binding cannot read a patch's offsets from a wire, so the wires
-# are taken from the DEF that the scratch session wrote, whose NETS section
-# holds only the changed nets.
-def net_routing(path):
-    routing = {}
-    inside = False
-    name, text = None, []
-    for line in open(path):
-        if line.startswith("NETS "):
-            inside = True
-            continue
-        if line.startswith("END NETS"):
-            break
-        if not inside:
-            continue
-        stripped = line.strip()
-        if stripped.startswith("- "):
-            name, text = stripped.split()[1], []
-        text.append(stripped)
-        if stripped.endswith(";") and name is not None:
-            body = " ".join(text)
-            routing[name.replace("\\", "")] = body.split("+ ROUTED", 1)[1].rsplit(";", 1)[0] \
-                if "+ ROUTED" in body else ""
-            name = None
-    return routing
-
-scratch = net_routing(args.scratch_def)
-
-TOKEN = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+(-?\d+))?\s*\)|RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)|(\S+)")
 
 def encode(net, text):
     wire = odb.dbWire_create(net)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
-    for segment in text.split(" NEW "):
-        tokens = TOKEN.findall(segment.strip())
-        layer = tech.findLayer(tokens[0][7])
+    for layer_name, tokens in statements(text):
+        layer = tech.findLayer(layer_name)
         if layer is None:
-            sys.exit(f"eco_splice: {net.getName()}: unknown layer {tokens[0][7]}")
+            sys.exit(f"eco_splice: {net.getName()}: unknown layer {layer_name}")
         encoder.newPath(layer, "ROUTED")
         x = y = None
-        for px, py, ext, r1, r2, r3, r4, word in tokens[1:]:
+        for px, py, ext, r1, r2, r3, r4, word in tokens:
             if px:
                 x = x if px == "*" else int(px)
                 y = y if py == "*" else int(py)
@@ -89,6 +59,7 @@ def encode(net, text):
                 else:
                     sys.exit(f"eco_splice: {net.getName()}: unknown token {word}")
     encoder.end()
+
 
 # ----------------------------------------------------------------------------
 # Splice
@@ -115,7 +86,7 @@ for name in changed:
 with tempfile.TemporaryDirectory() as folder:
     check = Path(folder) / "splice.def"
     odb.write_def(block, str(check))
-    written = net_routing(check)
+    written = def_routing(check)
 differ = [name for name in changed if written.get(name.replace("\\", ""), "").split() !=
           scratch[name.replace("\\", "")].split()]
 if differ:
