@@ -117,7 +117,7 @@ ECO1_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("ec
 ECO1_SRC_ID   := $(call stamp,,eco/eco1/eco1.patch $(sort $(wildcard rtl/*.sv tb/*.sv)))
 ECO1_SYNTH_ID := $(call stamp,$(ECO1_SRC_ID),flow/synth.tcl)
 
-.PHONY: eco1-src eco1-synth eco1 eco1-signoff eco1-timing
+.PHONY: eco1-src eco1-synth eco1 eco1-signoff eco1-timing eco1-picture
 
 eco1-src: $(ECO1_BUILD)/src.$(ECO1_SRC_ID).done
 eco1-synth: $(ECO1_BUILD)/synth.$(ECO1_SYNTH_ID).done
@@ -363,6 +363,12 @@ paths:
 picture: $(BUILD)/final.$(FINAL_ID).done
 	$(OPENROAD) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	$(KLAYOUT) -rd def_file=$(BUILD)/picture.def -rd png_file=$(BUILD)/final.png -rd width=900 \
+	    -r flow/snapshot.py
+
+# The same picture of release 1.2's layout
+eco1-picture:
+	BUILD=$(ECO1_BUILD) $(OPENROAD) flow/picture.tcl > $(ECO1_BUILD)/logs/picture.log 2>&1
+	$(KLAYOUT) -rd def_file=$(ECO1_BUILD)/picture.def -rd png_file=$(ECO1_BUILD)/final.png -rd width=900 \
 	    -r flow/snapshot.py
 
 # Layer RC of the estimates against sign-off's extraction of the routed

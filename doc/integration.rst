@@ -895,12 +895,14 @@ with the registers listed in the table below.
 ==========  =======  =========================================================
 Register    Address  Bits
 ==========  =======  =========================================================
-CONTROL     0x01     bit 2 BIST_START, a command written as 1
+CONTROL     0x01     bit 2 BIST_START, a command written as 1; bit 3
+                     BIST_INJECT with BIST_START (release 1.2)
 STATUS      0x02     bit 5 BIST_BUSY, bit 6 BIST_PASS, bit 7 FLUSHING
 EVENTS      0x03     bit 4 BIST_DONE, cleared by writing 1
 IRQ_ENABLE  0x04     bit 4 raises ``irq`` on BIST_DONE
 BIST_FAIL   0x0F     one fail bit per macro, T0 T1 TW S0 S1 E0 E1 P0 P1 from
                      bit 0
+REVISION    0x10     0x0001 on release 1.2, unlisted and 0 on release 1.1
 ==========  =======  =========================================================
 
 The fail bits name the transform banks (T0, T1), the twiddle table (TW),
@@ -913,9 +915,16 @@ cycles. The testbench allows 20,000 cycles (verification plan, section
 when no fail bit is set. The release then runs as after a core flush, so
 the twiddle table is recomputed, the filters are unloaded and carriers
 carry zero estimates until the next merge. Flush and BIST commands written
-during the run are ignored. A failing macro cannot be made from the pins,
-so the fail bits are not exercised by the testbench (verification plan,
-section 5).
+during the run are ignored.
+
+On release 1.1 a failing macro cannot be made from the pins, so its fail
+bits and BIST_PASS low are never exercised. Release 1.2 adds the injected
+run: a write of 0x000C to CONTROL starts a run that compares every read
+with the inverse of the data background, so that it ends with BIST_FAIL at
+0x01FF and BIST_PASS low. The choice is taken when core control accepts the
+BIST_START and holds until the next accepted one, and ``rst_n`` clears it.
+The test program reads REVISION first, then makes a plain run, an injected
+run and a plain run again (interface specification, section 6).
 
 8. Board loads
 ==============
@@ -948,7 +957,54 @@ shape of the GDS in the square other than the prBoundary and
 EdgeSeal.boundary markers, which cover the whole die (project checks
 document, section 3).
 
-10. Open items
+10. Release 1.2 metal-only change
+=================================
+
+Release 1.2 is release 1.1's layout with one metal-only change, eco1, made
+with spare cells that release 1.1 already carries. Every cell, its place,
+the decap and fill cells, the pads and the outline are those of release
+1.1, so that only the masks listed below differ. The change adds CONTROL
+bit 3 (BIST_INJECT, section 7) and the read-only REVISION register at 0x10,
+which reads 0x0001 (metal revision 1, base-layer revision 0).
+
+The masks were compared layer by layer between the two GDS files
+(``make check-eco1``). Each layer that changed is listed in the table
+below with its count of changed polygons. The fill layers change because
+the stream fills again around the new wires.
+
+=============  ========  ================
+Layer          GDS       Changed polygons
+=============  ========  ================
+Metal1         8/0       12
+Via1           19/0      44
+Metal2         10/0      141
+Metal2 fill    10/22     138
+Via2           29/0      161
+Metal3         30/0      91
+Metal3 fill    30/22     218
+Via3           49/0      34
+Metal4         50/0      16
+Metal4 fill    50/22     1,786
+=============  ========  ================
+
+No other layer changed: none of the base layers, and none from Metal5 up
+(Metal5, Via4, TopVia1, TopMetal1, TopVia2, TopMetal2), so the grid, the
+macro straps and the pad connections keep their wires. The new and
+changed nets (28 routed, 30 rerouted in all) lie on Metal1 to Metal4.
+
+The change uses twelve spare cells, eight of group spare_eco5 (every cell
+but its buffer) and four of group spare_12 (the inverter, NAND, NOR and
+AOI cells). The other 87 groups are untouched, and 789 spare cells are
+left. Every cell of the design lies within 150 um of a spare cell left
+(133.6 um at most, at ``hold10947``). The BIST_INJECT state is the spare
+flop ``spare_eco5_sg13g2_dfrbpq_1`` on the clock leaf
+``clknet_5_26__leaf_core_clk_regs``, which also clocks BIST_START's
+register and had five sinks. A spare flop has no scan input, so this one
+is off the scan chains and is not loaded or observed by scan test. The
+four chains are those of release 1.1 (section 6.1), and the project's
+scan check names the flop as its one exception.
+
+11. Open items
 ==============
 
 This section lists what the sign-off record of the release run leaves
