@@ -117,7 +117,7 @@ ECO1_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("ec
 ECO1_SRC_ID   := $(call stamp,,eco/eco1/eco1.patch $(sort $(wildcard rtl/*.sv tb/*.sv)))
 ECO1_SYNTH_ID := $(call stamp,$(ECO1_SRC_ID),flow/synth.tcl)
 
-.PHONY: eco1-src eco1-synth eco1 eco1-signoff eco1-timing eco1-picture
+.PHONY: eco1-src eco1-synth eco1 eco1-signoff eco1-timing eco1-picture eco1-clock-report
 
 eco1-src: $(ECO1_BUILD)/src.$(ECO1_SRC_ID).done
 eco1-synth: $(ECO1_BUILD)/synth.$(ECO1_SYNTH_ID).done
@@ -364,6 +364,15 @@ picture: $(BUILD)/final.$(FINAL_ID).done
 	$(OPENROAD) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	$(KLAYOUT) -rd def_file=$(BUILD)/picture.def -rd png_file=$(BUILD)/final.png -rd width=900 \
 	    -r flow/snapshot.py
+
+# Clock nets' transition and insertion delay of release 1.2's layout, for
+# its checklist record
+eco1-clock-report:
+	for mode in func shift; do \
+	    BUILD=$(ECO1_BUILD) VIEW_MODE=$$mode SIGNOFF_SPEF=$(SIGNOFF_DIR)/pallene-eco1/parasitics/slow_1p08V_125C.spef \
+	    CLOCK_REPORT=$(ECO1_BUILD)/clock_report_$$mode.txt $(BACK_END) flow/clock_report.tcl \
+	        > $(ECO1_BUILD)/logs/clock_report_$$mode.log 2>&1 || exit 1; \
+	done
 
 # The same picture of release 1.2's layout
 eco1-picture:

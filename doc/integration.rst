@@ -1008,11 +1008,11 @@ scan check names the flop as its one exception.
 ==============
 
 This section lists what the sign-off record of the release run leaves
-open. Release 1.1 (run pallene-23, commit f1b9443) is not signed off:
-the sign-off verdict on its build, with the record renewed from that
-build, is ``SIGNOFF OPEN``, and the release run fails the one open row,
-since the release bars allow nothing open. Release 1.0.1 (run pallene-16,
-commit c31c978) had the same verdicts.
+open. Release 1.2 (run pallene-26, commit 60c9969) is not signed off.
+{{INTEGRATION_VERDICTS}} Release 1.1 (run pallene-23, commit f1b9443) and
+release 1.0.1 (run pallene-16, commit c31c978) had the verdict
+``SIGNOFF OPEN`` on their builds, and their release runs failed the one
+open row, since the release bars allow nothing open.
 
 * The sign-off command's routing check counts the 43 signal ports on the
   bond pads' TopMetal2 as wires above Metal5. No signal wire is routed
@@ -1032,6 +1032,17 @@ commit c31c978) had the same verdicts.
   take 35,987 um2 (at most 37,350), and timing, clock-pin slew, every
   clock net's transition (0.217 ns worst, against 0.3 ns) and the port
   registers' windows are met with this tree.
+* The metal-only change misses its target that no path off the new cells
+  lose more than 20 ps against release 1.1. A register output that the
+  change taps now also drives a spare gate 50 to 110 um away, and its
+  other paths lose up to 235 ps (``u_core.req_addr[0]_reg/SCD`` at the
+  slow corner), while a few endpoints near the new wires lose up to
+  34 ps. Every path still meets timing, with more than 2 ns of setup slack
+  on each of these, and the fast-corner hold margin of +0.017 ns is
+  unchanged (record of the trial layouts of eco1).
+* The reset of the BIST_INJECT flop cannot be seen from the pins, since
+  every run loads the flop when its BIST_START is accepted. The sign-off
+  equivalence and rtl checks compare its reset with the RTL's.
 
 Release 1.0 (run pallene-11, commit 8cd5fc5) had the verdict
 ``SIGNOFF FAIL``: shift-mode hold at the fast corner, two SRAM address

@@ -15,6 +15,7 @@ parser.add_argument("--checks", required=True, help="the own checks' folder of c
 parser.add_argument("--run", required=True)
 parser.add_argument("--commit", required=True)
 parser.add_argument("--doc", default="doc/checklist.rst")
+parser.add_argument("--name", default="pallene", help="the sign-off run's name, whose window runs end in -fft")
 parser.add_argument("--reset", action="store_true",
                     help="first turn every row's measured, run and commit cells back into FIGURE-TBD")
 arguments = parser.parse_args()
@@ -105,7 +106,7 @@ for rep,pw in ((r,r['figures']['power_mw']),(f,f['figures']['power_mw'])):
     for rail in ('VDD','VSS'):
         i=item(rep,'ir',f"drop/{rail}")
         out.append(first(i['text']) + f" at {pw:.2f} mW" + ("" if i['status']=='pass' else " (missed)"))
-for w in ('pallene','pallene-fft'):
+for w in (arguments.name, f'{arguments.name}-fft'):
     best=None
     for l in Path(checks_dir,f'current_density_{w}.log').read_text().splitlines():
         m=re.search(r'current_density: (pass|FAIL) (\S+) (\S+): worst ([0-9.]+)% of the 70% limit', l)

@@ -12,11 +12,14 @@ decision-directed path refines every carrier's estimate from each data
 symbol. The chip has a 61-pad ring, about 32,000 standard cells and nine
 SRAM macros.
 
-![Final layout of run pallene-23, without filler cells](runs/pallene-23/final.png)
+![Final layout of release 1.2 (run pallene-26), without filler cells](runs/pallene-26/final.png)
 
-The picture shows the final layout of run pallene-23 (commit f1b9443,
-`make picture`: the final database without its filler and decap cells),
-which release 1.1 ships.
+The picture shows the final layout of release 1.2, the metal-only change
+eco1 on release 1.1's layout, from run pallene-26 (commit 60c9969,
+`make eco1-picture`: the final database without its filler and decap
+cells). At this scale it is release 1.1's layout (run pallene-23), since
+the change adds some 2.6 mm of wire on Metal1 to Metal4 near the core's
+centre.
 The transform banks and twiddle table stand along the north edge, the
 tap-state banks in the middle and the estimate and previous-carrier banks
 along the south edge, with the upper logic band between the first two rows
@@ -26,32 +29,92 @@ and the 61 pads with their bond pads surround the core.
 
 ## Status
 
-The latest clean run, pallene-23 (one `make signoff` on a fresh clone of
-commit f1b9443 from an empty build folder, record `runs/pallene-23.rst`),
-is release 1.1. Its own sign-off ended **SIGNOFF FAIL** on the record
-alone, whose figures the sized clock tree moved, with 28 checks passing
-and the routing tool row open. The record (`runs/signoff.csv`) was then
-renewed from pallene-23's build alone with `signoff run --record`, whose
-verdict on the same build is **SIGNOFF OPEN**: 28 checks pass, and the
-one open item is the routing tool row. Every slack item (setup and hold,
-both modes, every corner), electrical, drc, lvs, antenna, clocks, IR,
-gatesim and the die-area goal pass, and so does every own check on the
-final layout, the strict antenna check and the shift simulation of the
-final netlist among them.
+Release 1.2 is release 1.1's layout with one metal-only change, eco1,
+made with the spare cells that release 1.1 carries. It adds CONTROL bit 3,
+BIST_INJECT, whose run fails every macro on purpose so that the nine fail
+bits, BIST_PASS low and their read-back can be exercised, and the
+read-only REVISION register at 0x10, which reads 0x0001 (specification,
+section 6). Its release run, pallene-26, is one `make signoff` on a fresh
+clone of commit 60c9969 from an empty build folder (record
+`runs/pallene-26.rst`). It rebuilt release 1.1's layout, whose own
+sign-off passed the record check against pallene-23's record without
+renewal, and then built and signed off the change as `pallene-eco1`.
+
+{{STATUS_VERDICTS}}
 
 The design is **not signed off**: only SIGNOFF PASS is, and the open items
 are these:
 
 - the sign-off command's routing check, which counts the 43 signal ports
-  on the bond pads' TopMetal2 as wires above Metal5 (tool row in
-  `signoff/pending`; the floorplan check's routing item stands in);
+  on the bond pads' TopMetal2 as wires above Metal5, in both
+  configurations (tool rows `pallene:routing:top_layer` and
+  `pallene-eco1:routing:top_layer` in `signoff/pending`; the floorplan
+  check's routing item stands in);
 - the reference model's property check of the noise floor's step
   (`model-snr_step_floor_follows`);
-- two clock-tree figures: 908 hold cells against at most 637, about half
-  of the functional ones at SRAM inputs that the plan's lead does not
-  cover at the fast corner (`runs/hold-cells.rst`), and clk's mean
-  insertion delay of 4.23 ns at the slow corner against the plan's
-  2.5 ns.
+- two clock-tree figures of release 1.1, which the change keeps: 908 hold
+  cells against at most 637, and clk's mean insertion delay of 4.23 ns at
+  the slow corner against the plan's 2.5 ns (`runs/hold-cells.rst`);
+- the change's timing target that no path off the new cells lose more
+  than 20 ps against pallene-23 (section below);
+- the reset of the BIST_INJECT flop, which no bench run can see from the
+  pins, since every run loads the flop when its BIST_START is accepted;
+  the sign-off equivalence and rtl checks compare the flop's reset with
+  the RTL's (`eco/eco1/bench-faults.rst`).
+
+## Release 1.2: the metal-only change eco1
+
+The change is a patch (`eco/eco1/eco1.patch`) that make applies to a copy
+of the RTL and testbench in the ECO's build folder, so that the frozen
+sources in `rtl/` and `tb/` still rebuild release 1.1. The copy is
+synthesized for the equivalence check. The ECO stage (`make eco1`) then
+edits release 1.1's rebuilt final database with the connections of
+`eco/eco1/connections.txt`, routes the new and changed nets on Metal2 to
+Metal4 in a scratch session in which every other net, with its patches,
+is held as fixed special wiring, and splices their wires back, checking
+that each one writes back as the scratch session wrote it. No antenna
+repair runs, since a diode would be a new cell. The change has its own
+sign-off configuration, `signoff/pallene-eco1.toml`, with the same locked
+limits, its own design file and a [frozen] table whose start is the
+rebuilt release 1.1 database. The three trial layouts that led to the
+stage as it is are recorded in `runs/eco1-trials.rst`.
+
+The figures of the change are compared with release 1.1's in the table
+below. Each is from run pallene-26 (commit 60c9969), whose release 1.1
+rebuild equals pallene-23 (its final DEF is pallene-23's byte for byte).
+
+| Figure | Target | pallene-23, release 1.1 | pallene-26, release 1.2 (eco1) |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF OPEN with the routing tool row alone, frozen, equiv and rtl passing | OPEN (routing) once the record was renewed | {{ECO_VERDICT}} |
+| Cells added, removed, resized, moved (frozen) | 0, apart from the named except entries | - | 0, 0, 0, 0; 30 nets rerouted; the clock tree kept but for the one added sink, the flop of the except entry |
+| Masks changed | none from Metal5 up, no base layer | - | Metal1 to Metal4 and Via1 to Via3, fill of Metal2 to Metal4 among them; none of the 34 frozen layers (own check, integration notes section 10) |
+| Spare cells used and left | reported by group; those left within 150 um of every cell | 801 in 89 groups by name, farthest cell 133.6 um | 12 used (8 of spare_eco5, 4 of spare_12), 789 left in 89 groups; farthest cell 133.6 um from a spare left (own check) |
+| Setup, func, slow / typ / fast | each passes | +0.198 / +0.714 / +0.907 ns | +0.198 / +0.714 / +0.907 ns |
+| Hold, func, slow / typ / fast | each passes, fast margin not narrowed | +0.159 / +0.112 / +0.017 ns | +0.157 / +0.111 / +0.017 ns (prev0's A_DIN[31], as before) |
+| Setup and hold, shift | each passes | setup 0.000 ns (head latches), hold +0.159 / +0.112 / +0.017 ns | setup 0.000 ns, hold +0.157 / +0.111 / +0.017 ns |
+| Paths through the new cells | listed with their slack | - | worst hold +0.147 ns (`req_wdata[3]` to the inject flop, fast), worst setup loss 0.599 ns on the fail bits, which keep 2.34 ns (slow) |
+| Other paths' loss against pallene-23 | at most 20 ps | - | **not met**: 85 endpoints lose more than 20 ps at the slow corner in functional mode, 10 behind the new cells, 60 behind a tapped net (up to 235 ps) and 15 elsewhere (up to 34 ps) |
+| IR drop, tap and transform windows | at most 1.6% | 0.49% at 104.57 mW, 0.53% at 122.50 mW | 0.49% at 104.58 mW, 0.53% at 122.51 mW |
+| Current density | under 70% of the LEF's DC limit | 26.2% of the 70% bar (VSS Metal1) | 26.2% of the 70% bar (VSS Metal1) |
+| Decap | at least half of free row area | 57.3% | 57.3% |
+| Electrical | Liberty and SDC limits | 19 of 19 | 19 of 19 |
+| DRC, density included | zero | 3 of 3 | 3 of 3 |
+| LVS | clean | 27 of 27 | 27 of 27 |
+| Antenna | zero, no diode added | sign-off 1 of 1, strict check 0 items | sign-off 1 of 1, strict check on the ECO's GDS 0 items |
+| Scan chains | four, intact, flop off the chains named | 4 of 1,198 to 1,199 flops, shift intact | the same four, shift intact on the final netlist; coverage 4,795 of 4,796 flops with the flop as the one named exception |
+| Bench and gate simulation | pass, injected runs included | bench 17 of 17, gatesim 24 of 24 | bench 17 of 17, gatesim 24 of 24, mutants 2 of 2 on the patched RTL and bench |
+
+The target that no other path lose more than 20 ps is missed. Every
+path still meets timing, and the worst slacks of each mode and corner
+are release 1.1's apart from hold at the slow and typical corners (+0.157 against +0.159 ns in both modes, and +0.111 against +0.112 ns at the typical corner). The
+losses lie behind the nets that the change taps: a register output that
+now also drives a spare gate 50 to 110 um away loses up to 235 ps on
+its other paths (`u_core.req_addr[0]_reg/SCD` at the slow corner), and a
+few endpoints near the new wires lose up to 34 ps, likely by
+coupling to them, which was not traced. A tap that costs under 20 ps
+would need a spare within a few micrometres of each register, and group
+spare_eco5, the nearest, is fully used. One layout was judged against
+this target, so the three-attempt clause was not reached.
 
 ## Clock tree and scan work since release 1.0.1
 
@@ -110,7 +173,9 @@ Every layout figure is from run pallene-23, one `make signoff` on a fresh
 clone of commit f1b9443 from an empty build folder (record
 `runs/pallene-23.rst`). Its sign-off verdict is **SIGNOFF FAIL** on the
 record alone, and **SIGNOFF OPEN** on the routing tool row once the
-record is renewed from its build.
+record is renewed from its build. Release 1.2 keeps every figure of this
+table, since its layout is release 1.1's with the change on Metal1 to
+Metal4, apart from those given in its own table above.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -143,7 +208,37 @@ record is renewed from its build.
 | LVS | clean, no waivers | 27 of 27 items pass | pallene-23, f1b9443 |
 | Hand-off views | each read back | GDS, LEF, Liberty at three corners, netlists, SPEF and SDC all read back, 0 failed | pallene-23, f1b9443 |
 
-## Release 1.1
+## Release 1.2
+
+Release 1.2 (tag `release-1.2`) ships the metal-only change eco1 on
+release 1.1's layout, from run pallene-26: one `make signoff` on a fresh
+clone of commit 60c9969 from an empty build folder. That one run rebuilt
+release 1.1's layout and signed it off, applied the patch, synthesized the
+patched copy, ran the ECO stage and signed off `pallene-eco1`, with its
+transform window, the strict antenna check of its GDS, the mask and spare
+reports, the endpoint comparison, the own checks on its layout and its
+hand-off views. The tagged commit adds the run's records; its build
+inputs equal 60c9969's.
+
+{{RELEASE_VERDICTS}}
+
+**Nothing is signed off**: only SIGNOFF PASS is. The open items are those
+of the status section above.
+
+The checklist record (`doc/checklist.rst`), the integration notes'
+register map, metal-only change section and open items
+(`doc/integration.rst`), the report excerpts in `runs/pallene-26/`, the
+worst setup and hold paths of each mode (`runs/pallene-26/paths.txt`,
+`make paths`) and the picture come from pallene-26's build of the change.
+
+To rebuild, clone the repository at the tag, link `build/` to an empty
+folder and run `make signoff` (about three and a half hours on 15 cores,
+with the thread counts pinned in the flow), then `signoff run
+signoff/pallene-eco1.toml --release --out build/signoff/release-eco1`. The
+views of release 1.2 are in `build/pallene-eco1/views/`, and those of
+release 1.1 in `build/pallene/views/`.
+
+### Release 1.1
 
 Release 1.1 (tag `release-1.1`) ships the layout of clean run pallene-23:
 one `make signoff` on a fresh clone of commit f1b9443 from an empty build
@@ -229,10 +324,11 @@ counts the 43 signal ports as nets above Metal5, because they sit on the
 kit's bond pads on TopMetal2, although no signal wire is routed above
 Metal5. The floorplan check's routing item on the final database stands
 in for it (`signoff/pending`, row `pallene:routing:top_layer`). It was
-tried again with signoff 1.6d on pallene-6 to pallene-24 and on the release
-runs of releases 1.0.1 and 1.1, and once more with `--only routing` on
+tried again with signoff 1.6d on pallene-6 to pallene-26 and on the release
+runs of releases 1.0.1, 1.1 and 1.2, and once more with `--only routing` on
 pallene-23's build after the command's guide was revised: the same 43
-nets each time.
+nets each time. Release 1.2's configuration has the same row under its own
+name (`pallene-eco1:routing:top_layer`).
 
 ## Repository
 
@@ -244,6 +340,7 @@ nets each time.
 | `tests/cases/` | generated vectors and the own checks' bad inputs |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `eco/eco1/` | release 1.2's metal-only change: the patch of the RTL and bench, its design file, the spare-cell connections and the scan exception |
 | `signoff/` | sign-off configuration, locked limits, pending list, own checks |
 | `doc/` | specification, interface, clocking, physical design, verification, review record, integration notes, checklist record |
 | `runs/` | run table, run records, layout picture, report excerpts |
@@ -260,7 +357,8 @@ Python 3 with numpy and the klayout module (`$PYTHON_EXE`, else `python3`).
 
 The test command is `make ci`, which `.ci/run` calls. It regenerates the
 vectors and compares them with the committed ones, runs the sign-off
-command's lock, design, bench, coverage and mutant checks, the flow through
+command's lock, design, bench, coverage and mutant checks, the lock,
+design and bench checks of release 1.2's patched copy, the flow through
 placement, the early sign-off on the placed database, the floorplan check,
 the four-state reset check, the receive port's unit bench and the own
 checks' bad inputs, the strict antenna check's plate case among them.
@@ -276,6 +374,9 @@ checks' bad inputs, the strict antenna check's plate case among them.
 | `make picture`, `make tree-report` | the final layout without filler cells, and the clock tree and hold cells by stage |
 | `make paths RUN=NAME` | the worst setup path at the slow corner and the worst hold path at the fast corner of each mode, with their clock arrivals, from the views' read-back, into `runs/NAME/paths.txt` |
 | `make rc-correlation RUN=NAME` | the estimates' wire RC against sign-off's extraction of the routed database |
+| `make eco1` | release 1.2: the patched copy in `build/pallene-eco1/src/`, its synthesis and the ECO stage on release 1.1's final database |
+| `make eco1-signoff` | release 1.2's sign-off, strict antenna check, mask and spare reports (`make check-eco1`), endpoint comparison (`make eco1-timing`), own checks and views; `make signoff` runs it last |
+| `make eco1-picture`, `make eco1-clock-report` | release 1.2's layout picture, and its clock nets' transition for the checklist record |
 | `make bench` | sign-off lock, design and bench checks |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make ci` | the continuous-integration checks above |
