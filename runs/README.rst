@@ -83,12 +83,21 @@ pallene-23    f1b9443      eco          +0.398    0.000      +0.034     -       
 pallene-23    f1b9443      sign-off     +0.198    0.000      +0.017     -         0      38,723    654,819
 pallene-24    8c7cc58      eco          +0.094    0.000      -0.018     -         0      -         -
 pallene-24    8c7cc58      sign-off     -0.007    -0.007     +0.002     -         0      -         651,540
+pallene-25    44a8598      sign-off     +0.198    0.000      +0.017     -         0      38,723    654,819
+eco1-t1       3f1b733      sign-off     +0.198    0.000      +0.017     -         32     38,723    654,819
+eco1-t2       ab33368      sign-off     +0.198    0.000      +0.017     -         3      38,723    654,819
+eco1-t3       60c9969      sign-off     +0.198    0.000      +0.017     -         0      38,723    654,819
+pallene-26    60c9969      sign-off     +0.198    0.000      +0.017     -         0      38,723    654,819
+pallene-26e   60c9969      sign-off     +0.198    0.000      +0.017     -         0      38,723    654,819
 ============  ===========  ===========  ========  =========  =========  ========  =====  ========  =========================
 
 The runs up to pallene-2g were made on the integration working tree while
 the units landed, before the commit that first held the whole flow, so
 their records name the state of the RTL in words. Later runs name the
-commit they were made from. Hold before the
+commit they were made from. Rows eco1-t1 to eco1-t3 are the metal-only
+change's trial layouts on pallene-23's database, and pallene-26e is the
+change's sign-off in run pallene-26. Their DRC column counts sign-off's
+routing markers other than the routing tool row. Hold before the
 clock tree is not repaired, since the macros' early clock (specification,
 section 4.1) is built by the clock tree stage.
 
@@ -132,6 +141,13 @@ Record                                 Subject
 ``hold-cells.rst``                     where pallene-23's hold cells go, the SRAM lead at the
                                        fast corner, and trials of slow edges and a longer
                                        lead, run pallene-24 among them (not adopted)
+``pallene-25.rst``                     release 1.1 rebuilt from a fresh clone, equal to
+                                       pallene-23, its record met without renewal
+``eco1-trials.rst``                    the metal-only change's three trial layouts on
+                                       pallene-23's database, their routing findings and
+                                       fixes, and the endpoint comparison
+``pallene-26.rst``                     release 1.2: release 1.1 rebuilt and the change eco1
+                                       built and signed off in one run, and its release run
 =====================================  =========================================================
 
 The placed layouts of runs pallene-2 and pallene-3 are in ``pallene-2/`` and
@@ -140,8 +156,9 @@ runs pallene-4, pallene-5, pallene-7 and pallene-8 in ``pallene-4/``,
 ``pallene-5/``, ``pallene-7/`` and ``pallene-8/`` (rendered by ``flow/snapshot.py`` from the final DEF).
 The final layout of run pallene-11 without filler and decap cells, with
 report excerpts, is in ``pallene-11/`` (``make picture``), and those of runs
-pallene-13, pallene-14, pallene-16 and pallene-23 in ``pallene-13/``,
-``pallene-14/``, ``pallene-16/`` and ``pallene-23/``. The eco
+pallene-13, pallene-14, pallene-16, pallene-23 and pallene-26 (the change
+eco1, ``make eco1-picture``) in ``pallene-13/``, ``pallene-14/``,
+``pallene-16/``, ``pallene-23/`` and ``pallene-26/``. The eco
 row gives the stage's own slack on the platform's nominal extraction with
 both corners loaded; the sign-off row gives sign-off's slack, one corner at
 a time, and its DRC figure counts the Metal2 width and spacing markers,
