@@ -277,7 +277,7 @@ configuration pallene-eco1.
        which core control accepts the BIST_START (``bist_start_cmd`` with
        ``hold_restart``), on the free-running clock, and keeps its value
        otherwise. ``rst_n`` clears it.
-     - patched ``bist`` and ``registers`` runs (a register write between
+     - patched ``bist`` and ``resets`` runs (a register write between
        BIST_START and the run in both directions, a BIST_START ignored
        during an injected run, ``rst_n`` during an injected run) on the RTL
        and in gate simulation of the ECO's final netlist, sign-off equiv
