@@ -1009,7 +1009,9 @@ scan check names the flop as its one exception.
 
 This section lists what the sign-off record of the release run leaves
 open. Release 1.2 (run pallene-26, commit 60c9969) is not signed off.
-{{INTEGRATION_VERDICTS}} Release 1.1 (run pallene-23, commit f1b9443) and
+On its build the
+sign-off of ``pallene-eco1`` with the record renewed from that build is
+``SIGNOFF OPEN``, and its release run fails the one open row. Release 1.1 (run pallene-23, commit f1b9443) and
 release 1.0.1 (run pallene-16, commit c31c978) had the verdict
 ``SIGNOFF OPEN`` on their builds, and their release runs failed the one
 open row, since the release bars allow nothing open.

@@ -18,7 +18,8 @@ The picture shows the final layout of release 1.2, the metal-only change
 eco1 on release 1.1's layout, from run pallene-26 (commit 60c9969,
 `make eco1-picture`: the final database without its filler and decap
 cells). At this scale it is release 1.1's layout (run pallene-23), since
-the change adds some 2.6 mm of wire on Metal1 to Metal4 near the core's
+the change adds 2,655 um of wire on Metal2 to Metal4 (the scratch router's
+total) between about (1,690, 1,570) and (1,810, 1,710) um, near the core's
 centre.
 The transform banks and twiddle table stand along the north edge, the
 tap-state banks in the middle and the estimate and previous-carrier banks
@@ -40,7 +41,23 @@ clone of commit 60c9969 from an empty build folder (record
 sign-off passed the record check against pallene-23's record without
 renewal, and then built and signed off the change as `pallene-eco1`.
 
-{{STATUS_VERDICTS}}
+The verdicts of pallene-26's build are these:
+
+- `pallene`, release 1.1 rebuilt: **SIGNOFF OPEN**, 29 checks passed, the
+  record 21 of 21 against pallene-23's record without renewal, routing
+  open (`runs/pallene-26/signoff.txt`).
+- `pallene-eco1` in `make signoff`: **SIGNOFF FAIL** on the record alone,
+  since commit 60c9969 held no record rows for it yet; 29 checks passed,
+  frozen, equiv and rtl among them, routing open
+  (`runs/pallene-26/eco1-signoff.txt`).
+- `pallene-eco1` with `--record` on the same build: **SIGNOFF OPEN**, 29
+  passed, routing open; the 19 figures it wrote equal the rows committed
+  before the run from the trial layout eco1-t3, the same layout
+  (`runs/pallene-26/record.txt`).
+- `pallene-eco1` with `--release` on the same build: **SIGNOFF FAIL**, 30
+  checks passed (the record 21 of 21 among them) and routing failed on the
+  same 43 port nets, since the release bars allow nothing open
+  (`runs/pallene-26/release.txt`).
 
 The design is **not signed off**: only SIGNOFF PASS is, and the open items
 are these:
@@ -85,7 +102,7 @@ rebuild equals pallene-23 (its final DEF is pallene-23's byte for byte).
 
 | Figure | Target | pallene-23, release 1.1 | pallene-26, release 1.2 (eco1) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF OPEN with the routing tool row alone, frozen, equiv and rtl passing | OPEN (routing) once the record was renewed | {{ECO_VERDICT}} |
+| Sign-off verdict | SIGNOFF OPEN with the routing tool row alone, frozen, equiv and rtl passing | OPEN (routing) once the record was renewed | OPEN (routing) with the record renewed, 29 passed, frozen 14 of 14, equiv 6 of 6, rtl 6 of 6; FAIL on the record alone in `make signoff`, before the rows existed; release run FAIL on routing alone |
 | Cells added, removed, resized, moved (frozen) | 0, apart from the named except entries | - | 0, 0, 0, 0; 30 nets rerouted; the clock tree kept but for the one added sink, the flop of the except entry |
 | Masks changed | none from Metal5 up, no base layer | - | Metal1 to Metal4 and Via1 to Via3, fill of Metal2 to Metal4 among them; none of the 34 frozen layers (own check, integration notes section 10) |
 | Spare cells used and left | reported by group; those left within 150 um of every cell | 801 in 89 groups by name, farthest cell 133.6 um | 12 used (8 of spare_eco5, 4 of spare_12), 789 left in 89 groups; farthest cell 133.6 um from a spare left (own check) |
@@ -220,7 +237,10 @@ reports, the endpoint comparison, the own checks on its layout and its
 hand-off views. The tagged commit adds the run's records; its build
 inputs equal 60c9969's.
 
-{{RELEASE_VERDICTS}}
+The verdicts are those of the status section above:
+`pallene` **SIGNOFF OPEN**, `pallene-eco1` **SIGNOFF OPEN** with the
+record renewed from this build, and the release run of `pallene-eco1`
+**SIGNOFF FAIL** on the routing tool row alone.
 
 **Nothing is signed off**: only SIGNOFF PASS is. The open items are those
 of the status section above.
