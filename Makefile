@@ -48,8 +48,8 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn place cts route final eco signoff early check clean cases bench ci \
-        check-scan check-xcheck check-floorplan check-final check-eco1 check-antenna check-cases views rc-correlation \
+.PHONY: synth floorplan pdn place cts route final eco signoff versions early check clean cases bench ci \
+        check-scan check-xcheck check-floorplan check-final check-antenna check-cases views rc-correlation \
         picture tree-report paths
 
 synth: $(BUILD)/synth.$(SYNTH_ID).done
@@ -104,58 +104,6 @@ $(BUILD)/final.$(FINAL_ID).done: $(BUILD)/eco.$(ECO_ID).done
 
 
 # ----------------------------------------------------------------------------
-# Metal-only change eco1 (release 1.2)
-# ----------------------------------------------------------------------------
-
-# The change is a patch to a copy of the RTL and bench, in the ECO's own
-# build folder, so that the frozen sources keep rebuilding release 1.1.
-# The copy is synthesized for the equivalence check.
-ECO1_BUILD ?= build/pallene-eco1
-ECO1_SRC   := $(ECO1_BUILD)/src
-ECO1_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/eco1/design.json"))["files"]))')
-
-ECO1_SRC_ID   := $(call stamp,,eco/eco1/eco1.patch $(sort $(wildcard rtl/*.sv tb/*.sv)))
-ECO1_SYNTH_ID := $(call stamp,$(ECO1_SRC_ID),flow/synth.tcl)
-
-.PHONY: eco1-src eco1-synth eco1 eco1-signoff eco1-timing eco1-picture eco1-clock-report
-
-eco1-src: $(ECO1_BUILD)/src.$(ECO1_SRC_ID).done
-eco1-synth: $(ECO1_BUILD)/synth.$(ECO1_SYNTH_ID).done
-
-$(ECO1_BUILD)/src.$(ECO1_SRC_ID).done:
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC) && cp -r rtl tb $(ECO1_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < eco/eco1/eco1.patch
-	rm -f $(ECO1_BUILD)/src.*.done && touch $@
-
-$(ECO1_BUILD)/synth.$(ECO1_SYNTH_ID).done: $(ECO1_BUILD)/src.$(ECO1_SRC_ID).done
-	$(call run_stage_in,$(ECO1_BUILD),synth,BUILD=$(ECO1_BUILD) RTL_FILES="$(ECO1_RTL)" \
-	    $(YOSYS) -l $(ECO1_BUILD)/logs/synth.yosys.log -c flow/synth.tcl)
-
-# The ECO stage edits release 1.1's final database with spare cells alone,
-# routes the new and changed nets on Metal2 to Metal4 in a scratch session
-# in which every other net is fixed special wiring, and splices their wires
-# into the edited database. The final views are written as release 1.1's.
-ECO1_ID := $(call stamp,$(FINAL_ID) $(ECO1_SYNTH_ID),eco/eco1/connections.txt flow/eco_edit.py flow/eco_route.py \
-               flow/eco_splice.py flow/wires.py flow/finish.tcl flow/finish.py)
-
-eco1: $(ECO1_BUILD)/eco1.$(ECO1_ID).done
-
-$(ECO1_BUILD)/eco1.$(ECO1_ID).done: $(BUILD)/final.$(FINAL_ID).done $(ECO1_BUILD)/synth.$(ECO1_SYNTH_ID).done
-	$(call run_stage_in,$(ECO1_BUILD),eco1,rm -rf $(ECO1_BUILD)/route && mkdir -p $(ECO1_BUILD)/route && \
-	    openroad -python -exit flow/eco_edit.py --base $(BUILD)/6_final.odb \
-	        --connections eco/eco1/connections.txt --out $(ECO1_BUILD)/7_edit.odb \
-	        --changed $(ECO1_BUILD)/7_changed_nets.txt && \
-	    openroad -python -threads 8 -exit flow/eco_route.py --edit $(ECO1_BUILD)/7_edit.odb \
-	        --changed $(ECO1_BUILD)/7_changed_nets.txt --out $(ECO1_BUILD)/7_scratch.odb \
-	        --work $(ECO1_BUILD)/route --threads 8 && \
-	    openroad -python -exit flow/eco_splice.py --edit $(ECO1_BUILD)/7_edit.odb \
-	        --scratch-def $(ECO1_BUILD)/route/scratch.def --changed $(ECO1_BUILD)/7_changed_nets.txt \
-	        --out $(ECO1_BUILD)/7_eco1.odb && \
-	    BUILD=$(ECO1_BUILD) FINAL_SOURCE=$(ECO1_BUILD)/7_eco1.odb $(BACK_END) flow/finish.tcl && \
-	    BUILD=$(ECO1_BUILD) PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
-	    klayout -zz -n sg13g2 -r flow/finish.py)
-
-# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -172,8 +120,9 @@ check: place
 CHECKS      ?= $(BUILD)/checks
 SIGNOFF_DIR ?= build/signoff
 
-# Release 1.2's layout takes the same checks with its own sign-off folder,
-# release 1.1's placed database, its patched RTL and its scan exceptions
+# Another layout of the design, such as a metal-only change, takes the
+# same checks with its own sign-off folder, placed database, RTL and scan
+# exceptions
 SIGNOFF_NAME ?= pallene
 PLACED       ?= $(BUILD)/4_place.odb
 XCHECK_RTL   ?=
@@ -212,26 +161,12 @@ check-final:
 	echo "check-final: exit $$status" > $(CHECKS)/final/status.txt; \
 	exit $$status
 
-# eco1 against release 1.1: the GDS layer by layer, with every layer but
-# Metal1 to Metal4 and their vias frozen, and the spare cells used and the
-# reach of those left. The changed layers are the hand-off's mask list.
-ECO1_CHECKS     ?= $(ECO1_BUILD)/checks/eco1
-ECO1_CHANGEABLE  = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
-ECO1_FROZEN      = Activ GatPoly Cont nSD pSD NWell PWell ThickGateOx SalBlock Substrate SRAM DigiBnd Recog \
-                   EXTBlock TEXT Metal5 Via4 TopVia1 TopMetal1 TopVia2 TopMetal2 Passiv dfpad EdgeSeal
-ECO1_MASKS       = --frozen $(ECO1_FROZEN) --changeable $(ECO1_CHANGEABLE)
-
-check-eco1:
-	@rm -rf $(ECO1_CHECKS) && mkdir -p $(ECO1_CHECKS)
-	status=0; \
-	$(PYTHON_EXE) signoff/checks/masks.py --base $(BUILD)/6_final.gds --changed $(ECO1_BUILD)/6_final.gds \
-	    $(ECO1_MASKS) --out $(ECO1_CHECKS)/mask_list.csv --threads 4 > $(ECO1_CHECKS)/masks.log 2>&1 || status=1; \
-	cat $(ECO1_CHECKS)/masks.log; \
-	openroad -python -exit signoff/checks/spares.py --base $(BUILD)/6_final.odb --changed $(ECO1_BUILD)/6_final.odb \
-	    --out $(ECO1_CHECKS)/spares.txt > $(ECO1_CHECKS)/spares.log 2>&1 || status=1; \
-	cat $(ECO1_CHECKS)/spares.log; \
-	echo "check-eco1: exit $$status" > $(ECO1_CHECKS)/status.txt; \
-	exit $$status
+# A metal-only change against its base layout: the GDS layer by layer,
+# with every layer but Metal1 to Metal4 and their vias frozen
+MASK_CHANGEABLE = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
+MASK_FROZEN     = Activ GatPoly Cont nSD pSD NWell PWell ThickGateOx SalBlock Substrate SRAM DigiBnd Recog \
+                  EXTBlock TEXT Metal5 Via4 TopVia1 TopMetal1 TopVia2 TopMetal2 Passiv dfpad EdgeSeal
+MASK_ARGS       = --frozen $(MASK_FROZEN) --changeable $(MASK_CHANGEABLE)
 
 # Antenna ratios of the final GDS with a diode counted only where the
 # layers built so far join it (signoff/checks/antenna_strict.py). The kit's
@@ -278,13 +213,13 @@ check-cases:
 	    --work $(CHECKS)/case_antenna/good --threads 2 >> $(CHECKS)/case_antenna.log 2>&1
 	$(PYTHON_EXE) tests/cases/masks_case.py $(CHECKS)/case_masks > $(CHECKS)/case_masks.log 2>&1
 	if $(PYTHON_EXE) signoff/checks/masks.py --base $(CHECKS)/case_masks/base.gds --changed $(CHECKS)/case_masks/bad.gds \
-	    --top TOP $(ECO1_MASKS) --threads 2 >> $(CHECKS)/case_masks.log 2>&1; then exit 1; fi
+	    --top TOP $(MASK_ARGS) --threads 2 >> $(CHECKS)/case_masks.log 2>&1; then exit 1; fi
 	grep -q "^FAIL Metal5.drawing: 1 changed polygons" $(CHECKS)/case_masks.log
 	if $(PYTHON_EXE) signoff/checks/masks.py --base $(CHECKS)/case_masks/base.gds --changed $(CHECKS)/case_masks/unmapped.gds \
-	    --top TOP $(ECO1_MASKS) --threads 2 >> $(CHECKS)/case_masks.log 2>&1; then exit 1; fi
+	    --top TOP $(MASK_ARGS) --threads 2 >> $(CHECKS)/case_masks.log 2>&1; then exit 1; fi
 	grep -q "^FAIL masks: cannot run: GDS layers 250/0 have no name" $(CHECKS)/case_masks.log
 	$(PYTHON_EXE) signoff/checks/masks.py --base $(CHECKS)/case_masks/base.gds --changed $(CHECKS)/case_masks/good.gds \
-	    --top TOP $(ECO1_MASKS) --threads 2 >> $(CHECKS)/case_masks.log 2>&1
+	    --top TOP $(MASK_ARGS) --threads 2 >> $(CHECKS)/case_masks.log 2>&1
 	rm -rf $(CHECKS)/case_spares
 	openroad -python -exit tests/cases/spares_case.py $(CHECKS)/case_spares > $(CHECKS)/case_spares.log 2>&1
 	if openroad -python -exit signoff/checks/spares.py --base $(CHECKS)/case_spares/base.odb \
@@ -365,21 +300,6 @@ picture: $(BUILD)/final.$(FINAL_ID).done
 	$(KLAYOUT) -rd def_file=$(BUILD)/picture.def -rd png_file=$(BUILD)/final.png -rd width=900 \
 	    -r flow/snapshot.py
 
-# Clock nets' transition and insertion delay of release 1.2's layout, for
-# its checklist record
-eco1-clock-report:
-	for mode in func shift; do \
-	    BUILD=$(ECO1_BUILD) VIEW_MODE=$$mode SIGNOFF_SPEF=$(SIGNOFF_DIR)/pallene-eco1/parasitics/slow_1p08V_125C.spef \
-	    CLOCK_REPORT=$(ECO1_BUILD)/clock_report_$$mode.txt $(BACK_END) flow/clock_report.tcl \
-	        > $(ECO1_BUILD)/logs/clock_report_$$mode.log 2>&1 || exit 1; \
-	done
-
-# The same picture of release 1.2's layout
-eco1-picture:
-	BUILD=$(ECO1_BUILD) $(OPENROAD) flow/picture.tcl > $(ECO1_BUILD)/logs/picture.log 2>&1
-	$(KLAYOUT) -rd def_file=$(ECO1_BUILD)/picture.def -rd png_file=$(ECO1_BUILD)/final.png -rd width=900 \
-	    -r flow/snapshot.py
-
 # Layer RC of the estimates against sign-off's extraction of the routed
 # database, written to the wire RC correlation record under the run's name
 rc-correlation: $(BUILD)/eco.$(ECO_ID).done
@@ -402,11 +322,27 @@ bench:
 ci:
 	bash tests/ci.sh
 
+# Versions of the tools that a run used, for its record
+versions:
+	@mkdir -p $(BUILD)
+	{ echo "openroad $$(openroad -version 2>&1 | head -1)"; \
+	  yosys -V; \
+	  klayout -v; \
+	  signoff --version; \
+	  iverilog -V 2>&1 | head -1; \
+	  verilator --version; \
+	  python3 --version; \
+	  echo "ihp-sg13g2 kit, Liberty and LEF of the standard cells: $$(cat $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/*.lib \
+	      $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/*.lef | sha256sum | cut -c1-16)"; \
+	} > $(BUILD)/tool_versions.txt
+	cat $(BUILD)/tool_versions.txt
+
 # Full sign-off of the finished layout, the transform window's power and
 # drop, the own checks on the layout and the hand-off views. Every part
 # runs, and the target fails if any of them does.
 signoff: final
 	status=0; \
+	$(MAKE) versions || status=1; \
 	signoff run signoff/pallene.toml -D window=fft --only power,ir --out build/signoff/pallene-fft \
 	    > $(BUILD)/logs/signoff-fft.log 2>&1 & transform=$$!; \
 	$(MAKE) check-antenna > $(BUILD)/logs/check-antenna.log 2>&1 & antenna=$$!; \
@@ -418,54 +354,6 @@ signoff: final
 	$(MAKE) check-final || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) tree-report > $(BUILD)/logs/tree-report.log 2>&1 || status=1; \
-	$(MAKE) eco1-signoff || status=1; \
-	exit $$status
-
-# Release 1.2: sign-off of the metal-only change on the rebuilt layout, in
-# both power windows, with the strict antenna check of its GDS, the mask
-# and spare reports against release 1.1, the own checks on the layout and
-# its hand-off views
-ECO1_SETTINGS = BUILD=$(ECO1_BUILD) CHECKS=$(ECO1_BUILD)/checks SIGNOFF_NAME=pallene-eco1 \
-              PLACED=$(BUILD)/4_place.odb XCHECK_RTL=$(ECO1_SRC)/rtl \
-              SCAN_ARGS="--exceptions eco/eco1/scan_exceptions.txt"
-
-# Endpoint slacks of both layouts on their sign-off extractions, in both
-# modes at the slow and fast corners, and the paths through the new cells
-ECO1_CELLS := $(shell awk '!/^\#/ && NF == 3 && $$1 ~ /^spare/ {print $$1}' eco/eco1/connections.txt | sort -u)
-
-eco1-timing:
-	rm -rf $(ECO1_BUILD)/slacks && mkdir -p $(ECO1_BUILD)/slacks/base $(ECO1_BUILD)/slacks/eco1
-	status=0; \
-	for mode in func shift; do \
-	    for corner in slow fast; do \
-	        BUILD=$(BUILD) SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_SPEF=$(SIGNOFF_DIR)/pallene/parasitics \
-	            SLACK_OUT=$(ECO1_BUILD)/slacks/base/$${mode}_$$corner.txt $(BACK_END) flow/eco_slacks.tcl \
-	            > $(ECO1_BUILD)/slacks/base/$${mode}_$$corner.log 2>&1 & base=$$!; \
-	        BUILD=$(ECO1_BUILD) SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_SPEF=$(SIGNOFF_DIR)/pallene-eco1/parasitics \
-	            SLACK_OUT=$(ECO1_BUILD)/slacks/eco1/$${mode}_$$corner.txt SLACK_THROUGH="$(ECO1_CELLS)" \
-	            SLACK_NETS=$(ECO1_BUILD)/7_changed_nets.txt \
-	            $(BACK_END) flow/eco_slacks.tcl > $(ECO1_BUILD)/slacks/eco1/$${mode}_$$corner.log 2>&1 || status=1; \
-	        wait $$base || status=1; \
-	    done; \
-	done; \
-	python3 flow/eco_compare.py --base $(ECO1_BUILD)/slacks/base --eco $(ECO1_BUILD)/slacks/eco1 \
-	    --out $(ECO1_BUILD)/slacks/compare.txt || status=1; \
-	exit $$status
-
-eco1-signoff: eco1
-	status=0; \
-	signoff run signoff/pallene-eco1.toml -D window=fft --only power,ir --out build/signoff/pallene-eco1-fft \
-	    > $(ECO1_BUILD)/logs/signoff-fft.log 2>&1 & transform=$$!; \
-	$(MAKE) check-antenna $(ECO1_SETTINGS) > $(ECO1_BUILD)/logs/check-antenna.log 2>&1 & antenna=$$!; \
-	signoff run signoff/pallene-eco1.toml || status=1; \
-	wait $$transform || status=1; \
-	cat $(ECO1_BUILD)/logs/signoff-fft.log; \
-	wait $$antenna || status=1; \
-	cat $(ECO1_BUILD)/logs/check-antenna.log; \
-	$(MAKE) check-eco1 || status=1; \
-	$(MAKE) eco1-timing || status=1; \
-	$(MAKE) check-final $(ECO1_SETTINGS) || status=1; \
-	$(MAKE) views $(ECO1_SETTINGS) VIEWS=$(ECO1_BUILD)/views || status=1; \
 	exit $$status
 
 clean:

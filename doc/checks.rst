@@ -69,8 +69,9 @@ ECO connects it, so it is left out of the coverage item and counted in a
 note. A flop that an ECO connects off the chains is named with its reason
 in a list given with ``--exceptions``. Each named flop must exist and be
 off every chain, and is then left out of the coverage item. On release 1.2
-the list is ``eco/eco1/scan_exceptions.txt``, which names the BIST_INJECT
-flop alone.
+the list was ``eco/eco1/scan_exceptions.txt``, which names the BIST_INJECT
+flop alone. Base revision 1 has no exception, since its BIST_INJECT
+register is a scan flop on a chain, so the check runs without the list.
 
 1.2 Shift simulation
 --------------------
@@ -245,7 +246,7 @@ pallene-16 the check found no item.
 ==================
 
 ``masks.py`` compares a changed GDS with its base, layer by layer, for a
-metal-only change (``make check-eco1``). Every GDS layer and datatype present
+metal-only change (``make check-eco1`` at release 1.2's commit). Every GDS layer and datatype present
 in either file is named from the kit's layer properties
 (``libs.tech/klayout/tech/sg13g2.lyp``), read at run time, for example
 ``Metal2.filler`` for 10/22. The top cell of each file is flattened, and the

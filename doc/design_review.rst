@@ -6,9 +6,10 @@ The architecture plan was reviewed before design work by reviewers who had
 no part in it and saw only the requirements and the plan. Each pass worked
 concrete cases through the plan and reported only faults it could show. A
 second review of the plan added cases 2.1 to 2.5. The metal-only change of
-release 1.2 was reviewed in the same way and added findings E1 to E7. Every
-fix below is in the specification or in the ECO's own files, and no
-requirement was eased.
+release 1.2 was reviewed in the same way and added findings E1 to E7, and
+base revision 1, which folds that change into the source, added B1 to B5.
+Every fix below is in the specification, the source or the flow's own
+files, and no requirement was eased.
 
 1. First review
 ===============
@@ -338,3 +339,76 @@ configuration pallene-eco1.
        lists the patched RTL and testbench, and the patched testbench
        leaves 0x10 out of its unlisted-address reads.
      - sign-off rtl and equiv of pallene-eco1
+
+The findings on base revision 1 are listed in the table below. Base
+revision 1 takes release 1.2's change into ``rtl/`` and ``tb/`` and is laid
+out by release 1.1's flow. Its first layout is the baseline of the clock
+tree revision and is not released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - With release 1.1's testbench locked, a testbench that takes eco1's
+       checks fails the lock on every landing, and the locked one fails
+       the ``registers`` run at 0x10 (reads 0x0010, expects 0) and covers
+       no BIST_INJECT.
+     - serious
+     - The testbench leaves the lock for this change, and the bench
+       vectors stay locked. The bench change is made from the
+       specification, apart from the RTL change, and the landed testbench
+       is the one that the clock tree revision is held to.
+     - sign-off lock, design and bench on the folded source in CI and in
+       run pallene-28, and eco1's deliberate faults run again on the
+       folded RTL (verification plan, section 7)
+   * - B2
+     - The tester's BIST sequence runs the injected and plain runs only
+       where REVISION reads 0x0001, so a release 2.0 part (0x0010) skips
+       them, and software keyed on the metal field reads 0 there as on
+       release 1.1.
+     - serious
+     - CONTROL bit 3 and REVISION exist wherever REVISION reads nonzero.
+       The interface specification's release table and the BIST sequence's
+       step 1 follow that rule, and only the layout released as 2.0 reads
+       0x0010.
+     - ``registers`` run reading 0x0010, interface specification,
+       sections 3.3 and 6
+   * - B3
+     - At 0x10 bits 3:0 come from the read multiplexer's default of 0, so
+       the next metal-only change builds an address decode from spares and
+       taps the request bus again, as eco1 did with 7 of its 12 spares and
+       a loss of up to 235 ps on tapped nets.
+     - minor
+     - Four low tie cells of their own drive the metal field, each with a
+       high tie cell beside it. Both are kept through synthesis and placed
+       beside the read multiplexer.
+     - placement stage's pair check, the final netlist of run pallene-28
+       holding the eight cells (integration notes, section 10.2), and the
+       ``registers`` run reading 0x0010
+   * - B4
+     - The repository carries only the main branch, so a README that names
+       a tag as the rebuild point names nothing that a fresh clone has, and
+       eco1's connections name generated objects, which only a byte-exact
+       rebuild of release 1.1 with the same tools reproduces.
+     - minor
+     - Each release is named by its commit, and its README section records
+       the tool versions of its run.
+     - README release sections, rebuild of release 1.2 from its commit in
+       run pallene-27
+   * - B5
+     - A fold-in of a few gates can pass the record check against
+       pallene-23 without renewal, so the clock tree revision would be
+       judged against release 1.1 rather than against its baseline.
+     - minor
+     - The record is renewed from base revision 1's build with
+       ``--record`` in every case and committed with the run record. A
+       target that the baseline misses is listed with its figure in
+       ``signoff/pending``.
+     - the ``--record`` run on pallene-28's build and its committed rows
+

@@ -123,8 +123,8 @@ A write takes effect when its 24th bit has been clocked, even if
 ============
 
 Registers are 16 bits wide. Reserved bits read as 0 and ignore writes. A
-read of an unlisted address returns 0. The unlisted addresses are 0x10 to
-0x7F on release 1.1 and 0x11 to 0x7F on release 1.2, which adds REVISION.
+read of an unlisted address returns 0. The unlisted addresses are 0x11 to
+0x7F. On release 1.1, which has no REVISION, they are 0x10 to 0x7F (3.3).
 The registers are listed in the table below.
 
 =======  ================  ======  =======  ===============================================
@@ -133,7 +133,7 @@ Address  Name              Access  Reset    Fields
 0x00     ID                RO      0x50CE   device identifier
 0x01     CONTROL           WO      0        bit 0 RX_FLUSH, bit 1 CORE_FLUSH,
                                             bit 2 BIST_START, each a command, and
-                                            bit 3 BIST_INJECT (release 1.2), see 3.3;
+                                            bit 3 BIST_INJECT, see 3.3;
                                             reads 0
 0x02     STATUS            RO      n/a      live state, see 3.1
 0x03     EVENTS            RW1C    0        sticky events, see 3.2
@@ -152,8 +152,9 @@ Address  Name              Access  Reset    Fields
 0x0E     ECHO_COUNT        RO      0        number of valid entries
 0x0F     BIST_FAIL         RO      0        one bit per macro: T0 T1 TW S0 S1 E0 E1 P0 P1
                                             from bit 0
-0x10     REVISION          RO      0x0001   bits 3:0 metal revision, bits 7:4 base-layer
-                                            revision, release 1.2 only (see 3.3)
+0x10     REVISION          RO      0x0010   bits 3:0 metal revision, bits 7:4 base-layer
+                                            revision, others 0; the value of each
+                                            release is in 3.3
 =======  ================  ======  =======  ===============================================
 
 The echo list keeps each entry's long-term filtered power to its eight
@@ -201,14 +202,21 @@ Bit  Name              Set when
 ------------------------------
 
 Release 1.2 is the layout of release 1.1 with a metal-only change, which
-adds the two items listed in the table below.
+added the two items listed in the table below. Base revision 1 takes them
+into the source, and the layout released as 2.0 is built from it.
 
-===================  =========================  ==============================
-Item                 Release 1.1                Release 1.2
-===================  =========================  ==============================
-CONTROL bit 3        reserved, does nothing     BIST_INJECT
-0x10                 unlisted, reads 0x0000     REVISION, reads 0x0001
-===================  =========================  ==============================
+===================  ======================  ===================  ======================
+Item                 Release 1.1             Release 1.2          Base revision 1
+                                                                  (release 2.0)
+===================  ======================  ===================  ======================
+CONTROL bit 3        reserved, does nothing  BIST_INJECT          BIST_INJECT
+0x10                 unlisted, reads 0x0000  REVISION, reads      REVISION, reads
+                                             0x0001               0x0010
+===================  ======================  ===================  ======================
+
+The rule for software and for the tester is that CONTROL bit 3 and
+REVISION exist wherever REVISION reads nonzero. A part that reads 0 at 0x10
+is release 1.1, which has neither.
 
 BIST_INJECT acts only with BIST_START set in the same write, and selects an
 injected BIST run. An injected run compares every read with the inverse of
@@ -226,9 +234,14 @@ next accepted BIST_START replaces the choice, an ignored BIST_START leaves
 it unchanged, and ``rst_n`` clears it.
 
 REVISION holds the metal revision in bits 3:0 and the base-layer revision
-in bits 7:4, and its other bits read 0. Release 1.2 reads 0x0001 (base
-layers 0, metal 1), and release 1.1 reads 0 at the same address, so this
-read tells the two layouts apart.
+in bits 7:4, and its other bits read 0. The two fields count full-layer
+and metal-only revisions separately: a full-layer revision steps bits 7:4
+and sets bits 3:0 to 0, and a metal-only change steps bits 3:0. Release
+1.2 reads 0x0001 (base layers 0, metal 1), and base revision 1 reads
+0x0010 (base layers 1, metal 0). Base revision 1's first layout, the
+baseline of the clock tree revision, is not released, so the layout
+released as 2.0 is the only one that reads 0x0010. Release 1.1 reads 0 at
+the same address. Writes to REVISION are ignored.
 
 4. Resets and flushes
 =====================
@@ -291,10 +304,10 @@ write of BIST_START                                   holds a core flush and dro
                                                       the whole run, then runs the flush release
                                                       sequence; the outcome is in STATUS and BIST_FAIL
 register write after a BIST_START, before its run     the run keeps the choice of its BIST_START,
-starts (release 1.2)                                  whatever bit 3 of the later write holds
+starts                                                whatever bit 3 of the later write holds
 BIST_START while a BIST run waits or runs, with or    ignored, and the run keeps its choice
 without BIST_INJECT
-``rst_n`` during an injected run (release 1.2)        the run stops, and every register and the
+``rst_n`` during an injected run                      the run stops, and every register and the
                                                       choice take their reset values
 event and clearing write in the same cycle            the event stays set
 ====================================================  =====================================================
@@ -308,13 +321,15 @@ is set, or waits for ``irq`` with IRQ_ENABLE bit 4 set, and it clears
 BIST_DONE by writing 0x0010 to EVENTS before the next run. A run waits for
 a twiddle computation in progress and then takes 10,245 core cycles, and
 the release at the end of each run starts such a computation. Steps 3 and
-4 apply to release 1.2 only, which step 1 identifies.
+4 apply wherever REVISION reads nonzero in step 1 (release 1.2, 0x0001,
+and release 2.0, 0x0010), and are skipped where it reads 0 (release 1.1).
 
 ====  ==============================  =========================================
 Step  Write or read                   Expected
 ====  ==============================  =========================================
 1     read REVISION (0x10)            0x0000 on release 1.1, 0x0001 on release
-                                      1.2
+                                      1.2, 0x0010 on release 2.0; any nonzero
+                                      value means steps 3 and 4 apply
 2     write CONTROL = 0x0004, wait    BIST_FAIL = 0x0000, STATUS BIST_PASS high
       for BIST_DONE                   and BIST_BUSY low
 3     write CONTROL = 0x000C, wait    BIST_FAIL = 0x01FF, STATUS BIST_PASS low

@@ -219,9 +219,12 @@ BIST_INJECT without BIST_START does nothing. The choice is taken when core
 control accepts the BIST_START and is kept until the next accepted one, as
 the interface specification, section 3.3, states.
 
-The RTL change is a patch (``eco/eco1/eco1.patch``) to a copy of the RTL
-and testbench, which make applies in the ECO's build folder. The frozen
-sources in ``rtl/`` and ``tb/`` still build release 1.1. In the patched RTL
+At release 1.2's commit (a78cb5b) the RTL change is a patch
+(``eco/eco1/eco1.patch``) to a copy of the RTL and testbench, which make
+applies in the ECO's build folder, while the sources in ``rtl/`` and
+``tb/`` build release 1.1. On main the change is ordinary source, base
+revision 1 (section 7), and ``eco/eco1/`` is kept as the record of release
+1.2. In the patched RTL
 the inject state is the register ``bist_inject`` in core control (3.11.3),
 and the memory BIST compares against ``check_bit[1] ^ inject`` (3.10.4).
 
@@ -237,3 +240,36 @@ nets are routed on Metal2 to Metal4 with no antenna diode added. Release
 1.2 has its own sign-off configuration, pallene-eco1, with the same locked
 limits and a frozen table whose start is release 1.1's final database as
 make rebuilds it.
+
+7. Base revision 1
+==================
+
+Base revision 1 takes release 1.2's change into the source, as a new
+base-layer revision does, and is the first step of release 2.0, a
+full-layer revision. Its function is release 1.2's: CONTROL bit 3 is
+BIST_INJECT and REVISION (0x10) is a read-only register, as the interface
+specification, section 3.3, states. No port, clock, mode, memory, register
+or field changes apart from REVISION's value, which reads 0x0010 (bits 7:4
+base-layer revision 1, bits 3:0 metal revision 0). Release 1.1 reads 0 at
+0x10 and release 1.2 reads 0x0001. Base revision 1's first layout is the
+baseline of the clock tree revision and is not released, so the layout
+released as 2.0 is the only one that reads 0x0010.
+
+The inject state is the register ``bist_inject`` of core control, with
+``rst_n``, on core control's gated clock (3.11.3). Synthesis makes it a
+scan flop, and the placement stage puts it on a scan chain with the rest.
+The memory BIST compares against ``check_bit[1] ^ inject`` (3.10.4). The
+REVISION decode and the inverted compare are synthesized with the rest of
+the logic.
+
+The metal revision field is driven by four low tie cells of its own in the
+register file, ``u_metal_revision_lo_0`` to ``u_metal_revision_lo_3`` for
+bits 0 to 3, each with a high tie cell, ``u_metal_revision_hi_0`` to
+``u_metal_revision_hi_3``, beside it that drives nothing. They are kept
+through synthesis and placed beside the register file's read multiplexer.
+A later metal-only change sets a bit of the metal revision by moving the
+bit's net from the low cell's output to the high cell's, an edit on Metal1
+and Metal2 at the two cells, with no new address decode and no taps on the
+request bus. The integration notes, section 10, name the cells of the
+layout and the edit for each bit.
+

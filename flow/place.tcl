@@ -48,6 +48,7 @@ proc split_ties {cell port fanout {macro_fanout 4} {macro_span 20.0}} {
     foreach inst [$block getInsts] {
         if {[$inst getMaster] ne $master} continue
         set net [[$inst findITerm $port] getNet]
+        if {$net eq "NULL"} continue
         set cell_loads {}
         set macro_loads {}
         foreach iterm [$net getITerms] {
@@ -114,6 +115,53 @@ foreach clock {rx_clk spi_sck} {
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -density $place_density
+
+# Each metal revision bit's low tie lies by its one load, the read
+# multiplexer. Its high tie drives nothing, so the placer leaves it
+# anywhere. The low tie is put on the nearest free row sites and the high
+# tie against it, both firm, since legalization had split one pair across
+# two rows. A metal-only change then swaps the two outputs on Metal1 and
+# Metal2.
+set revision_ties {}
+set taken {}
+foreach bit {0 1 2 3} {
+    set low  [$block findInst u_core.u_reg_file.u_metal_revision_lo_$bit]
+    set high [$block findInst u_core.u_reg_file.u_metal_revision_hi_$bit]
+    if {$low eq "NULL" || $high eq "NULL"} {
+        error "metal revision tie cells of bit $bit are missing"
+    }
+    lassign [$low getLocation] x y
+    set pair_width [expr {[[$low getMaster] getWidth] + [[$high getMaster] getWidth]}]
+    set best {}
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] row_x row_y
+        set site_width [[$row getSite] getWidth]
+        set row_end [expr {$row_x + [$row getSiteCount] * $site_width}]
+        set site_x [expr {$row_x + round(double($x - $row_x) / $site_width) * $site_width}]
+        set site_x [expr {max($row_x, min($site_x, $row_end - $pair_width))}]
+        set overlap 0
+        foreach span $taken {
+            lassign $span taken_y taken_x
+            if {$taken_y == $row_y && abs($taken_x - $site_x) < $pair_width} {
+                set overlap 1
+            }
+        }
+        if {$overlap} continue
+        set distance [expr {abs($site_x - $x) + abs($row_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $site_x $row_y [$row getOrient]]
+        }
+    }
+    lassign $best distance site_x row_y orient
+    lappend taken [list $row_y $site_x]
+    foreach {inst inst_x} [list $low $site_x $high [expr {$site_x + [[$low getMaster] getWidth]}]] {
+        $inst setOrient $orient
+        $inst setLocation $inst_x $row_y
+        $inst setPlacementStatus FIRM
+    }
+    lappend revision_ties [list $bit $low $high]
+}
+set_dont_touch [get_cells u_core.u_reg_file.u_metal_revision_*]
 write_db $build/4_1_global_place.odb
 stitch_scan_chains $build/4_scan.rpt
 
@@ -136,6 +184,28 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+
+# Revision tie pairs stay in one row, at most 5 um apart
+set revision_report {}
+foreach tie $revision_ties {
+    lassign $tie bit low high
+    set low_box  [$low getBBox]
+    set high_box [$high getBBox]
+    set gap [microns [expr {max([$high_box xMin] - [$low_box xMax], [$low_box xMin] - [$high_box xMax])}]]
+    foreach iterm [[[$low findITerm L_LO] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set load $iterm
+        }
+    }
+    set reach [microns [expr {abs([lindex [$low getLocation] 0] - [lindex [[$load getInst] getLocation] 0])
+                              + abs([lindex [$low getLocation] 1] - [lindex [[$load getInst] getLocation] 1])}]]
+    if {[$low_box yMin] != [$high_box yMin] || $gap > 5.0} {
+        error "metal revision ties of bit $bit are apart: gap $gap um"
+    }
+    lappend revision_report [format "%-28s %12s %8.2f %8.2f gap %5.2f um, load %s at %.1f um" \
+        "metal revision bit $bit" [[$low getMaster] getName] \
+        [microns [$low_box xMin]] [microns [$low_box yMin]] $gap [[$load getInst] getName] $reach]
+}
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -171,6 +241,9 @@ puts $report [format "%-28s %12.3f ns" "setup WNS fast" [sta::worst_slack -max -
 puts $report [format "%-28s %12.3f ns" "hold WNS fast" [sta::worst_slack -min -corner fast]]
 puts $report [format "%-28s %12.3f ns" "hold TNS fast" [sta::total_negative_slack -min -corner fast]]
 puts $report [format "%-28s %12.3f ns" "hold WNS slow" [sta::worst_slack -min -corner slow]]
+foreach line $revision_report {
+    puts $report $line
+}
 close $report
 
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \

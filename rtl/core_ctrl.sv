@@ -13,6 +13,7 @@ module core_ctrl #(
     input  logic       rx_flush_cmd,
     input  logic       core_flush_cmd,
     input  logic       bist_start_cmd,
+    input  logic       bist_inject_cmd,
     output logic       flush,
     output logic       drop,
     input  logic       car_fire,
@@ -36,6 +37,7 @@ module core_ctrl #(
     input  logic       merge_done,
     output logic       est_valid,
     output logic       bist_go,
+    output logic       bist_inject,
     input  logic       bist_done,
     output logic       ref_busy,
     output logic       prs_missed,
@@ -180,10 +182,19 @@ module core_ctrl #(
     // drop level to reach rx_clk and the last write pointer to come back.
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            hold_count <= '0;
-            drop_count <= '0;
-            cut_count  <= '0;
+            hold_count  <= '0;
+            drop_count  <= '0;
+            cut_count   <= '0;
+            bist_inject <= 1'b0;
         end else begin
+            // BIST_INJECT is taken from the CONTROL write still held in the
+            // cycle in which a BIST_START is accepted, and kept until the
+            // next accepted one. An accepted start restarts the hold, so
+            // the gated clock runs in that cycle.
+            if (bist_start_cmd && hold_restart) begin
+                bist_inject <= bist_inject_cmd;
+            end
+
             if (hold_restart) begin
                 hold_count <= HOLD_LOAD;
             end else if (mode == HOLD && hold_count != '0) begin

@@ -8,6 +8,7 @@ module mbist (
     input  logic        rst_n,
     input  logic        scan_en,
     input  logic        start,
+    input  logic        inject,
     output logic        busy,
     output logic        done,
     output logic [8:0]  fail,
@@ -65,6 +66,7 @@ module mbist (
     logic [1:0]  check_tw;
     logic [1:0]  check_bit;
     logic [8:0]  mismatch;
+    logic        expect_bit;
 
     // ------------------------------------------------------------------------
     // Element decode
@@ -173,15 +175,19 @@ module mbist (
     // Compare against the data background
     // ------------------------------------------------------------------------
 
-    assign mismatch[0] = |(t0_q ^ {32{check_bit[1]}});
-    assign mismatch[1] = |(t1_q ^ {32{check_bit[1]}});
-    assign mismatch[2] = |(tw_q ^ {32{check_bit[1]}}) & check_tw[1];
-    assign mismatch[3] = |(s0_q ^ {64{check_bit[1]}});
-    assign mismatch[4] = |(s1_q ^ {64{check_bit[1]}});
-    assign mismatch[5] = |(e0_q ^ {32{check_bit[1]}});
-    assign mismatch[6] = |(e1_q ^ {32{check_bit[1]}});
-    assign mismatch[7] = |(p0_q ^ {32{check_bit[1]}});
-    assign mismatch[8] = |(p1_q ^ {32{check_bit[1]}});
+    // An injected run compares every read with the inverse of the data
+    // background, so that every macro fails
+    assign expect_bit = check_bit[1] ^ inject;
+
+    assign mismatch[0] = |(t0_q ^ {32{expect_bit}});
+    assign mismatch[1] = |(t1_q ^ {32{expect_bit}});
+    assign mismatch[2] = |(tw_q ^ {32{expect_bit}}) & check_tw[1];
+    assign mismatch[3] = |(s0_q ^ {64{expect_bit}});
+    assign mismatch[4] = |(s1_q ^ {64{expect_bit}});
+    assign mismatch[5] = |(e0_q ^ {32{expect_bit}});
+    assign mismatch[6] = |(e1_q ^ {32{expect_bit}});
+    assign mismatch[7] = |(p0_q ^ {32{expect_bit}});
+    assign mismatch[8] = |(p1_q ^ {32{expect_bit}});
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin

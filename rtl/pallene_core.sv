@@ -114,6 +114,7 @@ module pallene_core #(
 
     // BIST
     logic        bist_go;
+    logic        bist_inject;
     logic        bist_busy;
     logic        bist_done;
     logic        bist_pass;
@@ -563,6 +564,7 @@ module pallene_core #(
         .rx_flush_cmd   (rx_flush_cmd),
         .core_flush_cmd (core_flush_cmd),
         .bist_start_cmd (bist_start_cmd),
+        .bist_inject_cmd(req_wdata[3]),
         .flush          (flush),
         .drop           (drop),
         .car_fire       (car_fire),
@@ -586,6 +588,7 @@ module pallene_core #(
         .merge_done     (merge_done),
         .est_valid      (est_valid),
         .bist_go        (bist_go),
+        .bist_inject    (bist_inject),
         .bist_done      (bist_done),
         .ref_busy       (ref_busy),
         .prs_missed     (prs_missed),
@@ -656,6 +659,7 @@ module pallene_core #(
         .rst_n      (core_rst_n),
         .scan_en    (scan_en),
         .start      (bist_go),
+        .inject     (bist_inject),
         .busy       (bist_busy),
         .done       (bist_done),
         .fail       (bist_fail),

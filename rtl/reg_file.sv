@@ -51,6 +51,7 @@ module reg_file (
     localparam logic [6:0]  ADDR_ECHO_POWER_LO  = 7'h0D;
     localparam logic [6:0]  ADDR_ECHO_COUNT     = 7'h0E;
     localparam logic [6:0]  ADDR_BIST_FAIL      = 7'h0F;
+    localparam logic [6:0]  ADDR_REVISION       = 7'h10;
 
     localparam logic [15:0] DEVICE_ID           = 16'h50CE;
     localparam logic [15:0] TAP_CONFIG_RESET    = 16'h4252;
@@ -58,12 +59,16 @@ module reg_file (
     localparam logic [15:0] DD_CONFIG_RESET     = 16'h0003;
     localparam logic [15:0] DD_CONFIG_MASK      = 16'h0007;
 
+    // REVISION: base-layer revision in bits 7:4, metal revision in bits 3:0
+    localparam logic [3:0]  BASE_REVISION       = 4'h1;
+
     logic        write;
     logic        read;
     logic        clear_events;
     logic [5:0]  event_flags;
     logic [5:0]  irq_enable;
     logic [15:0] read_data;
+    logic [3:0]  metal_revision;
     logic        gclk;
 
     assign write        = req_valid & req_write;
@@ -135,6 +140,28 @@ module reg_file (
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Metal revision
+    // ------------------------------------------------------------------------
+
+    // Each bit of the metal revision is driven by a low tie cell of its own,
+    // kept through synthesis and placed beside the read multiplexer, with a
+    // high tie cell beside it that drives nothing. A metal-only change sets
+    // a bit by moving the bit's net from the one output to the other, an
+    // edit on Metal1 and Metal2 at the two cells.
+    (* keep *) sg13g2_tielo u_metal_revision_lo_0 (.L_LO (metal_revision[0]));
+    (* keep *) sg13g2_tiehi u_metal_revision_hi_0 (.L_HI ());
+    (* keep *) sg13g2_tielo u_metal_revision_lo_1 (.L_LO (metal_revision[1]));
+    (* keep *) sg13g2_tiehi u_metal_revision_hi_1 (.L_HI ());
+    (* keep *) sg13g2_tielo u_metal_revision_lo_2 (.L_LO (metal_revision[2]));
+    (* keep *) sg13g2_tiehi u_metal_revision_hi_2 (.L_HI ());
+    (* keep *) sg13g2_tielo u_metal_revision_lo_3 (.L_LO (metal_revision[3]));
+    (* keep *) sg13g2_tiehi u_metal_revision_hi_3 (.L_HI ());
+
+    // ------------------------------------------------------------------------
+    // Read multiplexer
+    // ------------------------------------------------------------------------
+
     always_comb begin
         case (req_addr)
             ADDR_ID:             read_data = DEVICE_ID;
@@ -152,6 +179,7 @@ module reg_file (
             ADDR_ECHO_POWER_LO:  read_data = echo_power[15:0];
             ADDR_ECHO_COUNT:     read_data = {10'h000, echo_count};
             ADDR_BIST_FAIL:      read_data = {7'h00, bist_fail};
+            ADDR_REVISION:       read_data = {8'h00, BASE_REVISION, metal_revision};
             default:             read_data = 16'h0000;
         endcase
     end

@@ -725,8 +725,11 @@ module pallene_tb;
                     "TW_READY in time after a CORE_FLUSH during the twiddle computation");
         expect_reg(REG_STATUS, 16'h0001, "STATUS idle after rst_n");
 
+        // REVISION of base revision 1: base layers 1, metal 0
+        expect_reg(REG_REVISION, 16'h0010, "REVISION after rst_n");
+
         // Unlisted addresses
-        for (int address = 16; address < 128; address++) begin
+        for (int address = 17; address < 128; address++) begin
             expect_reg(7'(address), 16'h0000, "unlisted address");
         end
 
@@ -741,12 +744,16 @@ module pallene_tb;
         foreach (READ_ONLY[k]) begin
             u_spi.write_reg(READ_ONLY[k], 16'hFFFF);
         end
+        u_spi.write_reg(REG_REVISION, 16'hFFFF);
         u_spi.write_reg(7'h33, 16'hFFFF);
         u_spi.write_reg(7'h7F, 16'hFFFF);
         u_spi.write_reg(REG_CONTROL, 16'hFFF8);
         expect_reset_values(16'h4252, "after writes to read-only addresses");
         expect_reg(7'h33, 16'h0000, "unlisted address after a write");
         expect_reg(REG_STATUS, 16'h0001, "STATUS after writes to read-only addresses");
+        expect_reg(REG_REVISION, 16'h0010, "REVISION after a write of FFFF");
+        u_spi.write_reg(REG_REVISION, 16'h0000);
+        expect_reg(REG_REVISION, 16'h0010, "REVISION after a write of 0000");
 
         // A write frame cut before its 24th bit makes no access
         u_spi.take_port();
@@ -818,7 +825,7 @@ module pallene_tb;
         u_spi.write_reg(REG_CONTROL, CMD_RX_FLUSH);
         expect_reg(REG_TAP_CONFIG, 16'h1003, "TAP_CONFIG kept by RX_FLUSH");
         expect_reg(REG_STATUS, 16'h0001, "STATUS after RX_FLUSH");
-        required_checks += 190;
+        required_checks += 201;
     endtask
 
     task automatic expect_pin(input logic pin, input logic want, input string what);
@@ -875,6 +882,7 @@ module pallene_tb;
         wait_status(ST_TW_READY, 1'b1, TWIDDLE_CYCLES, "TW_READY after BIST");
         expect_reg(REG_STATUS, 16'h0001 << ST_TW_READY | 16'h0001 << ST_BIST_PASS, "STATUS after BIST");
         u_spi.write_reg(REG_EVENTS, 16'h003F);
+        required_checks += 10;
 
         // BIST_START while the twiddle table is computed after a core flush:
         // the computation completes first, then BIST runs and passes
@@ -891,12 +899,93 @@ module pallene_tb;
                    "STATUS after a BIST that waited for the twiddle table");
         u_spi.write_reg(REG_EVENTS, 16'h003F);
         u_spi.write_reg(REG_IRQ_ENABLE, 16'h0000);
+        required_checks += 7;
 
         // Two reference symbols and their merges, compared with the model
         configure(base);
         u_rx.lateness = 0;
         play_checked("after BIST");
         check_expected_registers(base, 1'b1);
+
+        // BIST_INJECT: an injected run fails on every macro, and the plain
+        // run after it passes again
+        u_spi.write_reg(REG_EVENTS, 16'h003F);
+        u_spi.write_reg(REG_IRQ_ENABLE, 16'h0001 << EV_BIST_DONE);
+        wait_status(ST_TW_READY, 1'b1, TWIDDLE_CYCLES, "TW_READY before an injected BIST");
+        u_spi.write_reg(REG_CONTROL, CMD_BIST_START | CMD_BIST_INJECT);
+        expect_bist_outcome(1'b1, BIST_CYCLES, "an injected BIST");
+        u_spi.write_reg(REG_CONTROL, CMD_BIST_START);
+        expect_bist_outcome(1'b0, BIST_CYCLES, "a plain BIST after an injected one");
+
+        // Writes while the run waits for the twiddle table change the
+        // held write data, and must not change the choice
+        bist_after_writes(1'b1, '{REG_IRQ_ENABLE, REG_CONTROL}, '{16'h0010, 16'h0000},
+                          "an injected BIST followed by writes with bit 3 clear");
+        bist_after_writes(1'b0, '{REG_CONTROL, REG_IRQ_ENABLE}, '{CMD_BIST_INJECT, 16'h003F},
+                          "a plain BIST followed by writes with bit 3 set");
+        u_spi.write_reg(REG_IRQ_ENABLE, 16'h0001 << EV_BIST_DONE);
+
+        // A second BIST_START while a run waits or runs is ignored
+        bist_started_twice(1'b1, 1'b0, "a plain BIST_START while an injected BIST waits");
+        bist_started_twice(1'b0, 1'b0, "an injected BIST_START while a plain BIST waits");
+        bist_started_twice(1'b1, 1'b1, "a plain BIST_START while an injected BIST runs");
+        bist_started_twice(1'b0, 1'b1, "an injected BIST_START while a plain BIST runs");
+        u_spi.write_reg(REG_IRQ_ENABLE, 16'h0000);
+        required_checks += 1 + 2 * 6 + 4 * 7 + 2 * 8;
+    endtask
+
+    // Waits for the end of a BIST run and of the flush release after it.
+    // A plain run passes. An injected run sets all nine fail bits and leaves
+    // BIST_PASS low, and BIST_DONE is set either way.
+    task automatic expect_bist_outcome(input bit injected, input int limit, input string what);
+        logic [15:0] fail_bits;
+        logic [15:0] status;
+        fail_bits = injected ? 16'h01FF : 16'h0000;
+        status    = 16'h0001 << ST_TW_READY | (injected ? 16'h0000 : 16'h0001 << ST_BIST_PASS);
+        wait_irq(limit, {"BIST_DONE of ", what});
+        expect_reg(REG_EVENTS, 16'h0001 << EV_BIST_DONE, {"EVENTS after ", what});
+        expect_reg(REG_BIST_FAIL, fail_bits, {"BIST_FAIL after ", what});
+        wait_status(ST_TW_READY, 1'b1, TWIDDLE_CYCLES, {"TW_READY after ", what});
+        expect_reg(REG_STATUS, status, {"STATUS after ", what});
+        u_spi.write_reg(REG_EVENTS, 16'h003F);
+        core_cycles(8);
+        expect_pin(irq, 1'b0, {"irq after BIST_DONE of ", what, " is cleared"});
+    endtask
+
+    // BIST_START after a core flush, so that the run waits for the twiddle
+    // table, then the given writes while it waits
+    task automatic bist_after_writes(input bit injected, input logic [6:0] address [2], input logic [15:0] data [2],
+                                     input string what);
+        u_spi.write_reg(REG_CONTROL, CMD_CORE_FLUSH);
+        u_spi.write_reg(REG_CONTROL, injected ? CMD_BIST_START | CMD_BIST_INJECT : CMD_BIST_START);
+        foreach (address[k]) begin
+            u_spi.write_reg(address[k], data[k]);
+        end
+        expect_status(16'h0001 << ST_TW_READY | 16'h0001 << ST_BIST_BUSY | 16'h0001 << ST_FLUSHING,
+                      16'h0001 << ST_FLUSHING, {what, ": run still waiting for the twiddle table"});
+        expect_bist_outcome(injected, TWIDDLE_CYCLES + BIST_CYCLES, what);
+    endtask
+
+    // A BIST_START with the other choice, written while the first run waits
+    // for the twiddle table or once it runs
+    task automatic bist_started_twice(input bit injected, input bit running, input string what);
+        logic [15:0] first;
+        logic [15:0] second;
+        first  = injected ? CMD_BIST_START | CMD_BIST_INJECT : CMD_BIST_START;
+        second = injected ? CMD_BIST_START : CMD_BIST_START | CMD_BIST_INJECT;
+        if (running) begin
+            u_spi.write_reg(REG_CONTROL, first);
+            wait_status(ST_BIST_BUSY, 1'b1, TWIDDLE_CYCLES, {what, ": BIST_BUSY of the first run"});
+            u_spi.write_reg(REG_CONTROL, second);
+            expect_status(16'h0001 << ST_BIST_BUSY, 16'h0001 << ST_BIST_BUSY, {what, ": run still busy"});
+        end else begin
+            u_spi.write_reg(REG_CONTROL, CMD_CORE_FLUSH);
+            u_spi.write_reg(REG_CONTROL, first);
+            u_spi.write_reg(REG_CONTROL, second);
+            expect_status(16'h0001 << ST_TW_READY | 16'h0001 << ST_BIST_BUSY | 16'h0001 << ST_FLUSHING,
+                          16'h0001 << ST_FLUSHING, {what, ": run still waiting for the twiddle table"});
+        end
+        expect_bist_outcome(injected, TWIDDLE_CYCLES + BIST_CYCLES, what);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1007,6 +1096,7 @@ module pallene_tb;
         catch_up();
         u_rx.play(0, frame_symbols() - 1);
         drain("after rst_n");
+        required_checks += 15;
 
         // Core flush in mid-traffic, in the second frame's reference symbol,
         // STATUS in the next frame
@@ -1017,6 +1107,7 @@ module pallene_tb;
             after_flush(base, "after CORE_FLUSH");
         join
         expect_reg(REG_TAP_CONFIG, tap_setting(base), "TAP_CONFIG kept by CORE_FLUSH");
+        required_checks += 2;
 
         // Core flush while the IFFT runs, after the second frame's reference
         // symbol compared whole
@@ -1034,6 +1125,7 @@ module pallene_tb;
             expect_status(16'h000F, 16'h0000, "reference path idle in the frame after CORE_FLUSH");
             after_flush(base, "after CORE_FLUSH during the IFFT");
         join
+        required_checks += 2;
 
         // Receive flush in mid-traffic, from a state like that after rst_n
         chip_reset(50.0);
@@ -1042,6 +1134,7 @@ module pallene_tb;
         disturb(1, 0, 0);
         after_flush(base, "after RX_FLUSH");
         expect_reg(REG_TAP_CONFIG, tap_setting(base), "TAP_CONFIG kept by RX_FLUSH");
+        required_checks += 1;
 
         // R24: rst_n released between the I and Q beats of a reference
         // symbol's bin 0, and between its bin 0 and bin 1. Both symbols are
@@ -1062,6 +1155,30 @@ module pallene_tb;
             u_rx.play(0, frame_symbols() - 1);
             drain("after rst_n between the I and Q beats");
         end
+
+        // rst_n during an injected BIST run, then a plain run that passes.
+        // The injected run before it leaves its fail bits and BIST_DONE
+        // uncleared, so that the reset has them to clear.
+        $display("BENCH: rst_n during an injected BIST at %0t", $realtime);
+        chip_reset(50.0);
+        u_spi.write_reg(REG_IRQ_ENABLE, 16'h0001 << EV_BIST_DONE);
+        wait_status(ST_TW_READY, 1'b1, TWIDDLE_CYCLES, "TW_READY before an injected BIST");
+        u_spi.write_reg(REG_CONTROL, CMD_BIST_START | CMD_BIST_INJECT);
+        wait_irq(BIST_CYCLES, "BIST_DONE of an injected BIST");
+        expect_reg(REG_BIST_FAIL, 16'h01FF, "BIST_FAIL after an injected BIST");
+        wait_status(ST_TW_READY, 1'b1, TWIDDLE_CYCLES, "TW_READY after an injected BIST");
+        u_spi.write_reg(REG_CONTROL, CMD_BIST_START | CMD_BIST_INJECT);
+        wait_status(ST_BIST_BUSY, 1'b1, TWIDDLE_CYCLES, "BIST_BUSY of a second injected BIST");
+        core_cycles(1000);
+        chip_reset(5.0 * period_ns);
+        expect_reg(REG_BIST_FAIL, 16'h0000, "BIST_FAIL after rst_n during an injected BIST");
+        expect_reg(REG_STATUS, 16'h0000, "STATUS in the first frame after rst_n during an injected BIST");
+        expect_reg(REG_EVENTS, 16'h0000, "EVENTS after rst_n during an injected BIST");
+        u_spi.write_reg(REG_IRQ_ENABLE, 16'h0001 << EV_BIST_DONE);
+        wait_status(ST_TW_READY, 1'b1, TWIDDLE_CYCLES, "TW_READY after rst_n during an injected BIST");
+        u_spi.write_reg(REG_CONTROL, CMD_BIST_START);
+        expect_bist_outcome(1'b0, BIST_CYCLES, "a plain BIST after rst_n during an injected one");
+        required_checks += 9 + 6;
     endtask
 
     function automatic logic [15:0] tap_setting(input string base);
@@ -1724,6 +1841,7 @@ module pallene_tb;
             "floor":   return 10000;
             "echo":    return 12000;
             "offset":  return 4000;
+            "bist":    return 4500;
             "resets":  return 6000;
             "replay":  return 6000;
             default:   return 3000;
@@ -1800,11 +1918,14 @@ module pallene_tb;
 
     task automatic finish_run();
         int total;
-        checks++;
+
+        // The count check itself is added only after the comparison, so that
+        // a run one check short of its sum fails
         if (u_tx.checked < required_carriers || checks < required_checks || required_carriers == 0 && required_checks == 0) begin
             fail($sformatf("BENCH: %0d carriers compared and %0d other checks, at least %0d and %0d required",
                            u_tx.checked, checks, required_carriers, required_checks));
         end
+        checks++;
         if (u_tx.clk_edges - u_tx.tx_clk_edges > 1 || u_tx.tx_clk_edges - u_tx.clk_edges > 1) begin
             fail($sformatf("TX: %0d tx_clk edges for %0d clk edges", u_tx.tx_clk_edges, u_tx.clk_edges));
         end

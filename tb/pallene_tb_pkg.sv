@@ -27,14 +27,16 @@ package pallene_tb_pkg;
     localparam logic [6:0] REG_ECHO_POWER_LO  = 7'h0D;
     localparam logic [6:0] REG_ECHO_COUNT     = 7'h0E;
     localparam logic [6:0] REG_BIST_FAIL      = 7'h0F;
+    localparam logic [6:0] REG_REVISION       = 7'h10;
 
     // ------------------------------------------------------------------------
     // CONTROL commands
     // ------------------------------------------------------------------------
 
-    localparam logic [15:0] CMD_RX_FLUSH   = 16'h0001;
-    localparam logic [15:0] CMD_CORE_FLUSH = 16'h0002;
-    localparam logic [15:0] CMD_BIST_START = 16'h0004;
+    localparam logic [15:0] CMD_RX_FLUSH    = 16'h0001;
+    localparam logic [15:0] CMD_CORE_FLUSH  = 16'h0002;
+    localparam logic [15:0] CMD_BIST_START  = 16'h0004;
+    localparam logic [15:0] CMD_BIST_INJECT = 16'h0008;
 
     // ------------------------------------------------------------------------
     // STATUS bits

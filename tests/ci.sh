@@ -62,11 +62,6 @@ function_checks() {
     signoff run signoff/pallene.toml --only lock,design,bench,coverage,mutants --out "$out/function"
 }
 
-# Release 1.2's patched copy of the RTL and bench
-eco1_checks() {
-    make eco1-src && signoff run signoff/pallene-eco1.toml --only lock,design,bench --out "$out/eco1"
-}
-
 # ----------------------------------------------------------------------------
 # Unit bench of the receive port
 # ----------------------------------------------------------------------------
@@ -116,7 +111,6 @@ reset_xcheck() {
 
 step vectors vectors
 step function function_checks
-step eco1 eco1_checks
 step rx_port rx_port_bench
 step flow flow
 step early early

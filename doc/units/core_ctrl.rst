@@ -18,8 +18,7 @@ Port             Dir    Bits  Function
 rx_flush_cmd     in     1     pulse, CONTROL bit RX_FLUSH written
 core_flush_cmd   in     1     pulse, CONTROL bit CORE_FLUSH written
 bist_start_cmd   in     1     pulse, CONTROL bit BIST_START written
-bist_inject_cmd  in     1     CONTROL bit 3 of the held write data (release
-                              1.2)
+bist_inject_cmd  in     1     CONTROL bit 3 of the held write data
 flush            out    1     level to every core unit, synchronous clear
 drop             out    1     level to the receive port
 car_fire         in     1     a carrier is accepted
@@ -44,7 +43,7 @@ merge_done       in     1     pulse, the merge symbol passed bin 2,047
 est_valid        out    1     a merge has completed since reset or flush
 bist_go          out    1     pulse, start the memory BIST
 bist_inject      out    1     level, the memory BIST compares with the
-                              inverted background (release 1.2)
+                              inverted background
 bist_done        in     1     pulse, the memory BIST has ended
 ref_busy         out    1     STATUS REF_BUSY
 prs_missed       out    1     pulse, EVENTS PRS_MISSED
@@ -96,7 +95,7 @@ mode                run, flush hold (16 cycles), BIST wait for the twiddle
 reference path      idle, capture, twiddle wait, IFFT, tap pass, FFT
 twiddle             request pending, computation running, table ready
 merge and estimate  MERGE_PENDING, EST_VALID, filters loaded
-BIST inject         plain or injected run (release 1.2)
+BIST inject         plain or injected run
 ==================  ================================================================
 
 A table computation is requested after ``rst_n`` and at every release. The
@@ -107,11 +106,13 @@ release then starts a new computation.
 The hold, receive drop and capture abandon counters sit behind the unit's
 clock gate, enabled while one of them runs or a command arrives.
 
-On release 1.2 the inject state is the register ``bist_inject`` on the
-ungated ``clk`` with the core reset. It is loaded from
-``bist_inject_cmd`` in the cycle of ``bist_start_cmd && hold_restart``,
-which is the cycle in which a BIST_START is accepted in mode run or flush
-hold, and it keeps its value otherwise. The SPI port holds its write data
-until the next access, so the load sees the write that carried the
-BIST_START. In the layout the register is a spare flip-flop off the scan
+The inject state is the register ``bist_inject``, with the core reset,
+behind the unit's clock gate. It is loaded from ``bist_inject_cmd`` in the
+cycle of ``bist_start_cmd && hold_restart``, which is the cycle in which a
+BIST_START is accepted in mode run or flush hold, and it keeps its value
+otherwise. The same condition restarts the hold counter, so the gate is
+open in that cycle. The SPI port holds its write data until the next
+access, so the load sees the write that carried the BIST_START. The
+register is a scan flop on a chain like the others. On release 1.2 the
+same register was a spare flip-flop on the ungated ``clk``, off the scan
 chains (specification, section 6).

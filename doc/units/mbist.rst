@@ -15,7 +15,6 @@ Port        Dir    Bits  Function
 ==========  =====  ====  ====================================================
 start       in     1     pulse, begins a run
 inject      in     1     compare with the inverse of the background
-                         (release 1.2)
 busy        out    1     a run is in progress
 done        out    1     pulse, the run has ended and ``fail`` is final
 fail        out    9     T0 T1 TW S0 S1 E0 E1 P0 P1 from bit 0
@@ -72,7 +71,7 @@ release sequence recomputes the twiddle table and unloads the filters.
 3.10.4 Injected run
 ~~~~~~~~~~~~~~~~~~~
 
-On release 1.2 read data is compared with ``check_bit[1] ^ inject``, where
+Read data is compared with ``check_bit[1] ^ inject``, where
 ``check_bit[1]`` is the data background of the read, delayed to its compare
 cycle. With ``inject`` high every read of a working macro mismatches, so
 every fail bit is set and BIST_PASS stays low. The operations, the cycles

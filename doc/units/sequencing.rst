@@ -114,9 +114,9 @@ whole run. In the cycle after the BIST's ``done`` both are released, and the
 release runs as after a core flush: new twiddle table, filters unloaded,
 EST_VALID clear, echo list empty. Commands to flush or to start BIST are
 ignored while the BIST waits or runs. STATUS bit FLUSHING is high from the
-cycle after BIST_START until the release. On release 1.2 the accepted
-BIST_START also takes the choice between a plain and an injected run from
-CONTROL bit 3 (3.11.3).
+cycle after BIST_START until the release. The accepted BIST_START also
+takes the choice between a plain and an injected run from CONTROL bit 3
+(3.11.3).
 
 1.3.6 Resets
 ~~~~~~~~~~~~

@@ -87,9 +87,12 @@ at the end of the ``req_valid`` cycle, and a read returns its data in the
 next cycle. The command bits of CONTROL are one-cycle pulses in the cycle
 after the write. DD_CONFIG keeps bits 2:0 and reads the others as 0.
 
-On release 1.2 CONTROL bit 3 (BIST_INJECT) is not a pulse. Core control
-takes it from ``req_wdata`` with the BIST_START pulse (3.11.3). The read
-decode returns the constant 0x0001 at REVISION (0x10).
+CONTROL bit 3 (BIST_INJECT) is not a pulse. Core control takes it from
+``req_wdata`` with the BIST_START pulse (3.11.3). The read decode returns
+REVISION (0x10) as 0x0010. Its bits 7:4 are a constant of the RTL, and
+bits 3:0 come from four low tie cells of their own, each with a high tie
+cell beside it, so that a metal-only change can set the metal revision at
+the cells (specification, section 7).
 
 An EVENTS bit is set by its event pulse and cleared by a write of 1. A pulse
 in the cycle of the clearing write sets the bit again, so it stays set.

@@ -1,205 +1,0 @@
-# ============================================================================
-# pallene-eco1.toml
-# Sign-off configuration of release 1.2: the metal-only change eco1 on
-# release 1.1's layout
-# ============================================================================
-
-# The same locked limits as release 1.1. The design file lists the patched
-# RTL and bench, which make writes to the ECO's build folder. Everything
-# below [files] repeats release 1.1's configuration, which stays frozen, so
-# that both layouts are judged alike.
-include = "signoff/pallene.limits.toml"
-design  = "eco/eco1/design.json"
-
-[vars]
-build  = "build/pallene-eco1"
-base   = "build/pallene"
-window = "tap"
-
-[files]
-synth = "$build/1_synth.v"
-odb   = "$build/6_final.odb"
-gds   = "$build/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# Metal-only change
-# ----------------------------------------------------------------------------
-
-# The start is release 1.1's final database as make rebuilds it. Base
-# layers, placement, ports, pins and outline stay, and so do the masks from
-# Metal5 up: the change is routed on Metal1 to Metal4.
-# The clock tree is kept too, apart from the BIST_INJECT flop added to the
-# leaf clknet_5_26__leaf_core_clk_regs, which had five sinks.
-[frozen]
-start  = "$base/6_final.odb"
-keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_eco5_sg13g2_dfrbpq_1"]
-reason = "release 1.2 is release 1.1's layout with a change in the Metal1 to Metal4 and Via1 to Via3 masks alone, and the spare flop that holds BIST_INJECT is the one sink added to the clock tree"
-
-# ----------------------------------------------------------------------------
-# Corners, with the pad ring's Liberty
-# ----------------------------------------------------------------------------
-
-[[corner]]
-name      = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name      = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name      = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# ----------------------------------------------------------------------------
-# SRAM macros
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-stage  = "layout"
-reason = "scan flops are swapped in and stitched by the placement stage"
-
-# Scan shift at 25 MHz against clk, chains on rx_data[3:0] and tx_data[3:0]
-[[timing.port]]
-name      = ["rx_*", "tx_*", "spi_*", "scan_en", "irq"]
-modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-load_ff   = 10000.0
-
-# Lockup latches join the scan chains where they change clock branch
-[[allow]]
-what   = "latch"
-names  = ["lockup_*"]
-reason = "scan lockup latches, open while the launching clock is low"
-
-# Each chain's scan input is latched on the falling clk edge
-[[allow]]
-what   = "latch"
-names  = ["scan_head_latch_*"]
-reason = "scan input latches at the chain heads, open while clk is high, so that the tester may change a scan input at the clk edge"
-
-# ----------------------------------------------------------------------------
-# Clock-domain crossings
-# ----------------------------------------------------------------------------
-
-# Test mode bypasses the reset synchronizers, so every register takes
-# rst_n directly. The tester releases it with clk stopped.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "reset bypass in test mode, released by the tester while clk is stopped"
-
-# Functional mode
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_core.u_core_reset_sync.*", "u_core.u_rx_reset_sync.*"]
-modes  = ["func"]
-reason = "the core and receive domains leave reset through their own synchronizers"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-to     = ["u_core.u_spi_port.*", "core_spi_miso_reg"]
-modes  = ["func"]
-reason = "spi_sck is idle at reset release, since the first frame must start after rst_n has risen (interface specification, section 2)"
-
-# The chain head latches read rx_data in functional mode, and feed only
-# scan data pins, which scan_en at 0 never selects (functional SDC,
-# section Scan chains)
-[[crossing]]
-scheme = "other"
-from   = ["rx_data[0]", "rx_data[1]", "rx_data[2]", "rx_data[3]"]
-modes  = ["func"]
-reason = "scan data into the chain head latches, read only by scan data pins that scan_en at 0 never selects; bounded at 10 ns"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core.u_rx_port.u_write_sync.d*", "u_core.u_rx_port.read_gray*", "u_core.u_rx_port.read_count*"]
-reason = "FIFO pointers in Gray code, one bit changes a step"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core.drop_reg", "u_core.u_rx_port.overflow_toggle_reg", "u_core.u_rx_port.protocol_toggle_reg",
-          "u_core.u_spi_port.ack_toggle_reg", "u_core.u_spi_port.req_toggle_reg"]
-reason = "drop level and event, request and acknowledge toggles"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_core.u_rx_port.store_*"]
-reason = "FIFO words are read only once the synchronized write pointer covers them"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_core.u_spi_port.held_*"]
-reason = "request fields are held from a frame clock period before the request toggle until its acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_core.u_spi_port.rdata_hold*"]
-reason = "read data is held until the acknowledge toggle has crossed back to the frame logic"
-
-# ----------------------------------------------------------------------------
-# Board load on the output pads
-# ----------------------------------------------------------------------------
-
-# The 30 mA output pad's pin limit (2.6 pF slow, 9.7 pF fast) lies below the
-# 10 pF board load, while its tables reach 30 pF
-[[timing.macro_pin]]
-name   = ["u_pad_tx_clk/pad", "u_pad_tx_data_*/pad", "u_pad_tx_valid/pad", "u_pad_tx_sym/pad",
-          "u_pad_spi_miso/pad", "u_pad_irq/pad"]
-reason = "10 pF board load on the output pads, inside the pad's own tables"
-
-# ----------------------------------------------------------------------------
-# Power and IR drop
-# ----------------------------------------------------------------------------
-
-# The tap tracker pass with data carriers streaming is the peak window. The
-# twiddle macro is idle there, so its access power is added by hand.
-[power]
-workload = "test=workload"
-from_ns  = "${window}_start_ns"
-to_ns    = "${window}_end_ns"
-macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 3.6
-
-# ----------------------------------------------------------------------------
-# Decks
-# ----------------------------------------------------------------------------
-
-# The extra rules take over an hour on a 3 mm die and are left out at a
-# release of over 10,000 cells, so working runs leave them out too
-[decks]
-extra_rules = false
