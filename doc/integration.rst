@@ -896,13 +896,14 @@ with the registers listed in the table below.
 Register    Address  Bits
 ==========  =======  =========================================================
 CONTROL     0x01     bit 2 BIST_START, a command written as 1; bit 3
-                     BIST_INJECT with BIST_START (release 1.2)
+                     BIST_INJECT with BIST_START
 STATUS      0x02     bit 5 BIST_BUSY, bit 6 BIST_PASS, bit 7 FLUSHING
 EVENTS      0x03     bit 4 BIST_DONE, cleared by writing 1
 IRQ_ENABLE  0x04     bit 4 raises ``irq`` on BIST_DONE
 BIST_FAIL   0x0F     one fail bit per macro, T0 T1 TW S0 S1 E0 E1 P0 P1 from
                      bit 0
-REVISION    0x10     0x0001 on release 1.2, unlisted and 0 on release 1.1
+REVISION    0x10     0x0010 on base revision 1 (release 2.0), 0x0001 on
+                     release 1.2, unlisted and 0 on release 1.1
 ==========  =======  =========================================================
 
 The fail bits name the transform banks (T0, T1), the twiddle table (TW),
@@ -918,13 +919,15 @@ carry zero estimates until the next merge. Flush and BIST commands written
 during the run are ignored.
 
 On release 1.1 a failing macro cannot be made from the pins, so its fail
-bits and BIST_PASS low are never exercised. Release 1.2 adds the injected
-run: a write of 0x000C to CONTROL starts a run that compares every read
-with the inverse of the data background, so that it ends with BIST_FAIL at
-0x01FF and BIST_PASS low. The choice is taken when core control accepts the
-BIST_START and holds until the next accepted one, and ``rst_n`` clears it.
-The test program reads REVISION first, then makes a plain run, an injected
-run and a plain run again (interface specification, section 6).
+bits and BIST_PASS low are never exercised. Release 1.2 added the injected
+run, and base revision 1 keeps it: a write of 0x000C to CONTROL starts a
+run that compares every read with the inverse of the data background, so
+that it ends with BIST_FAIL at 0x01FF and BIST_PASS low. The choice is
+taken when core control accepts the BIST_START and holds until the next
+accepted one, and ``rst_n`` clears it. CONTROL bit 3 and REVISION exist
+wherever REVISION reads nonzero. The test program reads REVISION first,
+and where it reads nonzero it makes a plain run, an injected run and a
+plain run again (interface specification, section 6).
 
 8. Board loads
 ==============
@@ -957,8 +960,11 @@ shape of the GDS in the square other than the prBoundary and
 EdgeSeal.boundary markers, which cover the whole die (project checks
 document, section 3).
 
-10. Release 1.2 metal-only change
-=================================
+10. Metal-only changes
+======================
+
+10.1 Release 1.2
+----------------
 
 Release 1.2 is release 1.1's layout with one metal-only change, eco1, made
 with spare cells that release 1.1 already carries. Every cell, its place,
@@ -968,7 +974,7 @@ bit 3 (BIST_INJECT, section 7) and the read-only REVISION register at 0x10,
 which reads 0x0001 (metal revision 1, base-layer revision 0).
 
 The masks were compared layer by layer between the two GDS files
-(``make check-eco1``). Each layer that changed is listed in the table
+(``make check-eco1`` at release 1.2's commit, a78cb5b). Each layer that changed is listed in the table
 below with its count of changed polygons. The fill layers change because
 the stream fills again around the new wires.
 
@@ -1003,6 +1009,38 @@ register and had five sinks. A spare flop has no scan input, so this one
 is off the scan chains and is not loaded or observed by scan test. The
 four chains are those of release 1.1 (section 6.1), and the project's
 scan check names the flop as its one exception.
+
+10.2 Metal revision cells
+-------------------------
+
+From base revision 1 on, the metal revision field of REVISION (bits 3:0)
+is driven by four low tie cells of its own in the register file, each with
+a high tie cell that drives nothing in the same row against it. The cells
+are firm from the placement stage on, so no later stage moves them. They
+are listed in the table below with their place in run pallene-28 (the
+lower-left corner of the low tie cell, in um from the die origin) and the
+read multiplexer gate that each bit drives.
+
+=====  ================================  ================================  ==================  =========================
+Bit    Low tie (drives the bit)          High tie (spare)                  Place, um           Load
+=====  ================================  ================================  ==================  =========================
+0      ``u_metal_revision_lo_0``         ``u_metal_revision_hi_0``         (1819.68, 1598.94)  ``_42970_`` (a22oi_1) B2
+1      ``u_metal_revision_lo_1``         ``u_metal_revision_hi_1``         (1811.52, 1583.82)  ``_42954_`` (a221oi_1) B2
+2      ``u_metal_revision_lo_2``         ``u_metal_revision_hi_2``         (1797.60, 1591.38)  ``_42932_`` (a221oi_1) B2
+3      ``u_metal_revision_lo_3``         ``u_metal_revision_hi_3``         (1785.60, 1583.82)  ``_42921_`` (a221oi_1) B2
+=====  ================================  ================================  ==================  =========================
+
+The instance names carry the prefix ``u_core.u_reg_file.``, and the net of
+bit N is ``u_core.u_reg_file.metal_revision[N]``. The load gates' names
+are synthesis names of this layout and change with any new synthesis.
+
+A metal-only change sets bit N to 1 with one edit at the pair. The wire of
+the bit's net is cut at the low tie's L_LO pin, and the high tie's L_HI
+pin is joined to the net by a Metal2 segment over the two cells with a
+Via1 onto L_HI. The low tie then drives nothing, as the high tie did
+before. No cell is added or moved, and only Metal1, Via1 and Metal2
+change. The change steps the metal revision in the same edit, without an
+address decode or a tap on the request bus.
 
 11. Open items
 ==============

@@ -270,6 +270,6 @@ through synthesis and placed beside the register file's read multiplexer.
 A later metal-only change sets a bit of the metal revision by moving the
 bit's net from the low cell's output to the high cell's, an edit on Metal1
 and Metal2 at the two cells, with no new address decode and no taps on the
-request bus. The integration notes, section 10, name the cells of the
+request bus. The integration notes, section 10.2, name the cells of the
 layout and the edit for each bit.
 

@@ -8,7 +8,9 @@ written from the specification, the interface specification and the model's
 test vectors. Every run ends with
 ``BENCH PASS`` only when every check passed and at least the expected
 number of carriers and register accesses was checked, and with
-``BENCH FAIL`` and one ``$error`` otherwise.
+``BENCH FAIL`` and one ``$error`` otherwise. The check of that count is
+itself counted only after its comparison, so a run one check short of its
+sum fails.
 
 1. Testbench
 ============
@@ -112,19 +114,20 @@ play several scenarios reset the chip between them.
    * - ``registers``
      - First frame at once after ``rst_n``. Reset values. CORE_FLUSH while
        the twiddle table is computed, TW_READY still within 5,677 cycles of
-       ``rst_n``. STATUS at rest, unlisted addresses 0x10 to 0x7F read 0
-       (0x11 to 0x7F in the patched testbench of release 1.2), writable
-       bits and reserved bits of every RW register, writes to read-only
-       and unlisted addresses ignored, a write cut after 23 bits ignored,
-       bits after the 24th ignored. Writes with chip select rising 20 ns and 1 ns after the
-       24th edge at four ``clk`` phases. RX_PROTOCOL from a lone I beat,
+       ``rst_n``. STATUS at rest. REVISION reads 0x0010 after ``rst_n`` and
+       after writes of 0xFFFF and 0x0000. Unlisted addresses 0x11 to 0x7F
+       read 0. Writable bits and reserved bits of every RW register,
+       writes to read-only and unlisted addresses and to REVISION ignored,
+       a write cut after 23 bits ignored, bits after the 24th ignored.
+       Writes with chip select rising 20 ns and 1 ns after the 24th edge at
+       four ``clk`` phases. RX_PROTOCOL from a lone I beat,
        RW1C and ``irq``. CORE_FLUSH with chip select rising after the last
        bit at three phases, STATUS in the next frame, table recomputed once,
        registers kept, NOISE_FLOOR restored to FLOOR_MIN. RX_FLUSH keeps the
        registers. A write frame and a read frame of 40 bits act as frames
        of 24 and 32 bits, with MISO low after the data.
      - none
-     - R6, R7
+     - R6, R7, B2, B3
    * - ``bist``
      - BIST_START at carrier 1,000 of a streaming symbol. STATUS in the next
        frame, no carrier leaves while BIST holds the datapath, a further
@@ -133,7 +136,16 @@ play several scenarios reset the chip between them.
        after a CORE_FLUSH, while the twiddle table is computed: FLUSHING
        set and TW_READY clear in the next frame, then BIST_DONE, BIST_FAIL
        = 0 and STATUS = TW_READY and BIST_PASS. Then two frames of two
-       reference symbols and their merges compared.
+       reference symbols and their merges compared. After them an injected
+       run (CONTROL = 0x000C) ends with BIST_FAIL = 0x01FF and BIST_PASS low,
+       and the plain run after it passes. An injected and a plain run that
+       wait for the twiddle table after a CORE_FLUSH keep their choice
+       across later writes with bit 3 clear and set. A second BIST_START
+       with the other choice, written while a run waits and while it runs,
+       is ignored, also with RX_FLUSH in the same write. Every one of these
+       runs is followed by BIST_DONE on ``irq``, EVENTS = BIST_DONE,
+       BIST_FAIL, the return of TW_READY, STATUS, and ``irq`` low once the
+       event is cleared.
      - ``flat``
      - R8
    * - ``resets``
@@ -144,9 +156,13 @@ play several scenarios reset the chip between them.
        CORE_FLUSH in the second frame's reference symbol: STATUS in the
        next frame and, at the same time, a data symbol 26 cycles after the
        24th SPI edge, then the first frame. CORE_FLUSH while the IFFT runs:
-       the same. RX_FLUSH, from a state as after ``rst_n``: the same. ``rst_n`` released between the I and Q
-       beats of a reference symbol's bin 0, and one cycle before its I
-       beat: that symbol is lost whole and the first frame follows.
+       the same. RX_FLUSH, from a state as after ``rst_n``: the same.
+       ``rst_n`` released between the I and Q beats of a reference symbol's
+       bin 0, and one cycle before its I beat: that symbol is lost whole
+       and the first frame follows. An injected run that leaves BIST_FAIL
+       = 0x01FF and BIST_DONE, then ``rst_n`` 1,000 cycles into a second
+       injected run: BIST_FAIL, STATUS and EVENTS read 0 in the first
+       frames, and a plain run passes.
      - ``flat``
      - R5, R7, R24, case 2.4
    * - ``abort``
@@ -451,6 +467,9 @@ kept power of 2^31                  long-term filter's tap power bit 0 stuck at 
 (``full_scale``)                    (mutant): entry 0 reads delay 1
 ==================================  ==============================================
 
+The checks of BIST_INJECT and REVISION were seen to fail on the faults of
+section 7.
+
 5. Not covered
 ==============
 
@@ -461,19 +480,36 @@ The cases below are not checked by the testbench.
   depends on the carrier pipeline and the output queue, which the
   specification leaves to the design, so the testbench bounds it but does
   not check it exactly. A FIFO that is seen full a few words early is not
-  caught (section 6). The receive port testbench of section 8 checks the
+  caught (section 6). The receive port testbench of section 9 checks the
   point exactly at the unit.
 * No run places a symbol start on a full FIFO, since the FIFO drains
   within a few hundred nanoseconds of an overflow. The receive port
-  testbench of section 8 does.
+  testbench of section 9 does.
 * An event in the same cycle as the write that clears it cannot be placed
   from the pins.
 * Test mode and scan shift are left to the scan shift simulation.
 * On release 1.1 BIST is seen to pass only, since a failing macro cannot
-  be made from the pins. Release 1.2's injected run (interface
-  specification, section 3.3) makes every macro fail at once. It exercises
-  the fail bits and BIST_PASS low, but a fail bit that reports another
-  macro's compare is still not caught.
+  be made from the pins. The injected run of release 1.2 and base revision
+  1 (interface specification, section 3.3) makes every macro fail at once.
+  It exercises the fail bits and BIST_PASS low, but a fail bit that reports
+  another macro's compare is still not caught.
+* The reset of the inject state cannot be seen at the pins in functional
+  mode (section 7.3).
+* An injected run's length is bounded only by the 20,000 cycles allowed
+  for BIST and is not checked against the 10,245 cycles of a plain run.
+* The checks that no carrier leaves and that a further symbol is dropped
+  while BIST holds the datapath are made for the first plain run only, not
+  for an injected run.
+* REVISION is read only after ``rst_n`` at the start of the ``registers``
+  run and after writes to it. It is never read after CORE_FLUSH, RX_FLUSH,
+  a BIST run or ``rst_n`` in mid-traffic.
+* The unlisted addresses are read only after ``rst_n``, and of them only
+  0x33 is read back after a write.
+* The ``workload``, ``abort`` and ``replay`` runs require fewer checks
+  than they make, so a check that one of them leaves out is not caught by
+  the count. On commit 8b401d1 they made 33, 2,325 and 194 checks ahead of
+  the count check, against 12, 800 and 96 required. In the other nine runs
+  the required sum equals the checks made.
 * The vector set holds no scenario with cut symbols, so the carriers of a
   cut symbol and the decided bins after it are checked against the
   specification's stated outcome only, not against the model.
@@ -481,8 +517,10 @@ The cases below are not checked by the testbench.
 6. Mutants
 ==========
 
-The sign-off mutants check was run on the present testbench. The figures are
-listed in the table below.
+The sign-off mutants check was run in the function checks on commit
+8b401d1 (lock, design, bench, coverage and mutants). Run again with the
+checks of section 7.2 added to the ``bist`` run, it gave the same verdict
+for every mutant. The figures are listed in the table below.
 
 =======================  ==================  =====
 Draw                     Caught              Bar
@@ -492,12 +530,16 @@ control logic            15 of 20            14
 =======================  ==================  =====
 
 Two further mutants of the draw were proved equivalent by the check and
-replaced. The ``abort`` run catches the receive port's overflow term stuck
-at 0, which lets 1,262 carriers of the fast symbol leave. The ``echo`` run
-catches bit 0 of the tap power stuck at 0 in the long-term filter, through
-the ``full_scale`` scenario: entry 0 then reads delay 1 and a power of
-0x6680_0000. The survivors and the reason why each is not caught are
-listed in the table below.
+replaced. No mutant of the draw lies in the logic that base revision 1 adds
+(``bist_inject`` and its load, the inverted compare of the memory BIST and
+the REVISION item of the read multiplexer), so the check gives no figure
+for it, and the faults of section 7 were made there instead. The ``abort``
+run catches the receive port's overflow term stuck at 0, which lets 1,262
+carriers of the fast symbol leave. The ``echo`` run catches bit 0 of the
+tap power stuck at 0 in the long-term filter, through the ``full_scale``
+scenario: entry 0 then reads delay 1 and a power of 0x6680_0000. The
+survivors and the reason why each is not caught are listed in the table
+below.
 
 ===========================================  ==============================================
 Survivor                                     Reason
@@ -554,12 +596,228 @@ stuck at 0                                   the FIFO full a few words early. Wi
                                              exactly
 ===========================================  ==============================================
 
-7. Coverage
+7. Faults of base revision 1
+============================
+
+The checks of BIST_INJECT and REVISION were run on copies of the folded
+RTL of commit 8b401d1 with one fault each. The faults are the 23 of release
+1.2's record of its bench checks and injected faults (section 2), made
+again on the folded RTL, and one more, REVISION reading release 1.2's
+value. Each copy was run outside the repository with ``signoff run ... -j 4
+--only design,bench`` through a design file of its own that named the
+copied RTL and the testbench of commit 8b401d1. An unchanged copy passed
+every run in the same way.
+
+7.1 Fault table
+---------------
+
+The faults are listed in the table below with the runs that failed and the
+first check that failed in the first of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 12 46
+
+   * - Fault
+     - Edit
+     - Failed runs
+     - First failing check
+   * - inject at every CONTROL write
+     - ``bist_inject`` loaded on every CONTROL write, which is added to the
+       clock gate's enable
+     - ``bist``
+     - REG: BIST_FAIL after an injected BIST followed by writes with bit 3
+       clear: address 0f reads 0000, expected 01ff
+   * - inject at run start
+     - loaded when BIST_WAIT moves to BIST_RUN, that cycle added to the
+       enable
+     - ``bist``
+     - REG: BIST_FAIL after an injected BIST followed by writes with bit 3
+       clear: address 0f reads 0000, expected 01ff
+   * - inject at run start, enable kept
+     - loaded when BIST_WAIT moves to BIST_RUN, enable unchanged
+     - ``bist``, ``resets``
+     - REG: BIST_FAIL after an injected BIST: address 0f reads 0000,
+       expected 01ff
+   * - inject at an ignored start
+     - loaded on every BIST_START, which is added to the enable
+     - ``bist``
+     - REG: BIST_FAIL after a plain BIST_START while an injected BIST
+       waits: address 0f reads 0000, expected 01ff
+   * - inject at an ignored start, enable kept
+     - loaded on every BIST_START, enable unchanged
+     - none (7.2)
+     - every run passed
+   * - inject never replaced
+     - a plain start does not clear ``bist_inject``
+     - ``bist``
+     - REG: BIST_FAIL after a plain BIST after an injected one: address 0f
+       reads 01ff, expected 0000
+   * - compare not inverted
+     - ``expect_bit`` ignores ``inject``
+     - ``bist``, ``resets``
+     - REG: BIST_FAIL after an injected BIST: address 0f reads 0000,
+       expected 01ff
+   * - twiddle compare not inverted
+     - TW compared with ``check_bit[1]``
+     - ``bist``, ``resets``
+     - REG: BIST_FAIL after an injected BIST: address 0f reads 01fb,
+       expected 01ff
+   * - BIST_FAIL bit 8 lost
+     - BIST_FAIL reads only bits 7:0
+     - ``bist``, ``resets``
+     - REG: BIST_FAIL after an injected BIST: address 0f reads 00ff,
+       expected 01ff
+   * - BIST_PASS ignores fail bits
+     - BIST_PASS set at every BIST_DONE
+     - ``bist``
+     - REG: STATUS after an injected BIST: address 02 reads 0041, expected
+       0001
+   * - BIST_DONE lost when injected
+     - EVENTS bit 4 takes ``bist_done`` only while ``bist_inject`` is 0
+     - ``bist``, ``resets``
+     - IRQ: BIST_DONE of an injected BIST not seen within 20000 cycles
+   * - BIST_DONE held by fail bits
+     - EVENTS bit 4 set while any fail bit is set
+     - ``bist``, ``resets``
+     - STATUS: TW_READY after an injected BIST not seen within 8200 cycles
+       (STATUS 00e0)
+   * - release skipped when injected
+     - BIST_RUN left only by a plain run
+     - ``bist``, ``resets``
+     - STATUS: TW_READY after an injected BIST not seen within 8200 cycles
+       (STATUS 0080)
+   * - injected run never starts
+     - ``bist_go`` gated by ``bist_inject``
+     - ``bist``, ``resets``
+     - IRQ: BIST_DONE of an injected BIST not seen within 20000 cycles
+   * - start accepted while running
+     - BIST_START accepted in BIST_RUN
+     - ``bist``
+     - REG: BIST_FAIL after a plain BIST_START while an injected BIST
+       runs: address 0f reads 0000, expected 01ff
+   * - twiddle wait skipped
+     - BIST_WAIT left at once
+     - ``bist``
+     - STATUS: an injected BIST followed by writes with bit 3 clear: run
+       still waiting for the twiddle table: 00e0, expected 0080 under mask
+       00a1
+   * - fail bits not reset
+     - the memory BIST's ``fail`` kept through ``rst_n``
+     - ``resets``
+     - REG: BIST_FAIL after rst_n during an injected BIST: address 0f
+       reads 01ff, expected 0000
+   * - BIST phase not reset
+     - the memory BIST's ``phase`` kept through ``rst_n``
+     - ``resets``, ``replay``
+     - REG: STATUS in the first frame after rst_n during an injected BIST:
+       address 02 reads 0020, expected 0000
+   * - BIST_DONE event not reset
+     - EVENTS bit 4 kept through ``rst_n``
+     - ``resets``, ``replay``
+     - REG: EVENTS after rst_n during an injected BIST: address 03 reads
+       0010, expected 0000
+   * - TW_READY stuck low
+     - core control never sets ``tw_ready``
+     - all 12
+     - STATUS: TW_READY after rst_n not seen within 8200 cycles (STATUS
+       0000), in the ``bist`` run
+   * - REVISION reads 0
+     - REVISION constant 0x0000
+     - ``registers``
+     - REG: REVISION after rst_n: address 10 reads 0000, expected 0010
+   * - REVISION reads ID
+     - 0x10 decoded as ID
+     - ``registers``
+     - REG: REVISION after rst_n: address 10 reads 50ce, expected 0010
+   * - REVISION at 0x30, 0x50, 0x70
+     - REVISION decoded from address bits 4:0
+     - ``registers``
+     - REG: unlisted address: address 30 reads 0010, expected 0000
+   * - REVISION writable
+     - a register with reset value 0x0010
+     - ``registers``
+     - REG: REVISION after a write of FFFF: address 10 reads ffff, expected
+       0010
+   * - inject register not reset
+     - ``rst_n`` removed from ``bist_inject``
+     - none (7.3)
+     - every run passed
+   * - REVISION reads 0x0001
+     - bits 7:4 set to 0, and bit 0 moved from its low tie cell to the
+       high tie cell beside it
+     - ``registers``
+     - REG: REVISION after rst_n: address 10 reads 0001, expected 0010
+
+Where a fault also failed a run that BIST_INJECT and REVISION did not
+change, that run failed on its existing checks. With the BIST phase or
+the BIST_DONE event not reset, the ``replay`` run failed at EVENTS after
+``rst_n`` around the end of a BIST run (address 03 reads 0010, expected
+0000), and with TW_READY stuck low
+every run failed, the ``registers`` run at TW_READY in time after a
+CORE_FLUSH during the twiddle computation.
+
+Every check of BIST_INJECT and REVISION failed on at least one fault, with
+four exceptions, as in release 1.2's record. The checks of the plain run
+after ``rst_n`` during an injected one on BIST_DONE, EVENTS, BIST_FAIL and
+``irq`` failed on no fault. Gate-level runs, coverage and mutants of the
+faulty copies were not run.
+
+7.2 Faults and the gated clock
+------------------------------
+
+In release 1.2 the inject register was a spare flip-flop on the
+free-running clock. In base revision 1 it is on core control's gated
+clock, whose enable holds in the cycle in which a BIST_START is accepted.
+A load moved to another cycle therefore acts only where the enable holds
+too. The three faults that move the load were made with the new cycles
+added to the enable, which is how release 1.2's faults acted, and the load
+at run start and at every BIST_START also with the enable unchanged. Every
+fault of release 1.2's list has an RTL form on the
+folded source. The load on every CONTROL write needs a new port of core
+control, since core control sees the command pulses and not the register
+write, and the read of REVISION at 0x30, 0x50 and 0x70 needs a decode of
+address bits 4:0 of its own, since the folded read multiplexer decodes all
+seven bits in one case statement.
+
+Loaded at the start of the run with the enable unchanged, the register is
+never loaded, and an injected run passes as a plain one. Loaded on every
+BIST_START with the enable unchanged, it changes only at an ignored
+BIST_START that comes with RX_FLUSH or within 16 cycles after one, because
+only the receive flush opens the gate while a run waits or runs. The
+testbench of commit 8b401d1 wrote no such command, and every run passed.
+The ``bist`` run therefore also writes BIST_START with the other choice
+and RX_FLUSH while an injected run waits and while a plain run runs, which
+adds 15 checks. With that fault it fails at REG: BIST_FAIL after a plain
+BIST_START with RX_FLUSH while an injected BIST waits: address 0f reads
+0000, expected 01ff, and at BIST_FAIL and STATUS after both runs, while on
+the unchanged RTL every run passes.
+
+7.3 Reset of the inject state
+-----------------------------
+
+Removing ``rst_n`` from ``bist_inject`` changed no check, and no sequence
+at the pins can show it in functional mode. The register is read only by
+the memory BIST's compare while a run reads, and CONTROL reads 0. A run
+starts only from an accepted BIST_START, which loads the register from its
+own write. After ``rst_n`` the datapath runs, and there every BIST_START
+is accepted, while a BIST_START is ignored only when a run waits or runs,
+that is after an accepted one has loaded the register (interface
+specification, section 3.3). An injected run, then ``rst_n``, then an
+ignored BIST_START is therefore not a sequence that can be made, because
+the first BIST_START after ``rst_n`` is always accepted and replaces the
+value. In test mode the register is a scan flop, so its reset value could
+be shifted out on ``tx_data[3:0]`` after ``rst_n``, but the scan shift
+simulation shifts with ``rst_n`` high and reads no reset value.
+
+8. Coverage
 ===========
 
-The sign-off coverage check was run on the present testbench. All runs
-together reach 98.5% of the RTL's lines (1,544 of 1,567) and 97.7% of its
-branches (592 of 606), against a bar of 90%. The branches not reached are
+The sign-off coverage check was run in the function checks on commit
+8b401d1. All runs together reach 98.5% of the RTL's lines (1,548 of
+1,571) and 97.7% of its branches (595 of 609), against a bar of 90%, and
+the same with the checks of section 7.2 added. The 4 lines and 3 branches
+that base revision 1 adds are all reached. The branches not reached are
 listed in the table below with the reason.
 
 =============================================  ==============================================
@@ -585,7 +843,7 @@ bypass                                         left to the scan shift simulation
 ``tap_tracker``, pass counter held at 65,535   needs 65,535 tap tracker passes
 =============================================  ==============================================
 
-8. Receive port testbench
+9. Receive port testbench
 =========================
 
 The receive port has a testbench of its own, ``rx_port_tb``

@@ -926,12 +926,18 @@ module pallene_tb;
         u_spi.write_reg(REG_IRQ_ENABLE, 16'h0001 << EV_BIST_DONE);
 
         // A second BIST_START while a run waits or runs is ignored
-        bist_started_twice(1'b1, 1'b0, "a plain BIST_START while an injected BIST waits");
-        bist_started_twice(1'b0, 1'b0, "an injected BIST_START while a plain BIST waits");
-        bist_started_twice(1'b1, 1'b1, "a plain BIST_START while an injected BIST runs");
-        bist_started_twice(1'b0, 1'b1, "an injected BIST_START while a plain BIST runs");
+        bist_started_twice(1'b1, 1'b0, 16'h0000, "a plain BIST_START while an injected BIST waits");
+        bist_started_twice(1'b0, 1'b0, 16'h0000, "an injected BIST_START while a plain BIST waits");
+        bist_started_twice(1'b1, 1'b1, 16'h0000, "a plain BIST_START while an injected BIST runs");
+        bist_started_twice(1'b0, 1'b1, 16'h0000, "an injected BIST_START while a plain BIST runs");
+
+        // The same with RX_FLUSH in the second write. The receive flush opens
+        // core control's clock gate, so a choice loaded on any BIST_START
+        // would be taken.
+        bist_started_twice(1'b1, 1'b0, CMD_RX_FLUSH, "a plain BIST_START with RX_FLUSH while an injected BIST waits");
+        bist_started_twice(1'b0, 1'b1, CMD_RX_FLUSH, "an injected BIST_START with RX_FLUSH while a plain BIST runs");
         u_spi.write_reg(REG_IRQ_ENABLE, 16'h0000);
-        required_checks += 1 + 2 * 6 + 4 * 7 + 2 * 8;
+        required_checks += 1 + 2 * 6 + 5 * 7 + 3 * 8;
     endtask
 
     // Waits for the end of a BIST run and of the flush release after it.
@@ -966,13 +972,14 @@ module pallene_tb;
         expect_bist_outcome(injected, TWIDDLE_CYCLES + BIST_CYCLES, what);
     endtask
 
-    // A BIST_START with the other choice, written while the first run waits
-    // for the twiddle table or once it runs
-    task automatic bist_started_twice(input bit injected, input bit running, input string what);
+    // A BIST_START with the other choice and the given further commands,
+    // written while the first run waits for the twiddle table or once it runs
+    task automatic bist_started_twice(input bit injected, input bit running, input logic [15:0] also,
+                                      input string what);
         logic [15:0] first;
         logic [15:0] second;
         first  = injected ? CMD_BIST_START | CMD_BIST_INJECT : CMD_BIST_START;
-        second = injected ? CMD_BIST_START : CMD_BIST_START | CMD_BIST_INJECT;
+        second = (injected ? CMD_BIST_START : CMD_BIST_START | CMD_BIST_INJECT) | also;
         if (running) begin
             u_spi.write_reg(REG_CONTROL, first);
             wait_status(ST_BIST_BUSY, 1'b1, TWIDDLE_CYCLES, {what, ": BIST_BUSY of the first run"});
