@@ -1034,19 +1034,25 @@ The instance names carry the prefix ``u_core.u_reg_file.``, and the net of
 bit N is ``u_core.u_reg_file.metal_revision[N]``. The load gates' names
 are synthesis names of this layout and change with any new synthesis.
 
+In run pallene-28 the nets of bits 0, 1 and 3 run on Metal1 and Metal2
+alone, and the net of bit 2 climbs to Metal3 for 4.3 um between its two
+Via2 cuts. Each high tie lies 1.92 um east of its low tie, against it in
+the same row.
+
 A metal-only change sets bit N to 1 with one edit at the pair. The wire of
 the bit's net is cut at the low tie's L_LO pin, and the high tie's L_HI
 pin is joined to the net by a Metal2 segment over the two cells with a
 Via1 onto L_HI. The low tie then drives nothing, as the high tie did
 before. No cell is added or moved, and only Metal1, Via1 and Metal2
-change. The change steps the metal revision in the same edit, without an
+change, since bit 2's Metal3 segment and its Via2 cuts stay in place. The change steps the metal revision in the same edit, without an
 address decode or a tap on the request bus.
 
 11. Open items
 ==============
 
 This section lists what the sign-off record of the release run leaves
-open. Release 1.2 (run pallene-26, commit 60c9969) is not signed off.
+open. Release 1.2 (run pallene-26, commit 60c9969, released as commit
+a78cb5b) is not signed off.
 On its build the
 sign-off of ``pallene-eco1`` with the record renewed from that build is
 ``SIGNOFF OPEN``, and its release run fails the one open row. Release 1.1 (run pallene-23, commit f1b9443) and
@@ -1083,6 +1089,15 @@ open row, since the release bars allow nothing open.
 * The reset of the BIST_INJECT flop cannot be seen from the pins, since
   every run loads the flop when its BIST_START is accepted. The sign-off
   equivalence and rtl checks compare its reset with the RTL's.
+
+Base revision 1, which main now holds, is not a release. Its baseline
+layout (run pallene-28, commit 8b401d1) keeps the items above apart from
+the metal-only change's own, and adds two that release 1.1's flow brings
+out on the new netlist: one hold endpoint at ``u_core.u_tap1.read_last_reg``
+misses by 0.100 ns at the fast corner behind a clock fanout buffer of the
+ECO stage, and six clock pins exceed 150 ps at the typical corner
+(173.0 ps) behind the tree stage's far-sink buffers. Both are left for the
+clock tree revision, which changes the flow alone.
 
 Release 1.0 (run pallene-11, commit 8cd5fc5) had the verdict
 ``SIGNOFF FAIL``: shift-mode hold at the fast corner, two SRAM address

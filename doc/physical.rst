@@ -327,6 +327,13 @@ commands and the eight threads that keep runs repeatable) are in
 top. The placement stage also writes a picture of the placed layout,
 ``4_place.png``, rendered headless by KLayout.
 
+From base revision 1 on, the placement stage also keeps the metal revision
+tie cells (integration notes, section 10.2). After global placement each
+low tie is put on the nearest free row sites by its load and its high tie
+against it, both firm, and after legalization the stage fails if a pair
+is not in one row within 5 um. A first trial left them to legalization,
+which split one pair across two rows.
+
 ==========  ==========================  ==============================
 Target      Script                      Checkpoint
 ==========  ==========================  ==============================

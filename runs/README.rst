@@ -89,6 +89,10 @@ eco1-t2       ab33368      sign-off     +0.198    0.000      +0.017     -       
 eco1-t3       60c9969      sign-off     +0.198    0.000      +0.017     -         0      38,723    654,819
 pallene-26    60c9969      sign-off     +0.198    0.000      +0.017     -         0      38,723    654,819
 pallene-26e   60c9969      sign-off     +0.198    0.000      +0.017     -         0      38,723    654,819
+pallene-27    a78cb5b      sign-off     +0.198    0.000      +0.017     -         0      38,723    654,819
+pallene-27e   a78cb5b      sign-off     +0.198    0.000      +0.017     -         0      38,723    654,819
+pallene-28    8b401d1      eco          +0.290    0.000      -0.125     -         0      -         -
+pallene-28    8b401d1      sign-off     +0.120    0.000      -0.100     -         0      38,455    653,531
 ============  ===========  ===========  ========  =========  =========  ========  =====  ========  =========================
 
 The runs up to pallene-2g were made on the integration working tree while
@@ -96,7 +100,9 @@ the units landed, before the commit that first held the whole flow, so
 their records name the state of the RTL in words. Later runs name the
 commit they were made from. Rows eco1-t1 to eco1-t3 are the metal-only
 change's trial layouts on pallene-23's database, and pallene-26e is the
-change's sign-off in run pallene-26. Their DRC column counts sign-off's
+change's sign-off in run pallene-26. Pallene-27 rebuilt release 1.2 from
+its commit, with pallene-27e its change's sign-off, and pallene-28 is base
+revision 1's baseline layout. Their DRC column counts sign-off's
 routing markers other than the routing tool row. Hold before the
 clock tree is not repaired, since the macros' early clock (specification,
 section 4.1) is built by the clock tree stage.
@@ -148,6 +154,11 @@ Record                                 Subject
                                        fixes, and the endpoint comparison
 ``pallene-26.rst``                     release 1.2: release 1.1 rebuilt and the change eco1
                                        built and signed off in one run, and its release run
+``pallene-27.rst``                     release 1.2 rebuilt from its commit a78cb5b with the
+                                       tools of base revision 1's run, its records met
+``pallene-28.rst``                     base revision 1 laid out by release 1.1's flow: its
+                                       verdicts, the two misses of that flow and their
+                                       causes, the record renewed
 =====================================  =========================================================
 
 The placed layouts of runs pallene-2 and pallene-3 are in ``pallene-2/`` and
@@ -156,9 +167,10 @@ runs pallene-4, pallene-5, pallene-7 and pallene-8 in ``pallene-4/``,
 ``pallene-5/``, ``pallene-7/`` and ``pallene-8/`` (rendered by ``flow/snapshot.py`` from the final DEF).
 The final layout of run pallene-11 without filler and decap cells, with
 report excerpts, is in ``pallene-11/`` (``make picture``), and those of runs
-pallene-13, pallene-14, pallene-16, pallene-23 and pallene-26 (the change
-eco1, ``make eco1-picture``) in ``pallene-13/``, ``pallene-14/``,
-``pallene-16/``, ``pallene-23/`` and ``pallene-26/``. The eco
+pallene-13, pallene-14, pallene-16, pallene-23, pallene-26 (the change
+eco1, ``make eco1-picture`` at its commit) and pallene-28 in ``pallene-13/``,
+``pallene-14/``, ``pallene-16/``, ``pallene-23/``, ``pallene-26/`` and
+``pallene-28/``. The eco
 row gives the stage's own slack on the platform's nominal extraction with
 both corners loaded; the sign-off row gives sign-off's slack, one corner at
 a time, and its DRC figure counts the Metal2 width and spacing markers,

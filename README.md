@@ -12,15 +12,11 @@ decision-directed path refines every carrier's estimate from each data
 symbol. The chip has a 61-pad ring, about 32,000 standard cells and nine
 SRAM macros.
 
-![Final layout of release 1.2 (run pallene-26), without filler cells](runs/pallene-26/final.png)
+![Final layout of base revision 1, run pallene-28 (commit 8b401d1), without filler cells](runs/pallene-28/final.png)
 
-The picture shows the final layout of release 1.2, the metal-only change
-eco1 on release 1.1's layout, from run pallene-26 (commit 60c9969,
-`make eco1-picture`: the final database without its filler and decap
-cells). At this scale it is release 1.1's layout (run pallene-23), since
-the change adds 2,655 um of wire on Metal2 to Metal4 (the scratch router's
-total) between about (1,690, 1,570) and (1,810, 1,710) um, near the core's
-centre.
+The picture shows the final layout of base revision 1 from run pallene-28
+(commit 8b401d1, `make picture`: the final database without its filler and
+decap cells).
 The transform banks and twiddle table stand along the north edge, the
 tap-state banks in the middle and the estimate and previous-carrier banks
 along the south edge, with the upper logic band between the first two rows
@@ -28,110 +24,203 @@ and the lower band between the last two. The grid's TopMetal stripes cross
 the core, the process-monitor square is empty in the south-west corner,
 and the 61 pads with their bond pads surround the core.
 
+
 ## Status
 
-Release 1.2 is release 1.1's layout with one metal-only change, eco1,
-made with the spare cells that release 1.1 carries. It adds CONTROL bit 3,
-BIST_INJECT, whose run fails every macro on purpose so that the nine fail
-bits, BIST_PASS low and their read-back can be exercised, and the
-read-only REVISION register at 0x10, which reads 0x0001 (specification,
-section 6). Its release run, pallene-26, is one `make signoff` on a fresh
-clone of commit 60c9969 from an empty build folder (record
-`runs/pallene-26.rst`). It rebuilt release 1.1's layout, whose own
-sign-off passed the record check against pallene-23's record without
-renewal, and then built and signed off the change as `pallene-eco1`.
+Main holds base revision 1, the first step of release 2.0, a full-layer
+revision. It takes release 1.2's metal-only change into the source:
+CONTROL bit 3 (BIST_INJECT), whose run fails every macro on purpose so
+that the nine fail bits, BIST_PASS low and their read-back can be
+exercised, and the read-only REVISION register at 0x10, which now reads
+0x0010 (base-layer revision 1, metal revision 0). The metal field is
+driven by four tie cells of its own, each with a cell of the other value
+beside it, so that a later metal-only change can step it by a Metal1 and
+Metal2 edit (specification, section 7; integration notes, section 10.2).
+No port, clock, mode, memory or other register changes.
 
-The verdicts of pallene-26's build are these:
+**Base revision 1 is not a release.** Its layout, run pallene-28 (commit
+8b401d1, record `runs/pallene-28.rst`), is the baseline of the clock tree
+revision that follows, laid out by release 1.1's flow with no setting
+changed, apart from the placement step that keeps the revision tie cells.
+The views that `make signoff` writes from it are not handed off. The last
+release is 1.2 (commit a78cb5b). The hand-off views, the
+checklist record (`doc/checklist.rst`) and the pad order of the
+integration notes stay release 1.2's until the next release.
 
-- `pallene`, release 1.1 rebuilt: **SIGNOFF OPEN**, 29 checks passed, the
-  record 21 of 21 against pallene-23's record without renewal, routing
-  open (`runs/pallene-26/signoff.txt`).
-- `pallene-eco1` in `make signoff`: **SIGNOFF FAIL** on the record alone,
-  since commit 60c9969 held no record rows for it yet; 29 checks passed,
-  frozen, equiv and rtl among them, routing open
-  (`runs/pallene-26/eco1-signoff.txt`).
-- `pallene-eco1` with `--record` on the same build: **SIGNOFF OPEN**, 29
-  passed, routing open; the 19 figures it wrote equal the rows committed
-  before the run from the trial layout eco1-t3, the same layout
-  (`runs/pallene-26/record.txt`).
-- `pallene-eco1` with `--release` on the same build: **SIGNOFF FAIL**, 30
-  checks passed (the record 21 of 21 among them) and routing failed on the
-  same 43 port nets, since the release bars allow nothing open
-  (`runs/pallene-26/release.txt`).
+The verdicts on pallene-28's build are these:
 
-The design is **not signed off**: only SIGNOFF PASS is, and the open items
-are these:
+- `make signoff` on a fresh clone of 8b401d1 from an empty build folder:
+  **SIGNOFF FAIL**, 26 checks passed; slack, clocks and record failed;
+  routing open (`runs/pallene-28/signoff.txt`).
+- `--record` on the same build, from a clone of commit 34380ca, which adds
+  the two misses below to `signoff/pending` and holds the landed bench:
+  **SIGNOFF OPEN**, 26 passed, with routing, slack and clocks open
+  (`runs/pallene-28/record.txt`). Its 19 figures are the record rows in
+  `runs/signoff.csv`, so the clock tree revision is judged against this
+  baseline.
 
+Open on base revision 1:
+
+- one hold endpoint, `u_core.s1_wen_reg` to `u_core.u_tap1.read_last_reg`,
+  by 0.100 ns at the fast corner and 0.020 ns at the typical one in both
+  modes, behind a clock fanout buffer that the ECO stage placed 578 um
+  from one of its loads (`pallene:slack:hold/*`);
+- six clock pins over 150 ps at the typical corner (173.0 ps worst), behind
+  the tree stage's far-sink buffers, which leave a 400 um wire on the leaf
+  net (`pallene:clocks:slew/*`);
+- the two clock-tree figures that release 1.1 already missed: 915 hold
+  cells against at most 637 (908 on release 1.1), and clk's mean insertion
+  delay of 4.35 ns at the slow corner against the plan's 2.5 ns (4.23 ns)
+  (`tree-hold_cells`, `tree-clk_mean`);
 - the sign-off command's routing check, which counts the 43 signal ports
-  on the bond pads' TopMetal2 as wires above Metal5, in both
-  configurations (tool rows `pallene:routing:top_layer` and
-  `pallene-eco1:routing:top_layer` in `signoff/pending`; the floorplan
-  check's routing item stands in);
+  on the bond pads' TopMetal2 as wires above Metal5 (tool row
+  `pallene:routing:top_layer`; the floorplan check's routing item stands
+  in);
 - the reference model's property check of the noise floor's step
   (`model-snr_step_floor_follows`);
-- two clock-tree figures of release 1.1, which the change keeps: 908 hold
-  cells against at most 637, and clk's mean insertion delay of 4.23 ns at
-  the slow corner against the plan's 2.5 ns (`runs/hold-cells.rst`);
-- the change's timing target that no path off the new cells lose more
-  than 20 ps against pallene-23 (section below);
-- the reset of the BIST_INJECT flop, which no bench run can see from the
-  pins, since every run loads the flop when its BIST_START is accepted;
-  the sign-off equivalence and rtl checks compare the flop's reset with
-  the RTL's (`eco/eco1/bench-faults.rst`).
+- the reset of the BIST_INJECT register, which no bench run can see at the
+  pins, since every run loads it when its BIST_START is accepted
+  (verification plan, section 7.3).
 
-## Release 1.2: the metal-only change eco1
+The first two are faults of release 1.1's flow that the new netlist brings
+out, and they are kept for the clock tree revision, since base revision 1
+is laid out with that flow unchanged. Nothing is signed off: only SIGNOFF
+PASS is.
 
-The change is a patch (`eco/eco1/eco1.patch`) that make applies to a copy
-of the RTL and testbench in the ECO's build folder, so that the frozen
-sources in `rtl/` and `tb/` still rebuild release 1.1. The copy is
-synthesized for the equivalence check. The ECO stage (`make eco1`) then
-edits release 1.1's rebuilt final database with the connections of
-`eco/eco1/connections.txt`, routes the new and changed nets on Metal2 to
-Metal4 in a scratch session in which every other net, with its patches,
-is held as fixed special wiring, and splices their wires back, checking
-that each one writes back as the scratch session wrote it. No antenna
-repair runs, since a diode would be a new cell. The change has its own
-sign-off configuration, `signoff/pallene-eco1.toml`, with the same locked
-limits, its own design file and a [frozen] table whose start is the
-rebuilt release 1.1 database. The three trial layouts that led to the
-stage as it is are recorded in `runs/eco1-trials.rst`.
+## Base revision 1
 
-The figures of the change are compared with release 1.1's in the table
-below. Each is from run pallene-26 (commit 60c9969), whose release 1.1
-rebuild equals pallene-23 (its final DEF is pallene-23's byte for byte).
+The figures of pallene-28 are set beside pallene-23's (release 1.1) in the
+table below. Every figure of pallene-28 is from that run's build, and
+those of pallene-23 from its record or from run pallene-27, which rebuilt
+release 1.1's layout with equal sign-off figures.
 
-| Figure | Target | pallene-23, release 1.1 | pallene-26, release 1.2 (eco1) |
+| Figure | Target | pallene-23, release 1.1 (f1b9443) | pallene-28, base revision 1 (8b401d1) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF OPEN with the routing tool row alone, frozen, equiv and rtl passing | OPEN (routing) once the record was renewed | OPEN (routing) with the record renewed, 29 passed, frozen 14 of 14, equiv 6 of 6, rtl 6 of 6; FAIL on the record alone in `make signoff`, before the rows existed; release run FAIL on routing alone |
-| Cells added, removed, resized, moved (frozen) | 0, apart from the named except entries | - | 0, 0, 0, 0; 30 nets rerouted; the clock tree kept but for the one added sink, the flop of the except entry |
-| Masks changed | none from Metal5 up, no base layer | - | Metal1 to Metal4 and Via1 to Via3, fill of Metal2 to Metal4 among them; none of the 34 frozen layers (own check, integration notes section 10) |
-| Spare cells used and left | reported by group; those left within 150 um of every cell | 801 in 89 groups by name, farthest cell 133.6 um | 12 used (8 of spare_eco5, 4 of spare_12), 789 left in 89 groups; farthest cell 133.6 um from a spare left (own check) |
-| Setup, func, slow / typ / fast | each passes | +0.198 / +0.714 / +0.907 ns | +0.198 / +0.714 / +0.907 ns |
-| Hold, func, slow / typ / fast | each passes, fast margin not narrowed | +0.159 / +0.112 / +0.017 ns | +0.157 / +0.111 / +0.017 ns (prev0's A_DIN[31], as before) |
-| Setup and hold, shift | each passes | setup 0.000 ns (head latches), hold +0.159 / +0.112 / +0.017 ns | setup 0.000 ns, hold +0.157 / +0.111 / +0.017 ns |
-| Paths through the new cells | listed with their slack | - | worst hold +0.147 ns (`req_wdata[3]` to the inject flop, fast), worst setup loss 0.599 ns on the fail bits, which keep 2.34 ns (slow) |
-| Other paths' loss against pallene-23 | at most 20 ps | - | **not met**: 85 endpoints lose more than 20 ps at the slow corner in functional mode, 10 behind the new cells, 60 behind a tapped net (up to 235 ps) and 15 elsewhere (up to 34 ps) |
-| IR drop, tap and transform windows | at most 1.6% | 0.49% at 104.57 mW, 0.53% at 122.50 mW | 0.49% at 104.58 mW, 0.53% at 122.51 mW |
-| Current density | under 70% of the LEF's DC limit | 26.2% of the 70% bar (VSS Metal1) | 26.2% of the 70% bar (VSS Metal1) |
-| Decap | at least half of free row area | 57.3% | 57.3% |
-| Electrical | Liberty and SDC limits | 19 of 19 | 19 of 19 |
-| DRC, density included | zero | 3 of 3 | 3 of 3 |
-| LVS | clean | 27 of 27 | 27 of 27 |
-| Antenna | zero, no diode added | sign-off 1 of 1, strict check 0 items | sign-off 1 of 1, strict check on the ECO's GDS 0 items |
-| Scan chains | four, intact, flop off the chains named | 4 of 1,198 to 1,199 flops, shift intact | the same four, shift intact on the final netlist; coverage 4,795 of 4,796 flops with the flop as the one named exception |
-| Bench and gate simulation | pass, injected runs included | bench 17 of 17, gatesim 24 of 24 | bench 17 of 17, gatesim 24 of 24, mutants 2 of 2 on the patched RTL and bench |
+| Sign-off of `pallene` | SIGNOFF OPEN with only the routing and the model's floor-step rows open, once the record is renewed | OPEN (routing) once renewed | FAIL on slack, clocks and record in `make signoff`; OPEN with routing, slack and clocks once renewed (**not met**: the slack and clocks rows stand open besides routing) |
+| Setup, func, slow / typ / fast | each passes | +0.198 / +0.714 / +0.907 ns | +0.120 / +0.666 / +0.879 ns |
+| Hold, func and shift, slow / typ / fast | each passes; fast margin reported with its path, its cause named below +0.017 ns | +0.159 / +0.112 / +0.017 ns (prev0's A_DIN) | +0.107 / **-0.020** / **-0.100** ns, `u_core.s1_wen_reg` to `u_core.u_tap1.read_last_reg`: capture clock late behind the ECO stage's fanout buffer `eco_fanout_011431` (**not met**) |
+| Cells at synthesis / placement / final | reported; placed near 32,000 | 29,569 / 32,763 / 38,723 | 29,403 / 32,503 / 38,455 |
+| Utilization at placement, die area, aspect ratio | 52% as frozen, the die goal, 1.0 to 1.2 | 52.06%, 8,412,789 um2, 1.132 | 52.04%, 8,412,789 um2, 1.132 |
+| IR drop, tap-pass / transform window | at most 1.6% | 0.49% / 0.53% | 0.48% / 0.56% |
+| Current density | under 70% of the LEF's DC limit | 26.2% of the 70% bar | 31.3% of the 70% bar (VDD Metal1) |
+| Decap | at least half of free row area | 57.3% | 57.6% |
+| Spare groups | about 2% of cell area, within 150 um of every cell | 1.99% in 91 groups, 133.6 um | 1.95% in 89 groups, 134.1 um |
+| Scan | four chains within one flop, intact in the shift simulation, no exception | 1,199 x 3 and 1,198, intact | 1,199 x 4, intact, 4,796 of 4,796 flops, no exception |
+| Tree levels / delay cells in clock paths | as release 1.1 | 31 / 756 | 32 / 686 |
+| clk mean and span, slow, func / shift | as release 1.1 | 4.226, 3.621 / 4.368, 0.999 ns | 4.351, 3.599 / 4.489, 1.500 ns |
+| Hold cells, all stages | as release 1.1 | 908 | 915 |
+| Tree and balance area / clock power | as release 1.1 | 35,987 um2 / 8.60 mW | 35,548 um2 / 8.61 mW |
+| Clock-net slew, slow / clock-pin slew, typical | as release 1.1 | 0.217 ns / 93.9 ps | 0.228 ns / **173.0 ps** (6 pins over 150 ps, **not met**) |
+| DRC, LVS, antenna, density, seal ring | as release 1.1 | 3 of 3, 27 of 27, 1 of 1 and 0 strict items, pass, pass | 3 of 3, 27 of 27, 1 of 1 and 0 strict items, pass, pass |
+| Bench and gate simulation | pass, the new runs included | 17 of 17, 24 of 24 | 17 of 17, 24 of 24 (injected and plain BIST runs and the REVISION read on the final netlist) |
+| Reference symbol cycles / carrier latency | at most 30,000 / at most 24 | 26,282 / 16 | 26,282 / 16 |
 
-The target that no other path lose more than 20 ps is missed. Every
-path still meets timing, and the worst slacks of each mode and corner
-are release 1.1's apart from hold at the slow and typical corners (+0.157 against +0.159 ns in both modes, and +0.111 against +0.112 ns at the typical corner). The
-losses lie behind the nets that the change taps: a register output that
-now also drives a spare gate 50 to 110 um away loses up to 235 ps on
-its other paths (`u_core.req_addr[0]_reg/SCD` at the slow corner), and a
-few endpoints near the new wires lose up to 34 ps, likely by
-coupling to them, which was not traced. A tap that costs under 20 ps
-would need a spare within a few micrometres of each register, and group
-spare_eco5, the nearest, is fully used. One layout was judged against
-this target, so the three-attempt clause was not reached.
+The fast-corner hold margin falls from +0.017 to -0.100 ns. The ECO
+stage's clock fanout split groups a leaf's loads by x alone and places
+each buffer at its first load, so `eco_fanout_011431` stands at (1723.7,
+778.7) um and drives a load at (1731.4, 1357.0) um, and the capture clock
+of `u_core.u_tap1.read_last_reg` arrives 0.54 ns after the launch clock at
+the fast corner. The ECO stage read -0.125 ns there and repairs no hold
+after its last routing. The clock-pin slew comes from the tree stage's
+far-sink buffers, which sit at the far group's centre, so the leaf nets
+`clknet_3_4_0__23381_` and `clknet_3_3_0__23381_` keep a wire of about
+400 um that slows the edge at their near sinks. The record of run
+pallene-28 traces both.
+
+The testbench of base revision 1 was changed from the specification apart
+from the RTL, and eco1's 23 deliberate faults and one more were made
+again on the folded RTL: 23 of the 24 fail a bench check, and the reset
+of the BIST_INJECT register is the one that no check can see (verification
+plan, section 7).
+
+
+## Releases
+
+Each release is named by its commit. A clone of the repository carries
+the main branch alone, so a tag is given only beside the commit, as a
+convenience where the tags were fetched. A rebuild of an earlier release,
+`make signoff` in a clone at its commit with `build/` linked to an empty
+folder, reproduces its layout, while its lock check compares the project
+with the lock as it stands at the time of the rebuild, not with the lock of
+the release's day. The releases are listed in the table below.
+
+| Release | Commit (tag) | Release run, build inputs | Tool versions of the run | Verdict of the release run |
+|---|---|---|---|---|
+| 1.2 | a78cb5b (`release-1.2`) | pallene-26, inputs of 60c9969; rebuilt in pallene-27 | signoff 1.6d (printed by the sign-off); the others were not recorded by pallene-26. Pallene-27 reproduced it with OpenROAD 26Q2, Yosys 0.69+post, KLayout 0.30.8, signoff 1.6d, Verilator 5.046, Icarus Verilog 13.0 (`runs/pallene-27/tool_versions.txt`) | `pallene-eco1 --release` FAIL on the routing tool row alone |
+| 1.1 | 8ec8017 (`release-1.1`) | pallene-23, inputs of f1b9443 | signoff 1.6d; rebuilt byte for byte by pallene-25 and pallene-26, and by pallene-27 with the tools above to equal record figures and worst paths | `--release` FAIL on the routing tool row alone |
+| 1.0.1 | beec700 (`release-1.0.1`) | pallene-16, inputs of c31c978 | signoff 1.6d; the others were not recorded | `--release` FAIL on the routing tool row alone |
+| 1.0 | 8cd5fc5 (`release-1.0`) | pallene-11 | not recorded | FAIL on routing, drc, slack, electrical and record |
+
+From base revision 1 on, `make signoff` writes the versions of the tools
+it uses to `build/pallene/tool_versions.txt`, and each run record keeps a
+copy.
+
+### Release 1.2
+
+Release 1.2, commit a78cb5b, ships the metal-only change eco1 on release
+1.1's layout, from release run pallene-26: one `make signoff` on a fresh
+clone of commit 60c9969 from an empty build folder. At that commit the
+change is a patch (`eco/eco1/eco1.patch`) that make applies to a copy of
+the RTL and testbench in the ECO's build folder, while `rtl/` and `tb/`
+rebuild release 1.1. The ECO stage (`make eco1`) edits release 1.1's
+rebuilt final database with the connections of `eco/eco1/connections.txt`
+on 12 spare cells, routes the new and changed nets on Metal2 to Metal4 in a
+scratch session in which every other net is held as special wiring, and
+splices their wires back. Its sign-off configuration,
+`signoff/pallene-eco1.toml`, has the same locked limits and a [frozen]
+table whose start is the rebuilt release 1.1 database. Main no longer
+builds it: `eco/eco1/` stays as its record.
+
+Verdicts of pallene-26: `pallene` (release 1.1 rebuilt) **SIGNOFF OPEN**,
+29 passed; `pallene-eco1` **SIGNOFF OPEN**, 29 passed, once its record was
+renewed from that build; its release run **SIGNOFF FAIL** on the routing
+tool row alone. Only Metal1 to Metal4 and Via1 to Via3 changed, no cell was
+added or moved, every slack passes, and the target that no other path lose
+more than 20 ps was missed behind the tapped nets (up to 235 ps). The
+record is `runs/pallene-26.rst`, with its figures in `runs/pallene-26/`.
+
+Release 1.2 was rebuilt from its commit in run pallene-27: `make signoff`
+in a fresh clone of a78cb5b with an empty build folder, where the patch
+still applies to release 1.1's sources (record `runs/pallene-27.rst`).
+Both sign-offs compared their record rows of that commit without renewal:
+`pallene` (release 1.1) **SIGNOFF OPEN**, 29 passed, and `pallene-eco1`
+**SIGNOFF OPEN**, 30 passed with frozen 14 of 14 and the record 21 of 21,
+routing open in both. Every one of the 19 recorded figures of each
+configuration equals its committed row to the row's six significant
+digits. Its lock check compared with the lock of the rebuild's day, in
+which the testbench no longer stands, so it read 2 items where pallene-26
+read 3.
+
+### Release 1.1
+
+Release 1.1, commit 8ec8017, ships the layout of clean run pallene-23: one
+`make signoff` on a fresh clone of commit f1b9443, whose build inputs the
+release commit keeps. Its sign-off was **SIGNOFF FAIL** on the record alone
+in `make signoff`, **SIGNOFF OPEN** with the routing tool row once the
+record was renewed from its build, and its release run **SIGNOFF FAIL** on
+that row alone (`runs/pallene-23.rst`). It missed two clock-tree figures,
+908 hold cells against 637 and clk's mean of 4.23 ns against 2.5 ns. The
+targets table below gives its figures.
+
+### Release 1.0.1
+
+Release 1.0.1, commit beec700, shipped clean run pallene-16 (commit
+c31c978, record `runs/pallene-16.rst`), whose sign-off verdict was
+**SIGNOFF OPEN** with 29 checks passed and the routing tool row open; its
+release run ended **SIGNOFF FAIL** on that row alone. Its clock tree took
+65,625 um2 of tree and balance cells, 15.06 mW of clock power and 1,453
+hold cells.
+
+### Release 1.0
+
+Release 1.0, commit 8cd5fc5, shipped run pallene-11. Its sign-off verdict
+was **SIGNOFF FAIL** (25 checks passed; drc, slack and electrical failed;
+routing and record open), and its release run's verdict was SIGNOFF FAIL on
+routing, drc, slack, electrical and record. It missed shift-mode hold at
+the fast corner by 0.051 ns, the slew of two SRAM address pins, the load of
+one scan flop and one Metal2 density window (record of run pallene-11,
+section 5); release 1.0.1 closes each.
+
 
 ## Clock tree and scan work since release 1.0.1
 
@@ -183,16 +272,17 @@ The fast-corner hold margin is thinner than pallene-16's: +0.017 ns in
 both modes at an SRAM data input, against +0.070 ns functional and
 +0.034 ns shift.
 
-## Targets
+## Targets at release 1.1
 
-The targets are compared with the measured results in the table below.
-Every layout figure is from run pallene-23, one `make signoff` on a fresh
+The targets are compared with release 1.1's results in the table below.
+Base revision 1's figures are in its own table above. Every layout
+figure here is from run pallene-23, one `make signoff` on a fresh
 clone of commit f1b9443 from an empty build folder (record
 `runs/pallene-23.rst`). Its sign-off verdict is **SIGNOFF FAIL** on the
 record alone, and **SIGNOFF OPEN** on the routing tool row once the
 record is renewed from its build. Release 1.2 keeps every figure of this
 table, since its layout is release 1.1's with the change on Metal1 to
-Metal4, apart from those given in its own table above.
+Metal4, apart from those of its record (`runs/pallene-26.rst`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -225,103 +315,6 @@ Metal4, apart from those given in its own table above.
 | LVS | clean, no waivers | 27 of 27 items pass | pallene-23, f1b9443 |
 | Hand-off views | each read back | GDS, LEF, Liberty at three corners, netlists, SPEF and SDC all read back, 0 failed | pallene-23, f1b9443 |
 
-## Release 1.2
-
-Release 1.2 (tag `release-1.2`) ships the metal-only change eco1 on
-release 1.1's layout, from run pallene-26: one `make signoff` on a fresh
-clone of commit 60c9969 from an empty build folder. That one run rebuilt
-release 1.1's layout and signed it off, applied the patch, synthesized the
-patched copy, ran the ECO stage and signed off `pallene-eco1`, with its
-transform window, the strict antenna check of its GDS, the mask and spare
-reports, the endpoint comparison, the own checks on its layout and its
-hand-off views. The tagged commit adds the run's records; its build
-inputs equal 60c9969's.
-
-The verdicts are those of the status section above:
-`pallene` **SIGNOFF OPEN**, `pallene-eco1` **SIGNOFF OPEN** with the
-record renewed from this build, and the release run of `pallene-eco1`
-**SIGNOFF FAIL** on the routing tool row alone.
-
-**Nothing is signed off**: only SIGNOFF PASS is. The open items are those
-of the status section above.
-
-The checklist record (`doc/checklist.rst`), the integration notes'
-register map, metal-only change section and open items
-(`doc/integration.rst`), the report excerpts in `runs/pallene-26/`, the
-worst setup and hold paths of each mode (`runs/pallene-26/paths.txt`,
-`make paths`) and the picture come from pallene-26's build of the change.
-
-To rebuild, clone the repository at the tag, link `build/` to an empty
-folder and run `make signoff` (about three and a half hours on 15 cores,
-with the thread counts pinned in the flow), then `signoff run
-signoff/pallene-eco1.toml --release --out build/signoff/release-eco1`. The
-views of release 1.2 are in `build/pallene-eco1/views/`, and those of
-release 1.1 in `build/pallene/views/`.
-
-### Release 1.1
-
-Release 1.1 (tag `release-1.1`) ships the layout of clean run pallene-23:
-one `make signoff` on a fresh clone of commit f1b9443 from an empty build
-folder, which also built the hand-off views and read each of them back
-(0 failed). The tagged commit adds the run's records and report-script
-changes (the tree report's count of the scan enable's delay cells and its
-hold cells by end pin, the worst-path excerpt's SRAM clock pins); its
-build inputs (RTL, constraints and every stage script) equal f1b9443's,
-so `make` from it rebuilds the same layout.
-
-- Sign-off of pallene-23 in `make signoff`: **SIGNOFF FAIL**, 28 checks
-  passed, the record failed on the figures that the tree moved, routing
-  open (`runs/pallene-23/signoff.txt`).
-- Record renewed from pallene-23's build alone (`signoff run --record`):
-  **SIGNOFF OPEN**, 28 passed, routing open (`runs/pallene-23/record.txt`).
-- Release run (`signoff run signoff/pallene.toml --release`) on the same
-  build: **SIGNOFF FAIL**, 29 checks passed (the record among them, 21 of
-  21 against the renewed record) and routing failed on the same 43 port
-  nets, since the release bars allow nothing open
-  (`runs/pallene-23/release.txt`).
-
-**Nothing is signed off**: only SIGNOFF PASS is. Open at release 1.1:
-
-- the sign-off command's routing check, which counts the 43 signal ports
-  on the bond pads' TopMetal2 as wires above Metal5 (tool row
-  `pallene:routing:top_layer` in `signoff/pending`; no signal wire is
-  routed above Metal5, and the floorplan check's routing item stands in);
-- the reference model's property check of the noise floor's step
-  (`model-snr_step_floor_follows`, 17.0 dB against 20 +- 2 dB);
-- the tree figures not met: 908 hold cells against 637, and clk's mean of
-  4.23 ns against the plan's 2.5 ns.
-
-The checklist record (`doc/checklist.rst`), the pad order, chain table and
-open items of the integration notes (`doc/integration.rst`), the report
-excerpts in `runs/pallene-23/` and the worst setup and hold paths of each
-mode with their clock arrivals (`runs/pallene-23/paths.txt`, `make paths`)
-come from pallene-23's build.
-
-To rebuild, clone the repository at the tag, link `build/` to an empty
-folder and run `make signoff` (about 1 hour 40 minutes on 15 cores, with
-the thread counts pinned in the flow), then `signoff run
-signoff/pallene.toml --release --out build/signoff/release`. The views are
-in `build/pallene/views/`.
-
-### Release 1.0.1
-
-Release 1.0.1 (tag `release-1.0.1`) shipped clean run pallene-16 (commit
-c31c978, record `runs/pallene-16.rst`), whose sign-off verdict was
-**SIGNOFF OPEN** with 29 checks passed and the routing tool row open; its
-release run ended **SIGNOFF FAIL** on that row alone. Its clock tree took
-65,625 um2 of tree and balance cells, 15.06 mW of clock power and 1,453
-hold cells.
-
-### Release 1.0
-
-Release 1.0 (tag `release-1.0`, commit 8cd5fc5) shipped run pallene-11.
-Its sign-off verdict was **SIGNOFF FAIL** (25 checks passed; drc, slack
-and electrical failed; routing and record open), and its release run's
-verdict was SIGNOFF FAIL on routing, drc, slack, electrical and record.
-It missed shift-mode hold at the fast corner by 0.051 ns, the slew of two
-SRAM address pins, the load of one scan flop and one Metal2 density
-window (record of run pallene-11, section 5); release 1.0.1 closes each.
-
 ## History and other open items
 
 RTL freeze is declared (section 5 of the specification), with
@@ -344,11 +337,11 @@ counts the 43 signal ports as nets above Metal5, because they sit on the
 kit's bond pads on TopMetal2, although no signal wire is routed above
 Metal5. The floorplan check's routing item on the final database stands
 in for it (`signoff/pending`, row `pallene:routing:top_layer`). It was
-tried again with signoff 1.6d on pallene-6 to pallene-26 and on the release
+tried again with signoff 1.6d on pallene-6 to pallene-28 and on the release
 runs of releases 1.0.1, 1.1 and 1.2, and once more with `--only routing` on
 pallene-23's build after the command's guide was revised: the same 43
-nets each time. Release 1.2's configuration has the same row under its own
-name (`pallene-eco1:routing:top_layer`).
+nets each time. Release 1.2's configuration, at its commit, has the same
+row under its own name (`pallene-eco1:routing:top_layer`).
 
 ## Repository
 
@@ -360,7 +353,7 @@ name (`pallene-eco1:routing:top_layer`).
 | `tests/cases/` | generated vectors and the own checks' bad inputs |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `eco/eco1/` | release 1.2's metal-only change: the patch of the RTL and bench, its design file, the spare-cell connections and the scan exception |
+| `eco/eco1/` | record of release 1.2's metal-only change, built at commit a78cb5b: the patch of the RTL and bench, its design file, the spare-cell connections, the scan exception and the bench faults; main does not build it |
 | `signoff/` | sign-off configuration, locked limits, pending list, own checks |
 | `doc/` | specification, interface, clocking, physical design, verification, review record, integration notes, checklist record |
 | `runs/` | run table, run records, layout picture, report excerpts |
@@ -372,13 +365,14 @@ The project needs the installed `signoff` command, which is its sign-off
 OpenROAD, OpenROAD-flow-scripts' `ihp-sg13g2` platform (`$FLOW_HOME`), the
 IHP SG13G2 kit (`$PDK_ROOT`), Verilator 5, Icarus Verilog, KLayout and
 Python 3 with numpy and the klayout module (`$PYTHON_EXE`, else `python3`).
+`make versions` writes the versions in use to
+`build/pallene/tool_versions.txt`, and `make signoff` runs it first.
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It regenerates the
 vectors and compares them with the committed ones, runs the sign-off
-command's lock, design, bench, coverage and mutant checks, the lock,
-design and bench checks of release 1.2's patched copy, the flow through
+command's lock, design, bench, coverage and mutant checks, the flow through
 placement, the early sign-off on the placed database, the floorplan check,
 the four-state reset check, the receive port's unit bench and the own
 checks' bad inputs, the strict antenna check's plate case among them.
@@ -394,9 +388,7 @@ checks' bad inputs, the strict antenna check's plate case among them.
 | `make picture`, `make tree-report` | the final layout without filler cells, and the clock tree and hold cells by stage |
 | `make paths RUN=NAME` | the worst setup path at the slow corner and the worst hold path at the fast corner of each mode, with their clock arrivals, from the views' read-back, into `runs/NAME/paths.txt` |
 | `make rc-correlation RUN=NAME` | the estimates' wire RC against sign-off's extraction of the routed database |
-| `make eco1` | release 1.2: the patched copy in `build/pallene-eco1/src/`, its synthesis and the ECO stage on release 1.1's final database |
-| `make eco1-signoff` | release 1.2's sign-off, strict antenna check, mask and spare reports (`make check-eco1`), endpoint comparison (`make eco1-timing`), own checks and views; `make signoff` runs it last |
-| `make eco1-picture`, `make eco1-clock-report` | release 1.2's layout picture, and its clock nets' transition for the checklist record |
 | `make bench` | sign-off lock, design and bench checks |
+| `make versions` | the tool versions into `build/pallene/tool_versions.txt` |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make ci` | the continuous-integration checks above |
