@@ -199,6 +199,11 @@ check-cases:
 	if python3 signoff/checks/xcheck.py --build $(CHECKS)/case_xcheck --rtl-dir $(CHECKS)/case_xcheck_rtl \
 	    $(XCHECK_ARGS) > $(CHECKS)/case_xcheck.log 2>&1; then exit 1; fi
 	grep -q "FAIL tx_valid" $(CHECKS)/case_xcheck.log
+	rm -rf $(CHECKS)/case_xcheck_inject_rtl && mkdir -p $(CHECKS)/case_xcheck_inject_rtl && cp rtl/*.sv $(CHECKS)/case_xcheck_inject_rtl/
+	sed -i '/bist_inject <= 1.b0;/d' $(CHECKS)/case_xcheck_inject_rtl/core_ctrl.sv
+	if python3 signoff/checks/xcheck.py --build $(CHECKS)/case_xcheck_inject --rtl-dir $(CHECKS)/case_xcheck_inject_rtl \
+	    $(XCHECK_ARGS) > $(CHECKS)/case_xcheck_inject.log 2>&1; then exit 1; fi
+	grep -q "FAIL bist_inject unknown" $(CHECKS)/case_xcheck_inject.log
 	rm -rf $(CHECKS)/case_views && cp -r tests/cases/views_truncated $(CHECKS)/case_views
 	VIEWS=$(CHECKS)/case_views $(BACK_END) flow/views_physical.tcl > $(CHECKS)/case_views/logs/readback_physical.log 2>&1
 	grep -q "readback: FAIL pallene_chip.lef" $(CHECKS)/case_views/logs/readback_physical.log

@@ -115,7 +115,9 @@ makes two SPI reads (addresses 0x00 and 0x02), sends 64 receive beats that
 start with ``rx_sym`` and runs 1,500 more cycles. From the fourth cycle of
 reset onwards it samples ``tx_valid``, ``tx_sym``, ``tx_clk``, ``spi_miso``
 and ``irq`` 1 ns after every edge of ``clk`` and every rising edge of
-``spi_sck``. Each output is one item, which fails if any sample is X or Z.
+``spi_sck``, and with them the BIST_INJECT register
+(``u_core.bist_inject``), whose reset no pin shows outside a BIST run.
+Each signal is one item, which fails if any sample is X or Z.
 
 Icarus 13 does not accept all of the RTL. The constructs that stop it are
 listed in the table below.
@@ -334,6 +336,10 @@ that failed are listed in the table below.
      - a copy of ``rtl/`` whose ``tx_port.sv`` lacks the reset of
        ``tx_valid`` (commands below)
      - tx_valid (unknown in 14 samples during reset)
+   * - xcheck.py
+     - a copy of ``rtl/`` whose ``core_ctrl.sv`` lacks the reset of
+       ``bist_inject`` (``make check-cases``)
+     - bist_inject (unknown in 3,882 of 3,882 samples)
    * - floorplan.py
      - a copy of a database with one inverter placed inside the square by
        ``tests/cases/checks_floorplan_damage.tcl`` (commands below)

@@ -147,6 +147,11 @@ Metal3 for 4.3 um.
 5. Not checked
 ==============
 
+- The four-state reset check of the run watched the five control outputs.
+  The BIST_INJECT register was added to it after the run, and the check
+  then passed 6 of 6 on the same RTL, outside the run, and failed on a
+  copy without the register's reset.
+
 - The ECO stage's hold miss and the tree stage's slew miss were traced on
   the reports of this run alone, not on a second layout.
 - Capture timing in test mode is not signed off, as on release 1.1.

@@ -77,16 +77,18 @@ module xcheck_tb;
     // Monitors
     // ========================================================================
 
-    localparam int OUTPUTS = 5;
+    // The BIST_INJECT register is watched beside the outputs, since no pin
+    // shows its value outside a BIST run
+    localparam int OUTPUTS = 6;
 
-    string names [OUTPUTS] = '{"tx_valid", "tx_sym", "tx_clk", "spi_miso", "irq"};
+    string names [OUTPUTS] = '{"tx_valid", "tx_sym", "tx_clk", "spi_miso", "irq", "bist_inject"};
     int    samples  [OUTPUTS];
     int    unknowns [OUTPUTS];
     real   first_at [OUTPUTS];
     logic  checking;
 
     function automatic logic [OUTPUTS-1:0] outputs_now();
-        return {irq, spi_miso, tx_clk, tx_sym, tx_valid};
+        return {dut.u_core.bist_inject, irq, spi_miso, tx_clk, tx_sym, tx_valid};
     endfunction
 
     task automatic sample_outputs();

@@ -18,7 +18,7 @@ import kit_models  # noqa: E402
 
 NAME = "xcheck"
 BENCH = "tb/xcheck_tb.sv"
-OUTPUTS = ["tx_valid", "tx_sym", "tx_clk", "spi_miso", "irq"]
+OUTPUTS = ["tx_valid", "tx_sym", "tx_clk", "spi_miso", "irq", "bist_inject"]
 
 
 def summary(passed, failed):

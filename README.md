@@ -112,6 +112,7 @@ release 1.1's layout with equal sign-off figures.
 | Tree and balance area / clock power | as release 1.1 | 35,987 um2 / 8.60 mW | 35,548 um2 / 8.61 mW |
 | Clock-net slew, slow / clock-pin slew, typical | as release 1.1 | 0.217 ns / 93.9 ps | 0.228 ns / **173.0 ps** (6 pins over 150 ps, **not met**) |
 | DRC, LVS, antenna, density, seal ring | as release 1.1 | 3 of 3, 27 of 27, 1 of 1 and 0 strict items, pass, pass | 3 of 3, 27 of 27, 1 of 1 and 0 strict items, pass, pass |
+| Four-state simulation after reset | covers the new register | 5 of 5 outputs known | 5 of 5 in pallene-28's `check-final`; 6 of 6 with the BIST_INJECT register added to the check after the run (own check on commit 8b401d1's RTL) |
 | Bench and gate simulation | pass, the new runs included | 17 of 17, 24 of 24 | 17 of 17, 24 of 24 (injected and plain BIST runs and the REVISION read on the final netlist) |
 | Reference symbol cycles / carrier latency | at most 30,000 / at most 24 | 26,282 / 16 | 26,282 / 16 |
 
