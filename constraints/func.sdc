@@ -149,21 +149,29 @@ set write_pointer_sync [get_pins $rx_port.u_write_sync.stage*/D]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks rx_clk] -to $write_pointer_sync
 set_false_path -hold -to $write_pointer_sync
 
-# The read pointer returns to the receive domain under the same bound,
-# since it is Gray-coded too
+# The read pointer returns to the receive domain under the same bound. It
+# steps one Gray code bit at a time, except in the first cycle of a drop,
+# when it jumps to the synchronized write pointer and can be taken torn.
+# The receive side ignores the fill level while drop_rx is set, and the
+# drop bound below makes drop_rx arrive first.
 set read_pointer_sync [get_pins $rx_port.u_read_sync.stage*/D]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to $read_pointer_sync
 set_false_path -hold -to $read_pointer_sync
 
-# FIFO words are written two cycles or more before the write pointer that
-# covers them is seen in the core domain, so they are held when read.
+# A word is written on the rx_clk edge that moves the write pointer. The
+# core samples it two clk cycles after the pointer synchronizer's first
+# stage takes that step, so a 10 ns bound leaves a clk cycle of margin.
 set fifo_words [get_cells $rx_port.store_*]
 set_max_delay 10.0 -ignore_clock_latency -from $fifo_words -to [get_clocks clk]
 set_false_path -hold -from $fifo_words -to [get_clocks clk]
 
-# The drop level enters the receive domain through a synchronizer
+# The drop level enters the receive domain through a synchronizer. It
+# rises a clk cycle before the read pointer's jump, and the 5 ns bound
+# brings it to the first stage about 5 ns ahead of any pointer bit. An
+# rx_clk edge that finds drop changing then finds no pointer bit changing,
+# so drop_rx is never taken later than a torn pointer.
 set drop_sync [get_pins $rx_port.u_drop_sync.stage*/D]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to $drop_sync
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks clk] -to $drop_sync
 set_false_path -hold -to $drop_sync
 
 # Overflow and protocol-error toggles enter the core through a synchronizer
@@ -187,8 +195,10 @@ set acknowledge_sync [get_pins $spi_port.u_frame.u_ack_sync.stage*/D]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
 set_false_path -hold -to $acknowledge_sync
 
-# Held request fields settle a frame clock period before their toggle, and
-# the core takes them two clk cycles after it.
+# Held request fields are loaded on the spi_sck edge that flips the request
+# toggle. The core samples them two clk cycles after the request
+# synchronizer's first stage takes the toggle, so a 10 ns bound leaves a
+# clk cycle of margin.
 set held_request [get_cells $spi_port.*held_*]
 set_max_delay 10.0 -ignore_clock_latency -from $held_request -to [get_clocks clk]
 set_false_path -hold -from $held_request -to [get_clocks clk]

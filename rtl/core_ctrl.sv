@@ -34,7 +34,7 @@ module core_ctrl #(
     output logic [1:0] t_owner,
     output logic       merge_pending,
     input  logic       merge_start,
-    input  logic       merge_done,
+    input  logic       merge_last,
     output logic       est_valid,
     output logic       bist_go,
     output logic       bist_inject,
@@ -352,18 +352,20 @@ module core_ctrl #(
             end
 
             // A reference symbol's bin 0 leaves no merge pending, even a
-            // result finished in the same cycle.
+            // result finished in the same cycle. The flag falls with the
+            // merge symbol's last bin, so a bin 0 accepted in the next cycle
+            // finds the result merged.
             if (mode_next != RUN || prs_first) begin
                 merge_pending <= 1'b0;
             end else if (ref_finish) begin
                 merge_pending <= 1'b1;
-            end else if (merge_done) begin
+            end else if (merge_last) begin
                 merge_pending <= 1'b0;
             end
 
             if (mode_next != RUN) begin
                 est_valid <= 1'b0;
-            end else if (merge_done) begin
+            end else if (merge_last) begin
                 est_valid <= 1'b1;
             end
         end

@@ -24,6 +24,7 @@ module dd_update #(
     input  logic [11:0] car_q,
     input  logic        merge_pending,
     output logic        merge_start,
+    output logic        merge_last,
     output logic        merge_done,
     input  logic        est_valid,
     input  logic [31:0] noise_floor,
@@ -122,6 +123,7 @@ module dd_update #(
 
     assign car_ready = ~flush & ~(valid[1] & wait_write) & (credits != CREDIT_BITS'(QUEUE_DEPTH));
     assign car_fire  = car_valid & car_ready;
+    assign merge_last = car_fire & symbol_open & ~car_first & symbol_merge & (car_bin == 11'(LAST_BIN));
     assign word_open = symbol_open | car_first;
     assign bin_end   = {1'b0, car_bin} + 12'd1;
 
@@ -166,7 +168,7 @@ module dd_update #(
             merge_done   <= 1'b0;
         end else begin
             merge_start <= car_fire & car_first & merge_pending & ~car_prs;
-            merge_done  <= car_fire & symbol_open & ~car_first & symbol_merge & (car_bin == 11'(LAST_BIN));
+            merge_done  <= merge_last;
             if (car_fire & car_first) begin
                 symbol_open  <= 1'b1;
                 previous_end <= current_end;
@@ -177,7 +179,7 @@ module dd_update #(
             if (car_fire & word_open & (car_first ? car_prs : symbol_prs) & (bin_end > load_limit)) begin
                 load_limit <= bin_end;
             end
-            if (car_fire & symbol_open & ~car_first & symbol_merge & (car_bin == 11'(LAST_BIN))) begin
+            if (merge_last) begin
                 merged <= 1'b1;
             end
         end

@@ -77,6 +77,7 @@ module pallene_core #(
     logic [1:0]  t_owner;
     logic        merge_pending;
     logic        merge_start;
+    logic        merge_last;
     logic        merge_done;
     logic        est_valid;
     logic        ref_busy;
@@ -421,6 +422,7 @@ module pallene_core #(
         .car_q         (car_q),
         .merge_pending (merge_pending),
         .merge_start   (merge_start),
+        .merge_last    (merge_last),
         .merge_done    (merge_done),
         .est_valid     (est_valid),
         .noise_floor   (noise_floor),
@@ -585,7 +587,7 @@ module pallene_core #(
         .t_owner        (t_owner),
         .merge_pending  (merge_pending),
         .merge_start    (merge_start),
-        .merge_done     (merge_done),
+        .merge_last     (merge_last),
         .est_valid      (est_valid),
         .bist_go        (bist_go),
         .bist_inject    (bist_inject),

@@ -129,23 +129,23 @@ reason = "scan data into the chain head latches, read only by scan data pins tha
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_rx_port.u_write_sync.d*", "u_core.u_rx_port.read_gray*", "u_core.u_rx_port.read_count*"]
-reason = "FIFO pointers in Gray code, one bit changes a step"
+reason = "FIFO pointers in Gray code, one bit a step; the read pointer jumps only in the first cycle of a drop, and drop, bound at 5 ns against 8 ns, reaches the receive side first and masks the fill level"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.drop_reg", "u_core.u_rx_port.overflow_toggle_reg", "u_core.u_rx_port.protocol_toggle_reg",
           "u_core.u_spi_port.ack_toggle_reg", "u_core.u_spi_port.req_toggle_reg"]
-reason = "drop level and event, request and acknowledge toggles"
+reason = "drop level and event, request and acknowledge toggles; drop rises a clk cycle before the read pointer jumps"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_rx_port.store_*"]
-reason = "FIFO words are read only once the synchronized write pointer covers them"
+reason = "FIFO words are written on the rx_clk edge that moves the write pointer; the core samples a word two clk cycles after the pointer synchronizer's first stage takes that step, against a 10 ns bound"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_spi_port.held_*"]
-reason = "request fields are held from a frame clock period before the request toggle until its acknowledge"
+reason = "request fields load on the spi_sck edge that flips the request toggle and are held until its acknowledge; the core samples them two clk cycles after the toggle synchronizer's first stage takes it, against a 10 ns bound"
 
 [[crossing]]
 scheme = "qualified"

@@ -117,7 +117,7 @@ def schedule(symbols, tw_ready_cycle, prs_done_latency=PRS_DONE_LATENCY,
         if merging is not None and merging.last is not None:
             events.append((merging.last + MERGE_DONE_LATENCY, "merge_done"))
             if not est_valid:
-                events.append((merging.last + MERGE_DONE_LATENCY + 1, "est_valid"))
+                events.append((merging.last + MERGE_DONE_LATENCY, "est_valid"))
                 est_valid = True
             pending_from = None
         merging = None
@@ -164,7 +164,7 @@ def schedule(symbols, tw_ready_cycle, prs_done_latency=PRS_DONE_LATENCY,
     if merging is not None and merging.last is not None:
         events.append((merging.last + MERGE_DONE_LATENCY, "merge_done"))
         if not est_valid:
-            events.append((merging.last + MERGE_DONE_LATENCY + 1, "est_valid"))
+            events.append((merging.last + MERGE_DONE_LATENCY, "est_valid"))
 
     events.sort()
     return Schedule(ordered, events)
