@@ -59,9 +59,12 @@ inputs, every clock gate passes the clock while ``scan_en`` is 1, and
 1.3 Crossings and resets
 ------------------------
 
-The crossings are the receive FIFO's Gray pointers (8 ns each way), the FIFO
-words, the drop level, the overflow and protocol toggles, the SPI request and
-acknowledge toggles, the held request fields and the read data (10 ns each).
+The crossings are the receive FIFO's Gray pointers (8 ns each way), the drop
+level (5 ns), and the FIFO words, the overflow and protocol toggles, the SPI
+request and acknowledge toggles, the held request fields and the read data
+(10 ns each). The drop level's tighter bound brings it to the receive side
+ahead of the read pointer, which jumps in the first cycle of a drop
+(specification, Receive port, section 3.1.5).
 Each crossing has a set_max_delay that ignores clock latency and a cut hold
 check. The insertion delays of this document therefore do not enter them.
 

@@ -632,7 +632,7 @@ The clocks at the pins are listed in the table below.
      - north
      - 100 MHz, and 25 MHz in scan shift
      - core clock
-     - the board, a free-running clock
+     - the board
    * - ``rx_clk``
      - west
      - 100 MHz
@@ -642,7 +642,8 @@ The clocks at the pins are listed in the table below.
      - north
      - 25 MHz at most
      - asynchronous to ``clk``
-     - the SPI host, low while idle
+     - the SPI host, low while idle. It may toggle while ``spi_cs_n`` is
+       high, and is then ignored
    * - ``tx_clk``
      - east
      - that of ``clk``
@@ -655,8 +656,11 @@ receive FIFO absorbs the frequency offset between ``rx_clk`` and ``clk``.
 The testbench runs ``rx_clk`` 300 ppm fast against ``clk`` (verification
 plan, section 1.2). ``clk`` must run for a reset to end, for every register
 access and for all processing, since the register file, the SPI handshake
-and the datapath are in its domain. In test mode ``rx_clk`` and
-``spi_sck`` are not used, and every register runs on ``clk`` (section 6).
+and the datapath are in its domain. ``clk`` may stop while no symbol,
+reference symbol, flush, BIST run or SPI frame is in progress. ``rx_clk``
+may stop while ``rx_valid`` is low, and must run when ``rst_n`` rises. In
+test mode ``rx_clk`` and ``spi_sck`` are not used, and every register runs
+on ``clk`` (section 6).
 
 ``tx_clk`` reaches its pad ahead of the transmit data. A fixed delay of at
 least 0.6 ns at the fast corner ahead of each of the 18 transmit data,
@@ -696,7 +700,9 @@ them at every corner.
      - 0 ns
      - 18 ns
      - the host launches on the falling edge, and the chip captures on the
-       next rising edge
+       next rising edge. No falling edge precedes a frame's first rising
+       edge, so ``spi_cs_n`` falls at least half a ``spi_sck`` period less
+       18 ns before it
    * - ``spi_miso``
      - rising edge of ``spi_sck``
      - 0 ns
@@ -715,13 +721,15 @@ them at every corner.
 4.1 Chip reset
 --------------
 
-``rst_n`` is active low. Its assertion is asynchronous and resets every
-domain at once. Registers take their reset values, the FIFO is emptied,
-the filters are unloaded, EST_VALID is cleared and the echo list is
-emptied. The release reaches the core and receive domains through reset
-synchronizers of two stages, so the core reset ends on the second rising
-edge of ``clk`` after ``rst_n`` rises and the receive reset on the second
-rising edge of ``rx_clk``. Both clocks must therefore run at the release.
+``rst_n`` is active low. Its assertion is asynchronous, and ``rst_n`` low
+for at least 10 ns resets every domain at once. Registers take their reset
+values, the FIFO is emptied, the filters are unloaded, EST_VALID is cleared
+and the echo list is emptied. The release reaches the core and receive
+domains through reset synchronizers of two stages. The first stage can
+resolve one edge late when ``rst_n`` rises near a clock edge, so the core
+reset ends on the second or third rising edge of ``clk`` and the receive
+reset on the second or third rising edge of ``rx_clk`` after ``rst_n``
+rises. Both clocks must therefore run at the release.
 
 The SPI frame logic has no free-running clock. It is held in reset while
 ``rst_n`` is low or ``spi_cs_n`` is high, and chip select falling releases
@@ -733,11 +741,17 @@ The events after the release are listed in the table below.
 ===============================================  ===========================================
 Event                                            When
 ===============================================  ===========================================
-core reset ends                                  second rising edge of ``clk`` after
-                                                 ``rst_n`` rises
-first symbol start taken by the receive port     fourth rising edge of ``rx_clk`` after
-                                                 ``rst_n`` rises, and a start on an earlier
-                                                 edge is dropped with the rest of its symbol
+core reset ends                                  second or third rising edge of ``clk``
+                                                 after ``rst_n`` rises
+receive reset ends                               second or third rising edge of ``rx_clk``
+                                                 after ``rst_n`` rises
+first symbol start taken by the receive port     counting the ``rx_clk`` edges that sample
+                                                 a beat at the pins from the first edge
+                                                 after ``rst_n`` rises, a start on the
+                                                 first three edges is dropped with the rest
+                                                 of its symbol, one from the fifth edge on
+                                                 is taken, and one on the fourth may be
+                                                 either
 first SPI frame                                  chip select falls after ``rst_n`` has risen
 twiddle table complete (STATUS bit TW_READY)     core cycle 5,677 after ``rst_n``
 first reference symbol                           may arrive at once, and its path waits for

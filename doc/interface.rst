@@ -51,8 +51,8 @@ high. Any number of idle cycles may separate carriers and symbols.
 
 ``rx_sym`` is high on the I beat of bin 0 of every symbol. It is also high on
 the Q beat of bin 0 when the symbol is a phase reference symbol, and low on
-every other beat. A symbol ends with bin 2,047, or earlier when the next
-``rx_sym`` arrives.
+every other beat. ``rx_sym`` is ignored in cycles with ``rx_valid`` low. A
+symbol ends with bin 2,047, or earlier when the next ``rx_sym`` arrives.
 
 The port drops beats in the cases listed in the table below. A dropped
 symbol start still counts for the phase parity of later symbols.
@@ -100,6 +100,9 @@ cycles.
 
 The SPI port is a mode 0 slave (clock idles low, data sampled on the rising
 edge), most significant bit first. One frame carries one register access.
+``spi_cs_n`` falls at least half a ``spi_sck`` period less 18 ns before the
+first rising edge of a frame, and stays high for at least half a
+``spi_sck`` period between frames.
 
 ============  =========================================================
 Frame         Bytes on ``spi_mosi``
@@ -144,7 +147,9 @@ Address  Name              Access  Reset    Fields
                                             decision-directed update
 0x08     NOISE_FLOOR_HI    RO      0        noise floor bits 31:16
 0x09     NOISE_FLOOR_LO    RO      0x0001   noise floor bits 15:0
-0x0A     ECHO_SELECT       RW      0        echo entry to read, 0 is the strongest
+0x0A     ECHO_SELECT       RW      0        bits 4:0, the echo entry to read, 0 is the
+                                            strongest; bits 15:5 read 0 and ignore
+                                            writes
 0x0B     ECHO_DELAY        RO      0        bit 15 valid, bit 14 beyond guard, bits 10:0
                                             delay in samples
 0x0C     ECHO_POWER_HI     RO      0        kept power bits 31:16
@@ -175,7 +180,8 @@ Bit  Name              Meaning
 3    EST_VALID         a merge has completed since reset or the last flush
 4    ECHO_CHANGING     a tap tracker pass is updating the echo list
 5    BIST_BUSY         memory BIST is running
-6    BIST_PASS         the last BIST run found no fault
+6    BIST_PASS         the last BIST run found no fault; 0 after ``rst_n``,
+                       and unchanged while a run is in progress
 7    FLUSHING          a flush or BIST sequence holds the datapath
 ===  ================  =====================================================
 
@@ -252,10 +258,10 @@ transfer while the logic behind it is in reset or flush.
 ================  ==========================================================
 Reset             Effect
 ================  ==========================================================
-``rst_n`` low     resets every domain. Registers take their reset values,
-                  the FIFO is empty, the twiddle table is recomputed, the
-                  filters are unloaded, EST_VALID is clear and the echo
-                  list is empty
+``rst_n`` low     resets every domain when low for at least 10 ns.
+                  Registers take their reset values, the FIFO is empty,
+                  the twiddle table is recomputed, the filters are
+                  unloaded, EST_VALID is clear and the echo list is empty
 receive flush     drops beats until the next ``rx_sym`` and empties the FIFO
 (RX_FLUSH)        from its read side. Carriers already in the carrier path
                   are completed and sent. Registers keep their values
@@ -268,13 +274,17 @@ chip select high  ends the SPI frame; a frame in progress makes no access
                   unless its last bit was clocked
 ================  ==========================================================
 
-After ``rst_n`` rises, the receive port takes a symbol start from the
-fourth rising edge of ``rx_clk`` on, and a start on an earlier edge is
-dropped with the rest of its symbol. After the 24th bit of a write of
-RX_FLUSH or CORE_FLUSH, the receive port drops beats for about 26 core
-cycles and then waits for the next ``rx_sym``. A core flush or BIST run
-also restarts the twiddle table, so a reference symbol that follows waits
-for it as after reset.
+The core reset ends on the second or third rising edge of ``clk`` and the
+receive reset on the second or third rising edge of ``rx_clk`` after
+``rst_n`` rises. Counting the ``rx_clk`` edges that sample a beat at the
+pins from the first edge after ``rst_n`` rises, a symbol start on the first
+three edges is dropped with the rest of its symbol, one from the fifth edge
+on is taken, and one on the fourth may be either.
+
+After the 24th bit of a write of RX_FLUSH or CORE_FLUSH, the receive port
+drops beats for about 26 core cycles and then waits for the next
+``rx_sym``. A core flush or BIST run also restarts the twiddle table, so a
+reference symbol that follows waits for it as after reset.
 
 5. Requests that meet
 =====================
@@ -290,6 +300,10 @@ carrier read and write-back on one single-port bank   the write goes first; the 
                                                       six carriers; the FIFO absorbs the wait
 merge read and phase-reference write on the           never meet: a reference symbol drops the pending
 transform banks                                       merge at its bin 0 and the merge symbol has ended
+data symbol after the merge symbol                    a result is merged by one data symbol; a data
+                                                      symbol whose bin 0 comes after the merge symbol
+                                                      has passed bin 2,047, in whatever cycle, is no
+                                                      merge symbol and reads the estimate banks
 reference symbol while the reference path is busy     not processed; PRS_MISSED is set; the carrier path
                                                       handles it with its known phases
 SPI write of TAP_CONFIG, FLOOR_MIN or DD_CONFIG       takes effect at the next tap tracker pass or the
@@ -300,6 +314,9 @@ SPI read of NOISE_FLOOR while a pass updates it       HI and LO can come from di
                                                       LO, HI and repeat if HI changed
 write of CORE_FLUSH during a symbol                   the symbol is dropped from the next FIFO word; the
                                                       carriers sent are complete two-beat carriers
+several command bits in one write of CONTROL          bits written together act as the strongest:
+                                                      BIST_START includes a core flush, and a core
+                                                      flush includes a receive flush
 write of BIST_START                                   holds a core flush and drops receive beats for
                                                       the whole run, then runs the flush release
                                                       sequence; the outcome is in STATUS and BIST_FAIL

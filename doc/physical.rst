@@ -266,7 +266,7 @@ Crossing                             Direction           Bound, ns
 FIFO write pointer (Gray)            rx_clk to clk       8
 FIFO read pointer (Gray)             clk to rx_clk       8
 FIFO words                           rx_clk to clk       10
-Drop level                           clk to rx_clk       10
+Drop level                           clk to rx_clk       5
 Overflow and protocol toggles        rx_clk to clk       10
 SPI request toggle                   spi_sck to clk      10
 SPI acknowledge toggle               clk to spi_sck      10

@@ -306,8 +306,9 @@ The runs rely on the figures listed in the table below.
 Figure                                          Source
 ==============================================  ==========================================
 first ``rx_clk`` edge after ``rst_n`` rises     receive reset synchronizer of two stages,
-that takes a symbol start: the fourth           then one beat with ``rx_valid`` or
-                                                ``rx_sym`` low to arm the port
+that takes a symbol start: the fourth, since    then one beat with ``rx_valid`` or
+no synchronizer stage resolves late in          ``rx_sym`` low to arm the port
+simulation (the fifth in silicon at worst)
 26 core cycles from the 24th SPI edge of a      request crossing 3, register write 1,
 flush to the first symbol start taken           command pulse 1, ``drop`` held 16,
                                                 ``drop`` crossing 3, one arming beat

@@ -103,8 +103,9 @@ module spi_port (
         .gclk    (gclk)
     );
 
-    // Held fields settled at least one clk period before the toggle
-    // arrives through its two synchronizer stages.
+    // Held fields change on the spi_sck edge that flips the toggle. They
+    // are taken here two clk cycles after the synchronizer's first stage
+    // takes the toggle, and their crossing is bound at 10 ns.
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             req_write  <= 1'b0;

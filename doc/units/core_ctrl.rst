@@ -39,7 +39,7 @@ tap_done         in     1     pulse, the pass has ended
 t_owner          out    2     transform bank owner, see 3.11.2
 merge_pending    out    1     a smoothed estimate waits in the transform banks
 merge_start      in     1     pulse, a merge symbol began (not used)
-merge_done       in     1     pulse, the merge symbol passed bin 2,047
+merge_last       in     1     pulse, the merge symbol's bin 2,047 is accepted
 est_valid        out    1     a merge has completed since reset or flush
 bist_go          out    1     pulse, start the memory BIST
 bist_inject      out    1     level, the memory BIST compares with the
@@ -98,10 +98,10 @@ merge and estimate  MERGE_PENDING, EST_VALID, filters loaded
 BIST inject         plain or injected run
 ==================  ================================================================
 
-A table computation is requested after ``rst_n`` and at every release. The
-request starts the twiddle generator once no computation is running. A
-``tw_done`` seen during a flush hold does not set ``tw_ready``, and the
-release then starts a new computation.
+A table computation is requested after ``rst_n`` and at every release. A
+computation running at the release completes the table, and none is started
+after it. A ``tw_done`` seen during a flush hold does not set ``tw_ready``,
+and the release then starts a new computation.
 
 The hold, receive drop and capture abandon counters sit behind the unit's
 clock gate, enabled while one of them runs or a command arrives.

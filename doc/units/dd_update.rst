@@ -26,6 +26,7 @@ car_parity
 car_bin, car_i, car_q  in      35    bin and received carrier r
 merge_pending          in      1     smoothed estimate ready in the transform banks
 merge_start            out     1     pulse, a merge symbol has begun
+merge_last             out     1     pulse, the merge symbol's bin 2,047 is taken
 merge_done             out     1     pulse, the merge symbol passed bin 2,047
 est_valid              in      1     a merge has completed since reset or flush
 noise_floor            in      32    tap tracker noise floor, tap power units
@@ -207,10 +208,13 @@ The previous end is 0 after reset and flush.
 The merge symbol reads H of each active bin from transform bank
 parity(b), port A, address b[10:1], in place of E, and writes its updated
 estimate to E. ``merge_start`` is high in the cycle after its first word is
-taken. ``merge_done`` is high in the cycle after its bin 2,047 is taken, and
-from then on the following symbols are sent with their estimates. The last
-transform read is issued before ``merge_done``. A merge symbol that ends
-early gives no ``merge_done``, and the merge stays pending.
+taken. ``merge_last``, a combinational output, is high in the cycle in
+which its bin 2,047 is taken. Core control clears ``merge_pending`` on it,
+so a first word taken in the next cycle starts no merge symbol.
+``merge_done`` is high in the cycle after ``merge_last``, and from then on
+the following symbols are sent with their estimates. The last transform read is issued before
+``merge_done``. A merge symbol that ends early gives no ``merge_last`` or
+``merge_done``, and the merge stays pending.
 
 The smoothed estimate is too small next to the outer band edges, where the
 truncation of the impulse response by the denoising cuts the band

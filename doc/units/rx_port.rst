@@ -83,8 +83,8 @@ the FIFO has room. It becomes bin 0, and the following I beats become bins
 1, 2 and so on. A symbol ends after bin 2,047, when the next symbol start
 arrives, or when one of its carriers is dropped. Beats outside an accepted
 symbol are ignored. The I value is written into the FIFO with the I beat.
-The Q value and the flags are written with the Q beat, and the write
-pointer then moves past the entry.
+The Q value and the flags are written with the Q beat, on the edge that
+moves the write pointer past the entry.
 
 The flags of a carrier are defined in the table below. A start counts when
 it arrives after the first beat with ``rx_valid`` or ``rx_sym`` low since
@@ -149,18 +149,28 @@ The crossings are listed in the table below. Each synchronizer is a
 Signal                     Direction      Scheme
 =========================  =============  ===============================================
 write pointer, 5 bits      rx to core     Gray code, two-stage synchronizer
-read pointer, 5 bits       core to rx     Gray code, two-stage synchronizer
+read pointer, 5 bits       core to rx     Gray code, two-stage synchronizer,
+                                          ignored while ``drop`` is seen
 ``drop``                   core to rx     level, two-stage synchronizer
 overflow, protocol error   rx to core     toggle, two-stage synchronizer, edge detect
 FIFO words                 rx to core     held data, read into the carrier register
                                           after the write pointer has crossed
 =========================  =============  ===============================================
 
-The Gray pointers carry a maximum delay of 8 ns with the hold check cut. A
-word is complete at least one ``rx_clk`` edge before its pointer changes,
-and it is read at least two core cycles after the pointer crossed, so the
-path from the storage to the carrier register needs a maximum delay of
-10 ns and no hold check.
+The Gray pointers carry a maximum delay of 8 ns with the hold check cut.
+Each pointer changes one bit a step, except the read pointer in the first
+cycle of a drop, when it is set to the synchronized write pointer and can
+change several bits at once. The receive side can then take a value that is
+neither pointer. ``drop`` rises one core cycle before that step and carries
+a maximum delay of 5 ns, so it reaches the receive side's synchronizer about
+5 ns ahead of any pointer bit. The receive side ignores the fill level while
+it sees ``drop``, and therefore never acts on such a value.
+
+A word's Q half and flags are written on the ``rx_clk`` edge that moves the
+write pointer past it. The core side samples the word two core cycles after
+the first stage of the pointer synchronizer takes that step, so the path
+from the storage to the carrier register carries a maximum delay of 10 ns
+and no hold check, which leaves a core cycle of margin.
 
 3.1.6 Carrier interface
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -42,11 +42,15 @@ symbol with its known phases.
 
 The carrier path samples MERGE_PENDING when it accepts a data symbol's bin 0.
 If it is set, that symbol is the merge symbol: it reads its estimates from
-the transform banks and writes its updates to the estimate banks. When the
-merge symbol has passed bin 2,047, ``merge_done`` clears MERGE_PENDING in the
-next cycle, sets EST_VALID if it was clear, and raises the MERGE_DONE event.
-A merge symbol that is cut short leaves MERGE_PENDING set, so the next data
-symbol merges again.
+the transform banks and writes its updates to the estimate banks. A result
+is merged by one data symbol. ``merge_last`` is high in the cycle in which
+the merge symbol's bin 2,047 is accepted, and from the next cycle on
+MERGE_PENDING is clear and EST_VALID is set. In that next cycle
+``merge_done`` raises the MERGE_DONE event. A data symbol whose bin 0 is
+accepted after the merge symbol has passed bin 2,047, in whatever cycle,
+therefore finds no result pending and is no merge symbol. A merge symbol
+that is cut short leaves MERGE_PENDING set, so the next data symbol merges
+again.
 
 A reference symbol's bin 0 clears MERGE_PENDING in the next cycle, also when
 the result became ready in the same cycle. A reference symbol therefore

@@ -79,6 +79,12 @@ edge 16 returns 0. A frame whose command edge meets a request still
 unacknowledged makes no access. Neither case can occur with ``spi_sck`` at
 25 MHz or below.
 
+A read's type and address are loaded on the edge that flips the request bit
+(edge 8), and a write's data likewise (edge 24). The core side samples the
+held fields two core cycles after the first stage of the request
+synchronizer takes the toggle, so their path carries a maximum delay of
+10 ns and no hold check, which leaves a core cycle of margin.
+
 3.9.4 Register file
 ~~~~~~~~~~~~~~~~~~~
 

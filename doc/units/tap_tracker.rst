@@ -26,7 +26,8 @@ start              in     1     pulse, begins a pass
 load               in     1     with start: load the filters instead of
                                 updating them
 tap_config         in     16    register TAP_CONFIG, sampled with start
-floor_min          in     16    register FLOOR_MIN, sampled with start
+floor_min          in     16    register FLOOR_MIN, sampled with start and
+                                followed during a flush
 busy               out    1     a pass is running
 done               out    1     pulse, the pass has ended
 noise_floor        out    32    noise floor of the last pass (3.5.5)
@@ -171,7 +172,7 @@ a nonzero remainder, which is equivalent. A is formed ahead of the loop as max(S
 rounding bit enters the loop adder as a carry.
 
 The floor is carried from pass to pass. ``rst_n`` sets it to 1, the reset
-value of FLOOR_MIN, and a core flush sets it to m. At the start of every
+value of FLOOR_MIN, and a core flush holds it at m. At the start of every
 pass, including a load pass, it is raised to m if it lies below. The
 recursion runs on every bin of every pass, the load pass included.
 
@@ -252,7 +253,9 @@ of 0 acts as 1.
 
 ``rst_n`` and the core flush end a pass at once, without ``done``. Requests
 already presented to a macro complete there, and no later request is
-made. ``rst_n`` sets the floor and ``noise_floor`` to 1 and a flush sets
-both to m. Both clear the pass count k, and a pass that starts with k = 0
-and without ``load`` counts as pass 1, so it loads the filters as well. The
-tap-state banks are not cleared, since the next pass is a load pass.
+made. ``rst_n`` sets the floor and ``noise_floor`` to 1. While a flush or
+BIST run holds the datapath, the floor and ``noise_floor`` follow m. The
+reset and the flush both clear the pass count k, and a pass that starts
+with k = 0 and without ``load`` counts as pass 1, so it loads the filters as
+well. The tap-state banks are not cleared, since the next pass is a load
+pass.
