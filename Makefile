@@ -330,8 +330,10 @@ cases:
 	python3 model/make_cases.py
 	python3 model/make_bench_cases.py
 
+# Coverage runs the extra benches of the sign-off configuration, which the
+# bench check leaves out
 bench:
-	signoff run signoff/pallene.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/pallene.toml --only lock,design,bench,coverage --out build/signoff/bench
 
 ci:
 	bash tests/ci.sh

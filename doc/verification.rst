@@ -28,6 +28,7 @@ Module                Function
 ``tx_monitor``        transmit bus against the expected carriers
 ``spi_master``        mode 0 register frames on the SPI pins
 ``pallene_tb_pkg``    register map and carrier classes
+``merge_gap_tb``      top level of the merge gap runs (section 10)
 ====================  =========================================================
 
 1.2 Clocks and reset
@@ -933,3 +934,57 @@ unchecked, since the specification does not state whether a dropped
 reference symbol start restarts the count. Protocol errors, symbols of more
 than 2,048 carriers, two events in consecutive cycles, a reset of one
 domain alone and test mode are not run, and the simulation is two-state.
+
+10. Merge gap testbench
+=======================
+
+The testbench ``merge_gap_tb`` (``tb/merge_gap_tb.sv``) drives
+``pallene_chip`` at its pins with the receive driver, transmit monitor and
+SPI host of section 1, and checks that a result is merged by one data
+symbol when the next symbol follows the merge symbol as closely as the
+receive bus allows (specification, Sequencing, section 1.3.2). It is an
+extra bench of the sign-off configuration, which the sign-off command runs
+in its coverage and mutant checks, so ``make bench`` includes coverage.
+``clk`` runs at ``+period_ns`` and ``rx_clk`` 300 ppm fast.
+
+Each setting resets the chip, waits for TW_READY, enables the MERGE_DONE
+interrupt and sends the case's reference symbol. Once MERGE_PENDING is set
+and EVENTS cleared, the bus idles for a gap and then carries three data
+symbols back to back. The gap is computed from the bench's own clock edges
+so that the ``rx_clk`` edge after the one that samples the first data
+symbol's bin 2,047 Q beat comes 1 to 5 ps after a rising edge of ``clk``.
+The write pointer steps of that bin and of the next bin 0 then reach the
+core in consecutive cycles. The run repeats this for the computed gap and
+for gaps a few ``rx_clk`` cycles around it. The runs are listed in the
+table below.
+
+===========================================================  ==================  ========
+Plusargs                                                     Case                Settings
+===========================================================  ==================  ========
+``+first_offset=-2 +last_offset=2``                          ``doppler``         5
+``+case=wrong_decision +first_offset=-1 +last_offset=1``     ``wrong_decision``  3
+===========================================================  ==================  ========
+
+After the third data symbol every setting checks that the MERGE_DONE
+interrupt rose exactly once and is low, that EVENTS reads 0 after the
+interrupt's write of 0x0020, that STATUS shows MERGE_PENDING clear and
+EST_VALID set, and that every carrier of the four symbols arrived and
+equals the reference model's. The bench also checks that the driver sent
+the last Q beat at the time the gap was computed for. It ends with
+``BENCH PASS`` only when every setting passed and the expected number of
+carriers was compared.
+
+On the RTL of commit aa7d150, which cleared MERGE_PENDING one cycle after
+the merge symbol's last bin, both runs ended with ``BENCH FAIL``: at the
+settings whose edge came 4 and 1 ps after ``clk``, the interrupt rose twice,
+EVENTS read 0x0020 and about 3,000 carriers of the later symbols differed
+from the model. Every other check was seen to fail once on a copy of the
+bench given a bad input.
+
+The settings fall on fixed phases, 10, 7, 4, 1 and -2 ps from the ``clk``
+edge for the ``doppler`` run, so leads of 2, 3 and 5 ps and an exact
+coincidence are not tried. Only a fast ``rx_clk`` is run, since with a slow
+one the two pointer steps cannot reach the core in consecutive cycles. The
+bench sees the outcome at the pins only, not the cycle in which bin 0 was
+accepted. The sign-off command runs extra benches neither in gate
+simulation nor at a release.

@@ -191,3 +191,14 @@ macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 3.6
 # release of over 10,000 cells, so working runs leave them out too
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+
+# Data symbols back to back after the merge symbol, with the receive edge
+# after the merge symbol's last beat placed just after a clk edge
+[[extra_bench]]
+top      = "merge_gap_tb"
+files    = ["tb/pallene_tb_pkg.sv", "tb/spi_master.sv", "tb/rx_driver.sv", "tb/tx_monitor.sv", "tb/merge_gap_tb.sv"]
+plusargs = ["+first_offset=-2 +last_offset=2", "+case=wrong_decision +first_offset=-1 +last_offset=1"]

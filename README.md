@@ -414,7 +414,7 @@ checks' bad inputs, the strict antenna check's plate case among them.
 | `make picture`, `make tree-report` | the final layout without filler cells, and the clock tree and hold cells by stage |
 | `make paths RUN=NAME` | the worst setup path at the slow corner and the worst hold path at the fast corner of each mode, with their clock arrivals, from the views' read-back, into `runs/NAME/paths.txt` |
 | `make rc-correlation RUN=NAME` | the estimates' wire RC against sign-off's extraction of the routed database |
-| `make bench` | sign-off lock, design and bench checks |
+| `make bench` | sign-off lock, design, bench and coverage checks; coverage runs the extra bench `merge_gap_tb` |
 | `make versions` | the tool versions into `build/pallene/tool_versions.txt` |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make ci` | the continuous-integration checks above |
