@@ -19,7 +19,7 @@ PDN_ID       := $(call stamp,$(FLOORPLAN_ID),flow/pdn.tcl)
 PLACE_ID     := $(call stamp,$(PDN_ID),flow/place.tcl flow/scan.tcl flow/snapshot.py $(SDC_FILE))
 CTS_ID       := $(call stamp,$(PLACE_ID),flow/clock_tree.tcl flow/clock_sizing.tcl flow/scan_order.tcl flow/cts.tcl flow/cts_shift.tcl constraints/shift.sdc)
 ROUTE_ID     := $(call stamp,$(CTS_ID),flow/spares.tcl flow/route.tcl flow/droute.tcl)
-ECO_ID       := $(call stamp,$(ROUTE_ID),flow/spares.tcl flow/clock_edits.tcl flow/electrical.tcl flow/trim.tcl flow/eco_shift.tcl flow/eco.tcl $(wildcard eco/timing.txt))
+ECO_ID       := $(call stamp,$(ROUTE_ID),flow/spares.tcl flow/clock_edits.tcl flow/electrical.tcl flow/trim.tcl flow/setup_budget.tcl flow/eco_shift.tcl flow/eco.tcl $(wildcard eco/timing.txt))
 FINAL_ID     := $(call stamp,$(ECO_ID),flow/finish.tcl flow/finish.py)
 
 # Runs a stage with its log and its wall-clock time
@@ -93,7 +93,8 @@ $(BUILD)/eco.$(ECO_ID).done: $(BUILD)/route.$(ROUTE_ID).done
 	    cp $(BUILD)/6_route.odb $(BUILD)/eco_view/6_final.odb && cp $(BUILD)/1_synth.v $(BUILD)/eco_view/ && \
 	    signoff run signoff/pallene.toml -D build=$(BUILD)/eco_view --only parasitics \
 	        --out $(BUILD)/eco_view/signoff && \
-	    rm -f $(BUILD)/7_eco_shift.txt && \
+	    rm -f $(BUILD)/7_eco_shift.txt $(BUILD)/7_eco_setup.txt && \
+	    ECO_SPEF=$(BUILD)/eco_view/signoff/parasitics $(BACK_END) flow/setup_budget.tcl && \
 	    ECO_SPEF=$(BUILD)/eco_view/signoff/parasitics $(BACK_END) flow/eco_shift.tcl && \
 	    ECO_SPEF=$(BUILD)/eco_view/signoff/parasitics $(BACK_END) flow/eco.tcl)
 

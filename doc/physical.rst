@@ -357,7 +357,8 @@ cts         flow/cts.tcl                build/pallene/5_1_cts.odb
 route       flow/route.tcl              build/pallene/6_1_groute.odb
             flow/droute.tcl             build/pallene/6_2_droute.odb,
                                         build/pallene/6_route.odb
-eco         flow/eco_shift.tcl          build/pallene/7_eco_shift.txt
+eco         flow/setup_budget.tcl       build/pallene/7_eco_setup.txt
+            flow/eco_shift.tcl          build/pallene/7_eco_shift.txt
             flow/eco.tcl                build/pallene/7_eco.odb
 final       flow/finish.tcl, finish.py  build/pallene/6_final.odb,
                                         6_final.gds

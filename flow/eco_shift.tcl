@@ -169,6 +169,47 @@ for {set round 0} {$round < 8} {incr round} {
 puts [format "scan enable: %d delay cells at the pad, SCE hold %.3f ns before, %.3f ns after" \
     [llength $scan_enable_edits] $scan_enable_before [scan_enable_hold]]
 
+# Functional setup slack at the slow corner of the register pins within
+# reach (flow/setup_budget.tcl). A pin's delay cells may spend it down to
+# the plan's setup margin. Each cell is counted at its largest slow-corner
+# delay with its wire, as fresh insertions on pallene-33's routed database
+# read it on sign-off's parasitics, plus a tenth: this session's timing
+# read a stepped-up cell at half its delay, since replace_cell leaves the
+# extracted nets as they were.
+set setup_keep  0.2
+set cell_delay  {sg13g2_buf_1 0.45 sg13g2_dlygate4sd1_1 0.62 sg13g2_dlygate4sd2_1 0.62 sg13g2_dlygate4sd3_1 0.92}
+set budget_file [expr {[info exists ::env(ECO_SETUP)] ? $::env(ECO_SETUP) : "$build/7_eco_setup.txt"}]
+if {![file exists $budget_file]} {
+    error "no functional setup budget at $budget_file"
+}
+set setup_slack [dict create]
+set channel [open $budget_file]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^([^#\s]\S*)\s+(-?[0-9.]+)$} $line -> name slack]} {
+        dict set setup_slack $name $slack
+    }
+}
+close $channel
+
+# Whether the pin's cells of this session, with one master swapped for
+# another, stay within its budget
+proc within_budget {name chain old new} {
+    global setup_slack setup_keep cell_delay
+    if {![dict exists $setup_slack $name]} {
+        return 1
+    }
+    set masters [lmap instance $chain {get_property [get_cells $instance] ref_name}]
+    if {$old ne ""} {
+        set masters [lreplace $masters end end]
+    }
+    lappend masters $new
+    set added 0.0
+    foreach master $masters {
+        set added [expr {$added + [dict get $cell_delay $master]}]
+    }
+    return [expr {$added <= [dict get $setup_slack $name] - $setup_keep}]
+}
+
 # cells: load pin -> list of delay instances, nearest the pin last
 set chains [dict create]
 set skipped [dict create]
@@ -189,6 +230,10 @@ for {set round 0} {$round < $rounds} {incr round} {
             set next [lsearch -exact $delay_cells $master]
             incr next
             if {$next < [llength $delay_cells]} {
+                if {![within_budget $name [dict get $chains $name] $master [lindex $delay_cells $next]]} {
+                    dict set skipped $name [list $slack "functional setup budget spent at $master"]
+                    continue
+                }
                 replace_cell $last [lindex $delay_cells $next]
                 incr changed
                 continue
@@ -203,6 +248,11 @@ for {set round 0} {$round < $rounds} {incr round} {
         }
         # The buffer's name gets a number appended: keep the one returned.
         # A pin that takes no buffer is listed.
+        set chain [expr {[dict exists $chains $name] ? [dict get $chains $name] : {}}]
+        if {![within_budget $name $chain "" [lindex $delay_cells 0]]} {
+            dict set skipped $name [list $slack "functional setup budget below another delay cell"]
+            continue
+        }
         if {[catch {insert_delay $pin [lindex $delay_cells 0] eco_shift_$count} inserted]} {
             dict set skipped $name [list $slack "not editable: $inserted"]
             continue
