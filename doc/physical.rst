@@ -410,7 +410,13 @@ of it, and writes them as ``size INST CELL`` and ``buffer NET CELL`` lines
 function, a buffer at the driver where there is none, and a buffer in
 place of a new size for a register). Last, it writes a delay cell for
 each data pin that holds by less than 0.1 ns at any corner, as ``delay
-PIN CELL`` lines, in up to 24 rounds.
+PIN CELL`` lines, in up to 24 rounds. A cell is added or stepped up only
+while the pin keeps 0.2 ns of functional setup at the slow corner, with
+each cell counted at its largest measured delay (0.45 ns for
+sg13g2_buf_1, 0.62 ns for sg13g2_dlygate4sd1_1 and sd2, 0.92 ns for
+sd3). The slacks come from a short session on the functional constraints
+and the same parasitics (``flow/setup_budget.tcl``), and a pin held back
+by its budget is listed in the lines' file with its hold.
 
 The functional session applies ``eco/timing.txt`` and those lines. Every
 register cell is barred from repair, since a new size would reroute the
