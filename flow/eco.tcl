@@ -137,6 +137,7 @@ global_route -start_incremental
 #   delay  PIN CELL     a delay cell ahead of a load pin (hold)
 #   size   INST CELL    another drive strength (setup, slew)
 #   buffer NET CELL     a buffer at the driver of a net (setup, slew)
+#   diode  PIN          an antenna diode beside an input pin (antenna)
 # The committed list comes first, then the shift-mode hold edits that
 # flow/eco_shift.tcl wrote for this database, where it ran. A delay or
 # buffer line on a clock net stops the stage, and so does a size line for
@@ -144,7 +145,7 @@ global_route -start_incremental
 # size, since the clock network takes no other edit after routing.
 set edits 0
 proc apply_edits {path} {
-    global edits
+    global edits diode_cell
     if {![file exists $path]} {
         return 0
     }
@@ -181,6 +182,19 @@ proc apply_edits {path} {
                     error "ECO line '$text' in $path: a clock net"
                 }
                 insert_buffer -buffer_cell $cell -net $net -buffer_name eco_buffer_$edits
+            }
+            diode {
+                set pin [sta::sta_to_db_pin [find_pin $object]]
+                set net [$pin getNet]
+                if {$net eq "NULL" || [on_clock_net $net]} {
+                    error "ECO line '$text' in $path: no signal net at the pin"
+                }
+                set box [$pin getBBox]
+                set kept [$net isDoNotTouch]
+                $net setDoNotTouch 0
+                set diode [new_instance eco_diode_$edits $diode_cell [microns [$box xMin]] [microns [$box yMin]]]
+                [$diode findITerm A] connect $net
+                $net setDoNotTouch $kept
             }
             default {
                 error "unknown ECO action '$action' in $path"
