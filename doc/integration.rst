@@ -1105,16 +1105,16 @@ open row, since the release bars allow nothing open.
   equivalence and rtl checks compare its reset with the RTL's.
 
 Base revision 1 (run pallene-28, commit 8b401d1) and the clock tree
-revision of release 2.0 on it are not releases. The clock tree revision's
-run, pallene-32, closes the hold endpoint and the slow clock pins that
-release 1.1's flow left on base revision 1, and meets clk's mean (2.02 ns),
-the tree levels (8), the hold cells (120), the clock pins' slew (146 ps)
-and the clock power (4.58 mW) of the plan. It misses clk's span (0.689 ns,
-four registers on one leaf) and the shift span (0.846 ns), the plan's
-setup margin on the SPI input (+0.038 ns) and shift-mode hold margin on a
-receive input (+0.033 ns), nine pins of one gate enable over the 1.0 ns
-data-net bound and nine scan-enable buffers over the fanout limit in shift
-mode (run record of pallene-32, section 3). Until a release run meets its
+revision of release 2.0 on it are not releases. The latest layout, run
+pallene-34 with the merge fix (runs pallene-33 and pallene-34), closes
+the hold endpoint and the slow clock pins that release 1.1's flow left on
+base revision 1, and meets clk's mean (2.08 ns) and span (0.426 ns), the
+tree levels (8), the hold cells (101), the clock pins' slew (134 ps), the
+clock power (4.53 mW) and the setup margin (+0.227 ns) of the plan. It
+misses the shift-mode span (0.519 ns, the receive reset synchronizer) and
+the shift-mode hold margin on the SPI input ``spi_mosi`` (+0.037 ns),
+and its sign-off is SIGNOFF OPEN on the routing and electrical tool rows
+(run record of pallene-33 and pallene-34). Until a release run meets its
 targets, the integration figures above stay release 1.2's.
 
 Release 1.0 (run pallene-11, commit 8cd5fc5) had the verdict

@@ -100,6 +100,13 @@ pallene-32    0ef8fdf      place        +0.243    0.000      -0.836     -       
 pallene-32    0ef8fdf      route        -         -          -          0         0      -         -
 pallene-32    0ef8fdf      eco          +0.078    0.000      +0.070     -         0      -         -
 pallene-32    0ef8fdf      sign-off     +0.038    0.000      +0.033     -         0      36,326    624,741
+pallene-33    b36282f      place        +0.120    0.000      -0.843     -         -      33,014    585,324
+pallene-33    b36282f      route        -         -          -          0         0      -         -
+pallene-33    b36282f      eco          -0.031    -0.031     +0.107     -         0      -         -
+pallene-33    d36ab16      eco          +0.493    0.000      +0.107     -         0      -         -
+pallene-33    d36ab16      sign-off     +0.227    0.000      +0.037     -         0      36,379    624,326
+pallene-34    10b7e8c      eco          +0.493    0.000      +0.106     -         0      -         -
+pallene-34    b2d414b      sign-off     +0.227    0.000      +0.037     -         0      36,380    624,331
 ============  ===========  ===========  ========  =========  =========  ========  =====  ========  =========================
 
 The runs up to pallene-2g were made on the integration working tree while
@@ -114,7 +121,10 @@ revision's trials at the tree stage and global route
 (``tree-revision-trials.rst``; "trial" marks the working tree ahead of
 commit a521f1f), and pallene-32 is its full run, whose slack lines at the
 ECO stage and sign-off leave out the transmit outputs, timed a corner at
-a time. Their DRC column counts sign-off's
+a time. Pallene-33 is the merge fix's full run, whose ECO stage ran a
+second time from commit d36ab16 on the same routed database, and
+pallene-34 repeats that stage and the finish with one antenna diode more
+(``pallene-33.rst``). Their DRC column counts sign-off's
 routing markers other than the routing tool row. Hold before the
 clock tree is not repaired, since the macros' early clock (specification,
 section 4.1) is built by the clock tree stage.
@@ -175,6 +185,9 @@ Record                                 Subject
                                        pallene-31 at the tree stage and global route
 ``pallene-32.rst``                     the clock tree revision's full run: its verdicts,
                                        figures against the targets and the misses' causes
+``pallene-33.rst``                     runs pallene-33 and pallene-34, the merge fix's
+                                       layout: the ECO stage's setup budget for shift-mode
+                                       delay cells and an antenna diode by the ECO list
 =====================================  =========================================================
 
 The placed layouts of runs pallene-2 and pallene-3 are in ``pallene-2/`` and
@@ -186,7 +199,8 @@ report excerpts, is in ``pallene-11/`` (``make picture``), and those of runs
 pallene-13, pallene-14, pallene-16, pallene-23, pallene-26 (the change
 eco1, ``make eco1-picture`` at its commit) and pallene-28 in ``pallene-13/``,
 ``pallene-14/``, ``pallene-16/``, ``pallene-23/``, ``pallene-26/`` and
-``pallene-28/``, and the clock tree revision's in ``pallene-32/``. The eco
+``pallene-28/``, the clock tree revision's in ``pallene-32/``, and the
+merge fix's in ``pallene-33/`` (excerpts) and ``pallene-34/``. The eco
 row gives the stage's own slack on the platform's nominal extraction with
 both corners loaded; the sign-off row gives sign-off's slack, one corner at
 a time, and its DRC figure counts the Metal2 width and spacing markers,

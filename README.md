@@ -12,10 +12,11 @@ decision-directed path refines every carrier's estimate from each data
 symbol. The chip has a 61-pad ring, about 32,000 standard cells and nine
 SRAM macros.
 
-![Final layout of the clock tree revision, run pallene-32 (commit 0ef8fdf), without filler cells](runs/pallene-32/final.png)
+![Final layout of run pallene-34 (commit b2d414b), without filler cells](runs/pallene-34/final.png)
 
-The picture shows the final layout of the clock tree revision from run
-pallene-32 (the files of commit 0ef8fdf, `make picture`: the final database
+The picture shows the final layout of run pallene-34 (the ECO stage and
+finish of commit 10b7e8c on the routed database of pallene-33, whose
+front end ran from commit b36282f; `make picture`: the final database
 without its filler and decap cells).
 The transform banks and twiddle table stand along the north edge, the
 tap-state banks in the middle and the estimate and previous-carrier banks
@@ -27,46 +28,58 @@ and the 61 pads with their bond pads surround the core.
 
 ## Status
 
-Main holds the clock tree revision of release 2.0 on base revision 1. It
-changes the flow alone, with the testbench locked: one clock-gate level
-(the gates that synthesis inferred behind a unit's gate moved to the clock
-root with the unit's enable merged in), and a clock network built from the
-floorplan in place of the tree builder's, with a trunk down the channel
-under the clk pad, a centre buffer, spine drivers for each quarter of the
-core, region drivers, one gate or stand-in buffer for every 64 registers,
-a mid buffer and leaf buffers, balanced by sizing alone (clocking
-document). Both modes' constraints bound every net at 1.0 ns of
-transition. The ECO stage no longer edits a clock net, apart from sizing
-a tree buffer in place.
+Main holds the clock tree revision of release 2.0 on base revision 1, and
+the merge fix on top of it. The clock tree revision changes the flow
+alone: one clock-gate level (the gates that synthesis inferred behind a
+unit's gate moved to the clock root with the unit's enable merged in), and
+a clock network built from the floorplan in place of the tree builder's,
+with a trunk down the channel under the clk pad, a centre buffer, spine
+drivers for each quarter of the core, region drivers, one gate or stand-in
+buffer for every 64 registers, a mid buffer and leaf buffers, balanced by
+sizing alone (clocking document). Both modes' constraints bound every net
+at 1.0 ns of transition, and the ECO stage edits no clock net apart from
+sizing a tree buffer in place.
 
-**Release 2.0 is not released.** Its run, pallene-32 (record
-`runs/pallene-32.rst`), misses the target of SIGNOFF OPEN with only the
-routing tool row and the model's floor-step row open. The last release is
-1.2 (commit a78cb5b); the hand-off views, the checklist record
-(`doc/checklist.rst`) and the pad order of the integration notes stay
-release 1.2's.
+The merge fix clears MERGE_PENDING in the cycle after the merge symbol's
+bin 2,047 is accepted, so a data symbol whose bin 0 follows it by one core
+cycle no longer merges the same result again (specification, Sequencing,
+section 1.3.2). The testbench `merge_gap_tb` places that case and fails
+on the RTL before the fix (verification plan, section 10). The drop level's
+crossing is bound at 5 ns, so that it reaches the receive side ahead of
+the read pointer's jump at the start of a drop, and the crossing reasons of
+the FIFO words and the held SPI request fields give their real timing.
+The ECO stage now holds its shift-mode delay cells to each pin's
+functional setup slack, and its edit list can place an antenna diode.
 
-- `make signoff` on a fresh clone: **SIGNOFF FAIL**, 25 checks passed; slack
-  and clocks failed only on base revision 1's two pending rows, which found
-  nothing left to cover and are removed; electrical and record failed;
-  routing open (`runs/pallene-32/signoff.txt`).
-- `--record` on the same build from a clone of commit eee378f, which lists
-  the electrical misses in `signoff/pending`: **SIGNOFF OPEN**, 27 passed,
-  with routing and electrical open (`runs/pallene-32/record.txt`); its
-  figures are the record rows in `runs/signoff.csv`.
+**Release 2.0 is not released**, and nothing is signed off: only SIGNOFF
+PASS is. The last release is 1.2 (commit a78cb5b); the hand-off views, the
+checklist record (`doc/checklist.rst`) and the pad order of the
+integration notes stay release 1.2's. The latest layout is run pallene-34
+(record `runs/pallene-33.rst`), which repeated pallene-33's ECO stage and
+finish with one antenna diode more:
 
-Open on release 2.0's layout:
+- pallene-33, `make signoff` on a fresh clone: **SIGNOFF FAIL**, 27 checks
+  passed; electrical failed only on a pending row with nothing left to
+  cover (removed), and the record on two figures that the 5 ns drop bound
+  moved; the strict antenna check found one gate at a ratio of 201.0
+  against 200 (`runs/pallene-33/signoff.txt`). The record was renewed from
+  that build: **SIGNOFF OPEN**, 27 passed (`runs/pallene-33/record.txt`).
+- pallene-34, `make signoff` from commit b2d414b: **SIGNOFF OPEN**, 28
+  checks passed, the record among them, with only the routing and
+  electrical tool rows open (`runs/pallene-34/signoff.txt`).
+  The strict antenna check, the own checks on the final layout, the
+  hand-off views and the tree report passed, and the target ended with
+  exit status 0.
 
-- clk's span of 0.689 ns and the shift-mode span of 0.846 ns against
-  0.5 ns, set by four registers whose leaf hangs on a mid on the other
-  side of the middle row and by the receive reset synchronizer's two
-  registers; the other 4,217 of clk's registers lie within 0.397 ns;
-- functional setup of +0.038 ns on the SPI input `spi_mosi` against the
-  +0.198 ns target (+0.370 ns between registers), and shift-mode hold of
-  +0.033 ns at the fast corner on the input `rx_data[2]` against +0.05 ns;
-- nine pins of one split gate's enable net at 1.166 ns against the 1.0 ns
-  bound, and nine scan-enable buffers over the fanout limit in shift mode
-  (`pallene:electrical:slew/*`, `pallene:electrical:fanout/*`);
+Open on pallene-34's layout:
+
+- the shift-mode span of 0.519 ns against 0.5 ns, set by the receive
+  reset synchronizer's two registers, whose multiplexer's test input hangs
+  on a spine and which arrive 0.086 ns before any other register; clk's
+  span is 0.426 ns;
+- shift-mode hold of +0.037 ns at the fast corner on the SPI input
+  `spi_mosi` to `u_core.u_spi_port.held_wdata[0]_reg` against +0.05 ns,
+  where the pin's functional setup leaves no room for another delay cell;
 - the 21 bond pads behind the output pads, which sign-off cannot list as
   board-facing pins (tool row `pallene:electrical:slew/*`; the project's
   data-net check stands in);
@@ -78,38 +91,35 @@ Open on release 2.0's layout:
 - the reset of the BIST_INJECT register, which no bench run can see at the
   pins (verification plan, section 7.3).
 
-The tree stage now takes every gate group a quarter of the core at a time
-and repairs the scan enable's distribution with its case lifted; both
-fixes were judged at the tree stage only (section 3 of the run record).
-Nothing is signed off: only SIGNOFF PASS is.
-
 ## Release 2.0: the clock tree revision
 
-The figures of pallene-32 are set beside base revision 1's (pallene-28)
-in the table below, from the run's sign-off, its own checks and `make
-tree-report` on sign-off's extraction at the slow corner. The trials that
+The figures of pallene-32, the clock tree revision's full run, and of
+pallene-34, the latest layout with the merge fix, are set beside base
+revision 1's (pallene-28) in the table below, from each run's sign-off,
+its own checks and `make tree-report` on sign-off's extraction at the slow
+corner. The trials that
 decided the structure are recorded in `runs/tree-revision-trials.rst`.
 
-| Figure | Target | pallene-28 (8b401d1) | pallene-32 (0ef8fdf) |
-|---|---|---|---|
-| Sign-off of `pallene` | SIGNOFF OPEN with only the routing and floor-step rows | OPEN with routing, slack and clocks open | FAIL in `make signoff` on slack and clocks (the old rows, removed), electrical and record; OPEN with routing and electrical once renewed (**not met**) |
-| Tree levels, clk pad to a register | at most 16 | 32 | 8 |
-| Delay cells in clock paths | none in the register tree | 686 | 0; the SPI lag is 18 sg13g2_buf_1, named |
-| clk mean over its own registers, func | at most 2.5 ns | 4.507 ns | 2.021 ns |
-| Span func, clk / rx_clk / spi_sck | at most 0.5 ns each | 1.500 / 0.514 / 0.112 ns | **0.689** / 0.285 / 0.051 ns |
-| Span over all registers, shift | at most 0.5 ns | 1.500 ns | **0.846 ns** |
-| spi_sck's lag behind clk's mean | the derived offset | 1.755 ns | 1.206 ns (derived 0.854 ns) |
-| Hold cells, all stages | at most 637 | 915 | 120 |
-| Hold, fast corner, func / shift | at least +0.050 ns | -0.100 / -0.100 ns | +0.091 / **+0.033** ns |
-| Setup, func, slow | at least +0.198 ns | +0.120 ns | **+0.038 ns** (SPI input); +0.370 ns between registers |
-| Clock-pin slew typ; clock-net transition slow | 150 ps; 0.3 ns | 173.0 ps; 0.228 ns | 146.0 ps; 0.277 ns |
-| Data-net transition, slow | at most 1.0 ns | 1.80 ns | **1.166 ns** on 9 pins of one enable net |
-| Clock power, tap-pass window | at most 8.61 mW | 8.61 mW | 4.58 mW |
-| Tree and balance cell area | at most 35,548 um2 | 35,760 um2 (restated) | 12,505 um2 |
-| Cells at synthesis / placement / final | reported; placed near 32,000 | 29,403 / 32,503 / 38,455 | 29,235 / 32,907 / 36,326 |
-| Total power, tap-pass / transform window | reported | 104.46 / 122.23 mW | 100.23 / 118.55 mW |
-| IR, current density, decap, spares, utilization | as base revision 1 | 0.48%, 31.3% of the bar, 57.6%, 1.95%, 52.04% | 0.45%, 25.3% of the bar, 58.6%, 2.11% (133.7 um), 52.15% |
-| Scan, DRC, LVS, antenna, bench, gate simulation | as base revision 1 | 4 x 1,199, 3/3, 27/27, 1/1 and 0 strict, 17/17, 24/24 | 4 x 1,199 with 15 lockups, 3/3, 27/27, 1/1 and 0 strict, 17/17, 24/24 |
+| Figure | Target | pallene-28 (8b401d1) | pallene-32 (0ef8fdf) | pallene-34 (b2d414b) |
+|---|---|---|---|---|
+| Sign-off of `pallene` | SIGNOFF OPEN with only the routing and floor-step rows | OPEN with routing, slack and clocks open | FAIL in `make signoff` on slack and clocks (the old rows, removed), electrical and record; OPEN with routing and electrical once renewed (**not met**) | OPEN in `make signoff`, 28 passed, record met, with the routing and electrical tool rows open (**not met** as worded: the electrical tool row stands besides routing) |
+| Tree levels, clk pad to a register | at most 16 | 32 | 8 | 8 |
+| Delay cells in clock paths | none in the register tree | 686 | 0; the SPI lag is 18 sg13g2_buf_1, named | 0; SPI lag as pallene-32 |
+| clk mean over its own registers, func | at most 2.5 ns | 4.507 ns | 2.021 ns | 2.083 ns |
+| Span func, clk / rx_clk / spi_sck | at most 0.5 ns each | 1.500 / 0.514 / 0.112 ns | **0.689** / 0.285 / 0.051 ns | 0.426 / 0.311 / 0.097 ns |
+| Span over all registers, shift | at most 0.5 ns | 1.500 ns | **0.846 ns** | **0.519 ns** |
+| spi_sck's lag behind clk's mean | the derived offset | 1.755 ns | 1.206 ns (derived 0.854 ns) | 1.062 ns |
+| Hold cells, all stages | at most 637 | 915 | 120 | 101 |
+| Hold, fast corner, func / shift | at least +0.050 ns | -0.100 / -0.100 ns | +0.091 / **+0.033** ns | +0.098 / **+0.037** ns |
+| Setup, func, slow | at least +0.198 ns | +0.120 ns | **+0.038 ns** (SPI input); +0.370 ns between registers | +0.227 ns (between registers) |
+| Clock-pin slew typ; clock-net transition slow | 150 ps; 0.3 ns | 173.0 ps; 0.228 ns | 146.0 ps; 0.277 ns | 133.8 ps; 0.252 ns |
+| Data-net transition, slow | at most 1.0 ns | 1.80 ns | **1.166 ns** on 9 pins of one enable net | met apart from the bond pads (tool row) |
+| Clock power, tap-pass window | at most 8.61 mW | 8.61 mW | 4.58 mW | 4.53 mW |
+| Tree and balance cell area | at most 35,548 um2 | 35,760 um2 (restated) | 12,505 um2 | 12,412 um2 |
+| Cells at synthesis / placement / final | reported; placed near 32,000 | 29,403 / 32,503 / 38,455 | 29,235 / 32,907 / 36,326 | 29,296 / 33,014 / 36,380 |
+| Total power, tap-pass / transform window | reported | 104.46 / 122.23 mW | 100.23 / 118.55 mW | 100.14 / 118.34 mW |
+| IR, current density, decap, spares, utilization | as base revision 1 | 0.48%, 31.3% of the bar, 57.6%, 1.95%, 52.04% | 0.45%, 25.3% of the bar, 58.6%, 2.11% (133.7 um), 52.15% | 0.45% / 0.48%, 18.9% of the bar, 58.8%, 2.02% (135.2 um), 52.16% |
+| Scan, DRC, LVS, antenna, bench, gate simulation | as base revision 1 | 4 x 1,199, 3/3, 27/27, 1/1 and 0 strict, 17/17, 24/24 | 4 x 1,199 with 15 lockups, 3/3, 27/27, 1/1 and 0 strict, 17/17, 24/24 | 4 x 1,199, 3/3, 27/27, 1/1 and 0 strict, 17/17 and the merge gap bench, 24/24 |
 
 ## Base revision 1
 
