@@ -40,13 +40,10 @@ GDS_FILES = [
 # The SRAM views hold empty placeholder cells that the macros never place
 ALLOWED_EMPTY = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_")
 
-# Fill per layer: drawn layer, the tile patterns in the order placed (tile
-# width and height, pitch in x and y, um), and the distance to any drawn
-# shape of that layer (um). Each later pattern goes where the earlier ones
-# left room. GatPoly fill crosses Activ fill, as the kit's own fill does,
-# since only drawn shapes form devices. Its pitch is tighter than the
-# kit's because the rows take no fill, and the kit's pattern reached 5.7%
-# of the die against the global minimum of 15%.
+# Fill per metal layer: drawn layer, the tile patterns in the order placed
+# (tile width and height, pitch in x and y, um), and the distance to any
+# drawn shape of that layer (um). Each later pattern goes where the earlier
+# ones left room.
 #
 # Metal fill keeps 0.45 um from drawn metal (rule: 0.42 um) in tiles of 1
 # to 5 um (rules: 1 to 5 um) at least 0.45 um apart (rule: 0.42 um): large
@@ -74,8 +71,6 @@ MULTI_ORIGIN = ("Metal2",)
 STRIPS_H = [(5.0, 1.0, 5.45, 1.45), (1.0, 1.0, 1.45, 1.45)]
 STRIPS_V = [(1.0, 5.0, 1.45, 5.45), (1.0, 1.0, 1.45, 1.45)]
 FILL = {
-    "Activ":     ((1, 0),   [(4.0, 4.0, 4.6, 4.6), (1.5, 1.5, 2.1, 2.1)], 1.1),
-    "GatPoly":   ((5, 0),   [(5.0, 1.4, 6.0, 2.5)],                       1.1),
     "Metal1":    ((8, 0),   [(5.0, 2.0, 5.6, 2.6)] + STRIPS_H,            0.45),
     "Metal2":    ((10, 0),  METAL2_TILES,                                0.45),
     "Metal3":    ((30, 0),  [(5.0, 2.0, 6.2, 3.2)] + STRIPS_H,            0.45),
@@ -84,7 +79,26 @@ FILL = {
     "TopMetal1": ((126, 0), [(5.0, 10.0, 8.0, 13.0)],                     3.0),
     "TopMetal2": ((134, 0), [(10.0, 5.0, 13.0, 8.0)],                     3.0),
 }
-DEVICE_LAYERS = ("Activ", "GatPoly")
+
+# Activ and GatPoly fill are placed together, one tile pattern for both.
+# Each Activ tile is crossed by GatPoly strips that span the tile's whole
+# pitch in x, so that the strips of tiles side by side join into one strip
+# along the row, and every strip ends 0.3 um beyond the last Activ tile
+# of its row: GatPoly:filler must reach at least 0.18 um past any edge of
+# Activ:filler that it covers (GFil.j), and a strip that ended on or near
+# an Activ tile would break that. Within a pattern the tiles keep 0.6 um
+# of Activ space (AFil.b: 0.42 um) and 0.9 um of GatPoly space (GFil.c:
+# 0.8 um); a later pattern keeps DEVICE_MARGIN from the tiles placed
+# before it. GatPoly fill covers 61% of the large tile's pitch and 38%
+# of the small one's; there is no GatPoly fill apart from Activ fill.
+# Each entry: pitch in x and y, the Activ box and the GatPoly boxes
+# within the pitch (um).
+DEVICE_LAYERS = {"Activ": (1, 0), "GatPoly": (5, 0)}
+DEVICE_TILES = [
+    ((4.6, 4.6), (0.3, 0.3, 4.3, 4.3), [(0.0, 0.45, 4.6, 1.85), (0.0, 2.75, 4.6, 4.15)]),
+    ((2.1, 2.1), (0.3, 0.3, 1.8, 1.8), [(0.0, 0.65, 2.1, 1.45)]),
+]
+DEVICE_MARGIN = (0.9, 0.3)
 DEVICE_CLEARANCE = 1.1
 SEAL_MARGIN = 5.0
 
@@ -236,6 +250,36 @@ drawn_device.merge()
 
 report = []
 chip_area = die.width() * die.height()
+
+# Activ and GatPoly, in one region: 1.1 um from every cell, from drawn
+# Activ, GatPoly and Cont, and from macros and pads (AFil.c, GFil.d)
+device_region = inside - keepout - hard_blocks.sized(um(DEVICE_CLEARANCE)) \
+    - all_cells.sized(um(DEVICE_CLEARANCE)) - drawn_device.sized(um(DEVICE_CLEARANCE))
+device_layers = {name: final.layer(number, FILL_DATATYPE) for name, (number, _) in DEVICE_LAYERS.items()}
+for order, ((step_x, step_y), activ_box, poly_boxes) in enumerate(DEVICE_TILES):
+    if device_region.is_empty():
+        break
+    fill_cell = final.create_cell(f"{TOP}_fill_device_{order}")
+    fill_cell.shapes(device_layers["Activ"]).insert(pya.DBox(*activ_box).to_itype(final.dbu))
+    for box in poly_boxes:
+        fill_cell.shapes(device_layers["GatPoly"]).insert(pya.DBox(*box).to_itype(final.dbu))
+    remaining = pya.Region()
+    final_top.fill_region(
+        device_region,
+        fill_cell.cell_index(),
+        pya.Box(0, 0, um(step_x), um(step_y)),
+        None,
+        remaining,
+        pya.Vector(um(DEVICE_MARGIN[0]), um(DEVICE_MARGIN[1])),
+        None,
+    )
+    device_region = remaining
+for name, (number, datatype) in DEVICE_LAYERS.items():
+    drawn = layer_region(number, [datatype, 2])
+    filled = layer_region(number, [FILL_DATATYPE])
+    total = (drawn + filled).merged().area() * final.dbu ** 2
+    report.append((name, 100.0 * total / chip_area, filled.area() * final.dbu ** 2))
+
 for name, (layer, patterns, distance) in FILL.items():
     number, datatype = layer
     if name in OVER_MACROS:
@@ -244,8 +288,6 @@ for name, (layer, patterns, distance) in FILL.items():
     else:
         drawn = layer_region(number, [datatype, 2])
         blocked = drawn.sized(um(distance)) + keepout + hard_blocks.sized(um(distance))
-    if name in DEVICE_LAYERS:
-        blocked += all_cells.sized(um(DEVICE_CLEARANCE)) + drawn_device.sized(um(DEVICE_CLEARANCE))
     region = inside - blocked
 
     # Each pattern is placed on its own origin for each part of the region,

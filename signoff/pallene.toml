@@ -6,6 +6,10 @@
 include = "signoff/pallene.limits.toml"
 design  = "design.json"
 
+# The kit's extra rules run in the drc check (section Decks) and take more
+# than an hour on this die, so every tool's time-out is doubled
+patience = 2
+
 # The flow's build folder; a trial layout elsewhere is judged with
 # -D build=FOLDER
 [vars]
@@ -187,10 +191,12 @@ macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 3.6
 # Decks
 # ----------------------------------------------------------------------------
 
-# The extra rules take over an hour on a 3 mm die and are left out at a
-# release of over 10,000 cells, so working runs leave them out too
+# The kit's extra rules (its maximal deck: the fill rules AFil.a to AFil.i
+# and GFil.a to GFil.j among them) run in every sign-off run, although they
+# take over an hour on a 3 mm die. A --release of over 10,000 cells leaves
+# them out, so the release run's make signoff is what judges them.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # ----------------------------------------------------------------------------
 # Extra bench
