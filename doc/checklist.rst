@@ -27,6 +27,13 @@ release 1.0.1 (commit c31c978, run pallene-16) had the verdict
 ``SIGNOFF OPEN``, and release 1.0 (commit 8cd5fc5, run pallene-11)
 ``SIGNOFF FAIL``; their figures are in the records of those runs.
 
+The DRC and density rows of every release come from sign-off runs whose
+drc check ran the kit's main and density rules without its extra rules
+(its maximal deck). Those releases were streamed with a fill in which
+GatPoly fill tiles end on or near Activ fill tiles, which breaks the
+extra rule GFil.j (integration notes, section 11); the rows above do not
+cover it.
+
 1. Checklist
 ============
 

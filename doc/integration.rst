@@ -1103,6 +1103,17 @@ open row, since the release bars allow nothing open.
 * The reset of the BIST_INJECT flop cannot be seen from the pins, since
   every run loads the flop when its BIST_START is accepted. The sign-off
   equivalence and rtl checks compare its reset with the RTL's.
+* Every release was streamed with a fill that breaks the kit's extra
+  rule GFil.j (GatPoly fill must reach at least 0.18 um past any edge of
+  Activ fill that it covers). Releases 1.0 to 1.2 were streamed with Activ and GatPoly fill
+  tiles placed apart, so GatPoly tiles end on or near Activ tiles, and
+  their sign-off runs left the kit's extra rules out. The same fill on a
+  stream of main's routed database (run pallene-35) gave 27,610 such
+  places. The releases' own GDS files were not checked, since their
+  builds are gone; the count is the same fill's on another layout. Main's
+  stream now crosses each Activ fill tile with GatPoly strips that run
+  past it (physical design, section 5), and its sign-off runs the
+  extra rules.
 
 Base revision 1 (run pallene-28, commit 8b401d1) and the clock tree
 revision of release 2.0 on it are not releases. The latest layout, run

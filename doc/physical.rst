@@ -447,9 +447,21 @@ the others' 50%. Metal2, whose free room lies in narrow upright strips
 between routed wires, takes tiles of 2.0, 1.5 and 1.0 um by 5, 3, 2 and
 1 um, each placed again with its origin moved to every part left
 (KLayout's fill_region_multi): on run pallene-11's layout the 800 um
-window centred at (1600, 1600) um went from 24.88% to 27.71% Metal2. Activ and GatPoly fill keep 1.1 um from every cell and
-from drawn devices, and Metal5 fill also covers the macros, which draw
-nothing above Metal4.
+window centred at (1600, 1600) um went from 24.88% to 27.71% Metal2.
+Metal5 fill also covers the macros, which draw nothing above Metal4.
+
+Activ and GatPoly fill are one pattern, 1.1 um from every cell, macro and
+pad and from drawn Activ, GatPoly and Cont: Activ tiles of 4.0 um at a
+4.6 um pitch, then tiles of 1.5 um at 2.1 um where those leave room. Each
+tile is crossed by GatPoly strips, two of 1.4 um on the large tile and one
+of 0.8 um on the small one, that span the tile's pitch in x. The strips of
+a row of tiles therefore join into one strip, which ends 0.3 um past the
+row's last tile: the kit's extra rules ask GatPoly fill to reach at least
+0.18 um past any edge of Activ fill that it covers (GFil.j). There is no
+GatPoly fill apart from Activ fill. The sign-off configuration runs the
+kit's extra rules (its maximal deck) in every drc check; a ``--release``
+of over 10,000 cells leaves them out, so the release run's ``make
+signoff`` is the run that judges them.
 
 ``make check`` holds the placed database to the floorplan and scan targets:
 utilization between 51.5% and 52.5%, core aspect ratio between 1.0 and 1.2, the

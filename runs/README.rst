@@ -107,6 +107,7 @@ pallene-33    d36ab16      eco          +0.493    0.000      +0.107     -       
 pallene-33    d36ab16      sign-off     +0.227    0.000      +0.037     -         0      36,379    624,326
 pallene-34    10b7e8c      eco          +0.493    0.000      +0.106     -         0      -         -
 pallene-34    b2d414b      sign-off     +0.227    0.000      +0.037     -         0      36,380    624,331
+pallene-35    baa5358      sign-off     +0.227    0.000      +0.037     -         0      36,380    624,331
 ============  ===========  ===========  ========  =========  =========  ========  =====  ========  =========================
 
 The runs up to pallene-2g were made on the integration working tree while
@@ -124,7 +125,10 @@ ECO stage and sign-off leave out the transmit outputs, timed a corner at
 a time. Pallene-33 is the merge fix's full run, whose ECO stage ran a
 second time from commit d36ab16 on the same routed database, and
 pallene-34 repeats that stage and the finish with one antenna diode more
-(``pallene-33.rst``). Their DRC column counts sign-off's
+(``pallene-33.rst``). Pallene-35 is the whole flow again from an empty
+build folder with the stream's new Activ and GatPoly fill and the kit's
+extra rules in sign-off's drc check (``pallene-35.rst``). Their DRC
+column counts sign-off's
 routing markers other than the routing tool row. Hold before the
 clock tree is not repaired, since the macros' early clock (specification,
 section 4.1) is built by the clock tree stage.
@@ -188,6 +192,8 @@ Record                                 Subject
 ``pallene-33.rst``                     runs pallene-33 and pallene-34, the merge fix's
                                        layout: the ECO stage's setup budget for shift-mode
                                        delay cells and an antenna diode by the ECO list
+``pallene-35.rst``                     the fill that broke the kit's extra rule GFil.j,
+                                       the new fill and the extra rules' first sign-off
 =====================================  =========================================================
 
 The placed layouts of runs pallene-2 and pallene-3 are in ``pallene-2/`` and
@@ -200,7 +206,9 @@ pallene-13, pallene-14, pallene-16, pallene-23, pallene-26 (the change
 eco1, ``make eco1-picture`` at its commit) and pallene-28 in ``pallene-13/``,
 ``pallene-14/``, ``pallene-16/``, ``pallene-23/``, ``pallene-26/`` and
 ``pallene-28/``, the clock tree revision's in ``pallene-32/``, and the
-merge fix's in ``pallene-33/`` (excerpts) and ``pallene-34/``. The eco
+merge fix's in ``pallene-33/`` (excerpts) and ``pallene-34/``; run
+pallene-35's excerpts and its kit deck windows are in ``pallene-35/``, and
+its picture equals pallene-34's byte for byte. The eco
 row gives the stage's own slack on the platform's nominal extraction with
 both corners loaded; the sign-off row gives sign-off's slack, one corner at
 a time, and its DRC figure counts the Metal2 width and spacing markers,

@@ -17,7 +17,8 @@ SRAM macros.
 The picture shows the final layout of run pallene-34 (the ECO stage and
 finish of commit 10b7e8c on the routed database of pallene-33, whose
 front end ran from commit b36282f; `make picture`: the final database
-without its filler and decap cells).
+without its filler and decap cells). Run pallene-35 (commit baa5358)
+gave a picture equal to it byte for byte; the picture draws no fill.
 The transform banks and twiddle table stand along the north edge, the
 tap-state banks in the middle and the estimate and previous-carrier banks
 along the south edge, with the upper logic band between the first two rows
@@ -51,12 +52,30 @@ the FIFO words and the held SPI request fields give their real timing.
 The ECO stage now holds its shift-mode delay cells to each pin's
 functional setup slack, and its edit list can place an antenna diode.
 
+The stream places Activ and GatPoly fill as one pattern: each Activ fill
+tile is crossed by GatPoly strips that run 0.3 um past it, where the
+kit's extra rule GFil.j asks at least 0.18 um (physical design, section
+5). The sign-off configuration runs the kit's extra rules (its maximal
+deck) in every drc check. A `--release` of over 10,000 cells leaves them
+out, so a release run's `make signoff` is the run that judges them.
+
 **Release 2.0 is not released**, and nothing is signed off: only SIGNOFF
 PASS is. The last release is 1.2 (commit a78cb5b); the hand-off views, the
 checklist record (`doc/checklist.rst`) and the pad order of the
-integration notes stay release 1.2's. The latest layout is run pallene-34
-(record `runs/pallene-33.rst`), which repeated pallene-33's ECO stage and
-finish with one antenna diode more:
+integration notes stay release 1.2's. The latest layout is run pallene-35
+(record `runs/pallene-35.rst`), one `make signoff` at commit baa5358 from
+an empty build folder with the new fill and the extra rules:
+**SIGNOFF OPEN**, 28 checks passed, the record 21 of 21 among them, with
+only the routing and electrical tool rows open. Its drc check ran 863 of
+the kit's rules, the extra rules and density among them, with no marker,
+and the kit's main and maximal decks on windows cut from its GDS found no
+marker in the fill (`runs/pallene-35/windows.txt`). The strict antenna
+check, the own checks on the final layout, the hand-off views and the tree
+report passed, and the target ended with exit status 0. Its figures,
+fill aside, equal pallene-34's to the record's six digits, so the
+pallene-34 column of the table below stands for both. Pallene-34 repeated
+pallene-33's ECO stage and finish with one antenna diode more (record
+`runs/pallene-33.rst`):
 
 - pallene-33, `make signoff` on a fresh clone: **SIGNOFF FAIL**, 27 checks
   passed; electrical failed only on a pending row with nothing left to
@@ -71,7 +90,7 @@ finish with one antenna diode more:
   hand-off views and the tree report passed, and the target ended with
   exit status 0.
 
-Open on pallene-34's layout:
+Open on pallene-35's layout, as on pallene-34's:
 
 - the shift-mode span of 0.519 ns against 0.5 ns, set by the receive
   reset synchronizer's two registers, whose multiplexer's test input hangs
@@ -347,7 +366,7 @@ Metal4, apart from those of its record (`runs/pallene-26.rst`).
 | Antenna | zero | sign-off's antenna check passes, and the strict own check on the GDS finds 0 items | pallene-23, f1b9443 |
 | Clock tree (the plan's tree figures) | clk mean under 2.5 ns at the slow corner; tree and balance cells at most 37,350 um2; at most 637 hold cells | tree and balance cells 35,987 um2 (met); **not met**: clk mean 4.23 ns, 908 hold cells (section above) | pallene-23, f1b9443 |
 | Routing | no violation | 0 router violations; sign-off's routing check has no marker but the ports on TopMetal2 (tool row) | pallene-23, f1b9443 |
-| DRC | zero, no waivers | 0 (drc 3 of 3) | pallene-23, f1b9443 |
+| DRC | zero, no waivers | 0 (drc 3 of 3) with the kit's main and density rules; the extra rules were not run, and the stream's fill of that time breaks GFil.j (section below) | pallene-23, f1b9443 |
 | LVS | clean, no waivers | 27 of 27 items pass | pallene-23, f1b9443 |
 | Hand-off views | each read back | GDS, LEF, Liberty at three corners, netlists, SPEF and SDC all read back, 0 failed | pallene-23, f1b9443 |
 
@@ -367,6 +386,15 @@ The reference model's own property checks pass 24 of 25. The noise
 floor's step for a 20 dB SNR step reads 17.0 dB against the check's
 20 +- 2 dB window, because band-edge leakage holds the floor at high SNR
 (see doc/model.rst). This miss is listed in `signoff/pending`.
+
+Every release was streamed with a fill that breaks the kit's extra rule
+GFil.j, which asks GatPoly fill to reach at least 0.18 um past any edge of
+Activ fill that it covers. Releases 1.0 to 1.2 placed Activ and GatPoly fill tiles apart, so
+GatPoly tiles end on or near Activ tiles, and their sign-off runs left the
+extra rules out. The same fill on a stream of main's routed database gave
+27,610 such places (run pallene-35, `runs/pallene-35/windows.txt`); the
+releases' own GDS files were not checked, since their builds are gone.
+Main's stream and sign-off are changed as in the status above.
 
 One item is open against the sign-off command itself. Its routing check
 counts the 43 signal ports as nets above Metal5, because they sit on the
