@@ -447,7 +447,7 @@ checks' bad inputs, the strict antenna check's plate case among them.
 | `make check`, `make early` | floorplan check and early sign-off of the placed database |
 | `make check-antenna` | the kit's antenna deck on the final GDS, with a diffusion counted only from the layer that joins it (about 40 minutes) |
 | `make final` | clock trees, routing, GDS with seal ring and fill |
-| `make signoff` | everything from a clean checkout to GDS, `signoff run`, the own checks on the final layout and the hand-off views |
+| `make signoff` | everything from a clean checkout to GDS, `signoff run`, the own checks on the final layout and the hand-off views (2 h 50 min from an empty build folder on run pallene-35, 86 min of it sign-off's drc check with the kit's extra rules) |
 | `make views` | GDS, LEF, Liberty, netlists, SPEF, SDC and pad order in `build/pallene/views/`, each read back, with the reports |
 | `make picture`, `make tree-report` | the final layout without filler cells, and the clock tree and hold cells by stage |
 | `make paths RUN=NAME` | the worst setup path at the slow corner and the worst hold path at the fast corner of each mode, with their clock arrivals, from the views' read-back, into `runs/NAME/paths.txt` |
