@@ -394,7 +394,7 @@ GatPoly tiles end on or near Activ tiles, and their sign-off runs left the
 extra rules out. The same fill on a stream of main's routed database gave
 27,610 such places (run pallene-35, `runs/pallene-35/windows.txt`); the
 releases' own GDS files were not checked, since their builds are gone.
-Main's stream and sign-off are changed as in the status above.
+Main's stream and sign-off are as the status above describes.
 
 One item is open against the sign-off command itself. Its routing check
 counts the 43 signal ports as nets above Metal5, because they sit on the
